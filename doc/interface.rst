@@ -292,9 +292,11 @@ result:
 2. An unsupported Fmt or Type gives ``UNSUPPORTED``.
 3. Source validation. With ``S.sv`` set, a source ID whose bus number
    (bits 95:88) lies outside ``S.bus_lo`` to ``S.bus_hi`` gives
-   ``SOURCE_INVALID``. It applies to every routed kind.
-4. Translation blocking. With ``S.tb`` set, a memory request or atomic
-   operation with AT not zero gives ``TRANSLATION_BLOCKED``.
+   ``SOURCE_INVALID``. It applies to every routed kind. A range with
+   ``bus_lo`` above ``bus_hi`` holds no bus.
+4. Translation blocking. With ``S.tb`` set, a memory read, locked read,
+   memory write or atomic operation with AT not zero gives
+   ``TRANSLATION_BLOCKED``. Address-routed messages are not blocked.
 5. The route of the kind, below.
 
 Address route. ``A`` is address bits 51:20. An address with any of bits 63:52
@@ -490,7 +492,10 @@ Other bits of a bus row are stored and read back but have no effect.
 Windows and granules. A window is stored in every set that one of its granules
 hashes to, as one way of that set. A window of ``k`` granules therefore takes
 up to ``min(k, 64)`` ways, and the 256 ways hold, for example, 200 windows of
-one granule, or 40 windows of 4 granules and 96 of one. Software keeps the
+one granule, or 40 windows of 4 granules and 96 of one. All windows that share
+one granule fall into one set, so at most four windows may share a granule,
+and software picks each region's granule no larger than needed for that
+(five 128 MB windows above 4 GB need a granule of 256 MB or less). Software keeps the
 windows of one domain disjoint, because overlapping windows that both hit give
 ``MULTI_HIT``. Windows of different domains may overlap.
 
@@ -575,7 +580,8 @@ Registers
 
 The registers lie in the core domain. Each APB access is passed to it and
 completes when the core domain has performed it, after a few ``pclk`` wait
-states. Unused bits read as zero and ignore writes. An access to an address not
+states. Unused bits read as zero and ignore writes, and a write to a
+read-only register has no effect and no error. An access to an address not
 listed completes with ``apb_pslverr`` and no effect.
 
 .. list-table::

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reading only the
+requirements and the plan, and a second reading of the plan added three more
+cases (M1 to M3). Each row gives the failing case as it was found, its
+severity, what the design does about it and the test or run that covers it.
+Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
+"open" means that the covering test or run has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset alone in mid-traffic cleared the slice's credit counter
+       while the scheduler, not reset, sent no more credits, so
+       ``hdr_ready`` stayed low after 12 headers. In a joint reset, credits
+       sent by a scheduler that left reset first were lost.
+     - Serious
+     - ``vec_link_up`` output, low through reset and the table clear.
+       Counters are zero and pulses ignored while it is low, the scheduler
+       advertises after it rises and forgets its credits when it falls. The
+       interface document says which headers a core reset drops.
+     - Bench ``reset_core``, ``reset_both`` (joint reset with credits at the
+       earliest legal cycle, then full rate)
+   * - R2
+     - An APB write of bus row 200 issued right after reset landed during
+       the 256-cycle clear and was then zeroed by it. A read-back in that
+       window competed with the clear for the SRAM port.
+     - Serious
+     - Each slice reports ``cfg_ready``, and the top holds every table
+       command until all eight report it.
+     - Bench ``reset_core``, ``reset_both`` (write and read-back in the first
+       cycles after the reset, checked after the clear)
+   * - R3
+     - A 44-bit base left 9 bits of size, and no single granule held five
+       packed 1 MB windows below 4 GB together with five 128 MB windows above
+       it. Overlapping windows of two domains gave a multi-hit.
+     - Serious
+     - Row of valid, domain, base (address bits 51:20), 16-bit size in 1 MB
+       units, destination, partition and attributes. Bits 63:52 set miss. The
+       hit compares the domain. Two granules split at a programmable
+       boundary.
+     - Bench ``windows`` (the ten windows, one range in both domains, a 32 GB
+       window, an address above 2^52)
+   * - R4
+     - Under full load the result bus was busy every cycle, and a read-back
+       word waiting for a free cycle never left.
+     - Serious
+     - The word takes R5 ahead of the queue head for one cycle, with no
+       credit, in the bubble its own read made.
+     - Bench ``tables`` (read-back during full-rate traffic after a credit
+       pause, within the stated bound)
+   * - R5
+     - The top's repeated buses hold about 3,000 repeater stages. A repair to
+       100 ps leaves most of them between 75 and 100 ps, far beyond the ECO's
+       3% of instances.
+     - Serious
+     - The base flow repairs signal nets toward 75 ps and hold with a margin,
+       while the base sign-off keeps 100 ps and 5 ps.
+     - Run: the first routed base of each level timed at 10 ps and 75 ps,
+       with the changes counted against 3% (open)
+   * - R6
+     - Turned to face the logic, the five macros lay 180.4 um end to end,
+       more than the slice's width.
+     - Serious
+     - Macros stay R0 or MY in facing pairs with the logic between their pin
+       edges, and the slice is at least about 55 um high.
+     - Run: slice floorplan, with the floorplan check holding the macro
+       orientation
+   * - R7
+     - At W = 380 um the west margin was zero, so header pins met slice pins
+       with no buffer, and the notch cut the central channel to 5 um.
+     - Moderate
+     - W = 2(m + w + c) with a west strip of at least 5 um, and the hub's
+       north edge on the notch's south edge.
+     - Run: top floorplan, with the floorplan check holding the notch and
+       the channel widths (open)
+   * - R8
+     - The partition picked the permission row in cycle 1 while the ACS
+       controls were applied in cycle 3, so a settings write in mid-traffic
+       gave a verdict that matched neither setting.
+     - Moderate
+     - The ingress port's settings are captured with the header in cycle 1
+       and carried down the pipeline.
+     - Bench ``settings`` (each header checked against the old or the new
+       verdict)
+   * - R9
+     - Cycle 3 had neither an upstream port for a redirect nor the fabric
+       port number to clear the ingress port's own multicast bit.
+     - Moderate
+     - Per port the fabric port number and an upstream flag, and per
+       partition the upstream fabric port.
+     - Bench ``routes`` (redirect and upstream forwarding in several
+       partitions), ``multicast`` (a group holding the ingress port)
+   * - R10
+     - A gated flop with a write enable saw no clock edge during reset, so
+       settings copies, the log and ``apb_irq`` stayed unknown.
+     - Moderate
+     - Every clock gate's enable includes the reset.
+     - Run: four-state simulation, no control output unknown after reset
+       (open)
+   * - N1
+     - The platform's dont-use list bars the scan flops, clock gates and
+       small hold cells.
+     - Note
+     - The flow overrides the list.
+     - Run: slice synthesis and placement
+   * - N2
+     - The southeast slices' header arrival depends on the routing layer,
+       about 540 to 560 ps against the 550 ps slice budget.
+     - Note
+     - The budget is set again from the first top placement.
+     - Run: top placement (open)
+   * - M1
+     - Domain 0 has a multicast base at 0x80_0000_0000 and domain 1 an
+       ordinary window at the same address. A domain 1 memory write there hit
+       domain 0's group 0, because no multicast setting held a domain.
+     - Serious
+     - ``MC_CTRL`` holds an enable and a domain, and the range check hits
+       only for a port of that domain.
+     - Bench ``multicast`` (the domain 1 write routes by its window)
+   * - M2
+     - A group-table write on the separate write port could meet a lookup
+       read of the same row on one edge, and a two-port array may return a
+       mix of old and new bits.
+     - Serious
+     - Group writes take the same one-cycle bubble as every other table
+       write, and the register file model gives unknown data and fails an
+       assertion on a collision.
+     - Bench ``tables`` (group writes during traffic, old or new vector)
+   * - M3
+     - A wide port spreads its headers over several slices, so a flag write
+       in one slice could reach the scheduler before the data write it
+       follows, held in another slice's queue.
+     - Moderate
+     - The interface document states that vectors are ordered only within a
+       link, and requires the transaction layer to give tags that show each
+       port's acceptance order and the scheduler to restore that order.
+     - Bench: order checked within each link. Order across links is an
+       integration rule and is not checked by the block.
