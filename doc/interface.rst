@@ -151,8 +151,10 @@ register and does not depend on ``hdr_valid``.
 
 Each link accepts one header per cycle. ``hdr_ready`` is low only:
 
-* while the core domain is in reset or clears its tables after reset
-  (``vec_link_up`` low),
+* while the core domain is in reset, and while the slices clear their tables
+  after it (``hdr_ready`` rises when the link's slice has finished its clear,
+  up to two cycles before ``vec_link_up`` rises, and a header accepted in
+  those cycles waits in the queue for the first credit),
 * while the link's slice holds ``SKID_DEPTH`` (12) headers that have not left
   as vectors,
 * for one cycle in each table write or settings write, on every link, and for
