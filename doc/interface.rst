@@ -735,10 +735,11 @@ their own clocks by two flops. Every core register then takes a synchronous
 reset.
 
 A core reset (``rst_n``) clears every pipeline, queue, credit counter,
-setting, staging word and the log, and drops every header that was accepted
-and whose vector had not appeared on ``vec_valid`` before ``vec_link_up``
-fell. ``hdr_ready``, ``vec_valid`` and ``vec_link_up`` are low from the fifth
-``clk`` edge after ``rst_n`` falls. After ``rst_n`` rises, each slice writes
+setting, staging word and the log. ``vec_valid`` and ``vec_link_up`` are low
+from the fourth ``clk`` edge after ``rst_n`` falls, and ``hdr_ready`` from the
+fifth, because each slice registers the reset once more. Every header that was
+accepted before ``hdr_ready`` fell, and whose vector had not appeared on
+``vec_valid`` before ``vec_link_up`` fell, is dropped. After ``rst_n`` rises, each slice writes
 zero to every row of its tables, one row per cycle, and ``vec_link_up`` rises
 within 270 cycles of ``rst_n`` rising. From then on the links accept headers. APB accesses during the
 core reset complete with ``apb_pslverr``. An APB access whose request reached
