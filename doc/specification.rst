@@ -274,3 +274,298 @@ more. ``presetn`` passes a two-flop synchronizer on ``pclk``. Both
 synchronizers use plain flops, so that every register is a scan flop with a
 synchronous reset. Each clock gate's enable includes the reset, so that the
 gated registers see a clock edge while they are held in reset.
+
+Slice floorplan and constraints
+-------------------------------
+
+The slice is a rectangle of 166.0 by 57.24 um, routed on M2 to M6, with its
+supply pins on M6. Its five SRAMs stand upright along the north edge of the
+core, and the logic fills the channels between their pin edges and a strip
+along the south edge. Headers enter on the west edge, results and the credit
+use the east edge, and everything that the top broadcasts to all slices
+(configuration bus, scan, clock and reset) enters on the south service edge.
+
+Size
+~~~~
+
+We size the core for 52% utilization, counting standard cells, taps and SRAMs
+over the core area. The first synthesis of the slice (``SKID_DEPTH`` 12) gave
+12,508 standard cells. Fixes to the RTL since then brought it to 13,183 cells
+of 1,605 um2, with 2,565 flops, and the size below is derived from that count.
+This is about half of the 24,000 cells that the plan expected, so the slice
+is narrower than the plan's first guess of 180 by 60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Basis
+   * - Logic from synthesis
+     - 1,605
+     - 13,183 cells
+   * - Scan flops
+     - 187
+     - 2,565 flops, SDFHx1 is 0.073 um2 larger than DFFHQNx1
+   * - Taps and end caps
+     - 53
+     - 1,811 cells of 0.029 um2
+   * - SRAMs
+     - 2,854
+     - LEF sizes: 1,556 + 2 x 351 + 361 + 234
+   * - Total
+     - 4,699
+     -
+   * - Core at 52%
+     - 9,036
+     -
+
+The height follows from the window table. The 64x256 macro is 46.8 um tall,
+and below it we keep a 2 um keep-out and a strip of about 6 um of rows for the
+configuration bus that comes up from the south edge. That gives a core height
+of 55.08 um (204 rows of 0.27 um). The core width is then about 164 um, and we
+use 163.836 um (3,034 sites). The die adds 1.08 um on every side for
+pin access, so the slice is 165.996 by 57.24 um. The floorplan measures 52% at
+the floorplan and 54% after placement, when the port buffers and the repair
+buffers are in.
+
+The top's outline shrinks with the slice. With a 5 um west strip and 10 um
+channels, W = 2(5 + 166.0 + 10) = 362 um.
+
+SRAM arrangement
+~~~~~~~~~~~~~~~~
+
+Every signal pin of a fakeram lies on its west edge, on M4, so the macros stay
+upright and face each other in pairs across a channel of logic. The window
+table (MY, pins east) faces the permission and group tables (R0, pins west)
+across the match channel, which holds the four range compares, the match
+registers and the route logic. The permission table sits at the north edge and
+the group table at the south edge of the same column, so that both pin edges
+line up. The two bus tables face each other across the bus channel. The macro
+placement script finds the macros by master name and places them from the
+widths below. It aligns each macro to the M4 track step, so that its pins sit
+on tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Instance
+     - Orientation
+     - Lower left (um)
+   * - Window
+     - ``u_window/u_macro``
+     - MY
+     - 23.08, 9.36
+   * - Permission
+     - ``u_permission/u_macro``
+     - R0
+     - 80.33, 34.56
+   * - Multicast groups
+     - ``u_group/u_macro``
+     - R0
+     - 80.33, 1.15
+   * - Bus, domain 0
+     - ``u_bus0/u_macro``
+     - MY
+     - 101.05, 14.16
+   * - Bus, domain 1
+     - ``u_bus1/u_macro``
+     - R0
+     - 121.41, 14.16
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Contents
+   * - West band
+     - 22
+     - Header input register, decode, hash and settings capture
+   * - Match channel
+     - 24
+     - Range compares, match registers, way select and route
+   * - Between the column and the first bus table
+     - 4
+     - No rows (non-pin edges back to back)
+   * - Bus channel
+     - 12
+     - Bus row registers
+   * - East band
+     - 35
+     - Skid queue, output registers and credit counter
+
+Every macro has a 2 um keep-out on all sides, in which the rows are cut, so
+that the router can escape the pin edges and no cell abuts a macro.
+
+Pins
+~~~~
+
+The pin script places every pin in a fixed order on the track grid, after the
+power grid so that the south pins can keep off the M5 straps. Every copy of
+the slice has the same pins, and the top mirrors rows r0, r2 and r4 about the x
+axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+   * - West, from south to north
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_port_class``, ``hdr_tag``,
+       ``hdr_header``
+     - 154
+     - M4
+   * - East, from south to north
+     - ``res_credit``, ``res_valid``, ``res_readback``, ``res_status``,
+       ``res_tag``, ``res_ports``
+     - 91
+     - M4
+   * - South, from west to east
+     - ``cfg_write``, ``cfg_read``, ``cfg_select``, ``cfg_table``,
+       ``cfg_index``, ``cfg_word``, ``cfg_wdata``, ``cfg_ready``
+     - 273
+     - M5
+   * - South, at fixed places
+     - ``clk`` at the middle, ``rst_n`` 1 um east of it, ``scan_en`` 1 um
+       west of it, ``scan_in[j]`` and ``scan_out[j]`` at the west and east
+       ends of quarter ``j`` of the core width
+     - 11
+     - M5
+
+Bits go in ascending order, and the pins of each group are spread evenly over
+the free tracks of their edge, between 1 um inside the core's corners.
+
+Power grid
+~~~~~~~~~~
+
+The rails run on M1 and are doubled on M2, at the 0.54 um row pitch. Straps
+run vertically on M5 (0.12 um wide) and horizontally on M6 (0.288 um wide),
+both at a 5.4 um pitch, and the M6 straps are the slice's supply pins. The top
+joins them from its M7 straps. The SRAMs' M4 supply bars connect to the M5
+straps that cross them.
+
+Scan
+~~~~
+
+After floorplanning, every DFFHQN becomes the SDFH of the same drive and Vt,
+with SE on ``scan_en``. The clock gates keep their test enable on ``scan_en``
+from the RTL. After global placement the scan flops are cut by x into four
+groups of equal length, one for each quarter of the slice, and chain ``j``
+runs from ``scan_in[j]`` to ``scan_out[j]`` through group ``j``. Inside a
+group the chain climbs and descends vertical stripes of about 6 um in turn, so
+it starts and ends near the south edge. SDFH has only a QN output, so the
+data inverts at every flop of a chain. With 2,565 flops a chain holds 641 or
+642 flops.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the slice's registers, as the
+top's tree reaches each slice pin early by the slice's insertion delay. Every
+minimum delay is 0, so hold at the ports holds for any launch at the top.
+Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
+4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Left to the slice (ps)
+   * - ``hdr_valid``, ``hdr_header``, ``hdr_tag``, ``hdr_port_class``
+     - 550
+     -
+     - 420 to the input register
+   * - ``hdr_ready``
+     -
+     - 650
+     - 320 from its register
+   * - ``res_*`` outputs
+     -
+     - 650
+     - 320 from R5
+   * - ``res_credit``
+     - 600
+     -
+     - 370 to the credit counter
+   * - ``cfg_*`` inputs, ``rst_n``
+     - 500
+     -
+     - 470 to the edge registers
+   * - ``cfg_ready``
+     -
+     - 650
+     - 320 from its register
+   * - ``scan_in``, ``scan_out``, functional mode
+     - 500
+     - 650
+     -
+   * - ``scan_in``, ``scan_out``, shift mode
+     - 4,000
+     - 4,000
+     -
+
+The figures come from the top's routes. A header reaches the top's pin 350 ps
+after the clock. For a west slice it then passes one port buffer in the 5 um
+west strip, but the headers of the two southeast slices run along a row
+channel for about 200 um to the slice's west edge, which the review put at 540
+to 560 ps with 180 um slices. We budget 550 ps for all slices, which leaves
+the slice 420 ps before the 30 ps uncertainty for a path that has only an
+input buffer. The top will set the southeast slices' figure from its first
+placement.
+
+Results leave R5 at about 90 ps and must be at the east pin by 350 ps. That
+leaves the top 620 ps for its longest route, from a northwest slice down the
+central channel and around the inner corner to the output register in the east
+strip. ``hdr_ready`` and ``cfg_ready`` come from registers too and take the
+same budget. The credit is registered at the top in the east strip and sent
+back to the slice, a route like the results' but without the corner, so it
+arrives at 600 ps. The configuration bus and ``rst_n`` come from registers in
+the hub and travel the central channel and the paired row channels to the
+south edges, about 300 um at most, so they arrive at 500 ps. The slice
+registers every one of them at its edge.
+
+In shift mode both clocks run at 100 MHz, and the scan ports take the top's
+scan budget of 4 ns. In functional mode the scan ports take the configuration
+bus's budget, so that no port is left unconstrained while ``scan_en`` is held
+low.
+
+Constraint files
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+     - Clock
+     - ``scan_en``
+   * - ``constraints/irt_slice_func.sdc``
+     - Sign-off, functional mode
+     - 1,000 ps
+     - 0 by case analysis
+   * - ``constraints/irt_slice_shift.sdc``
+     - Sign-off, shift mode
+     - 10,000 ps
+     - 1 by case analysis
+   * - ``flow/slice/irt_slice_flow.sdc``
+     - Synthesis, placement and repair
+     - 1,000 ps
+     - Free, at 500 ps
+
+All three source ``constraints/irt_slice_ports.sdc`` for the limits, derates,
+drivers and port budgets. The flow leaves ``scan_en`` free, so that the shift
+paths from each QN to the next SI get their hold repair at both corners. Setup
+uncertainty is 30 ps and hold uncertainty 5 ps. Cells and nets take a 5%
+derate early and late, and the SRAMs, which have only a typical view, take
+10%. The limit on transition is 100 ps.
+
+The flow repairs toward the ECO revision from the start. Repair of slew uses a
+25% margin, so signal nets are repaired to 75 ps. Hold is repaired with a
+15 ps margin, which covers the 5 ps step to a 10 ps uncertainty and the 4 to
+6 ps by which hold inside a block reads worse in flat timing.

@@ -1,0 +1,17 @@
+# Functional mode of the slice (ps, fF)
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# scan_en is held low in functional mode, so every scan flop takes D and the
+# clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] irt_slice_ports.sdc]
+
+# Scan ports, at the configuration bus's budget
+set_input_delay {*}$outside -max 500 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 650 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

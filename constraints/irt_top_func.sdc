@@ -1,0 +1,75 @@
+# irt_top, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 5 [get_clocks pclk]
+
+# Scan held off
+# scan_en is low in functional mode, which selects the functional data input
+# of every scan flop and opens every clock gate by its enable alone.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates and slew
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_transition 100 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Header links
+set core [at_mean_arrival clk]
+set header_inputs [get_ports {hdr_valid[*] hdr_header[*] hdr_tag[*] hdr_port_class[*]}]
+set_input_delay {*}$core -max 350 $header_inputs
+set_input_delay {*}$core -min 0 $header_inputs
+set_output_delay {*}$core -max 350 [get_ports {hdr_ready[*]}]
+set_output_delay {*}$core -min 0 [get_ports {hdr_ready[*]}]
+
+# Result links
+set result_outputs [get_ports {vec_valid[*] vec_ports[*] vec_tag[*] vec_status[*] vec_link_up}]
+set_output_delay {*}$core -max 500 $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+set_input_delay {*}$core -max 500 [get_ports {vec_credit[*]}]
+set_input_delay {*}$core -min 0 [get_ports {vec_credit[*]}]
+
+# APB
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Scan ports
+# The chains carry no data in functional mode, where scan_en is low, and
+# they are timed in the shift mode.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Resets
+# rst_n and presetn are asynchronous at the pins and pass two-flop
+# synchronizers, so only the wire to the first stage is bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Crossings between clk and pclk
+# The request, acknowledge, interrupt and core reset pass two-flop
+# synchronizers, and the address, data and response are held stable while
+# they cross. The bound keeps each crossing inside one clk cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

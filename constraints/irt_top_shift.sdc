@@ -1,0 +1,77 @@
+# irt_top, scan shift mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock, shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# APB clock, shift rate
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 5 [get_clocks pclk]
+
+# Shift selected
+# scan_en is high for the whole mode, which selects the scan input of every
+# scan flop and opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Derates and slew
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_max_transition 100 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Scan chains
+# Chains 0 to 34 shift on clk and chain 35 on pclk.
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set core_scan_inputs [get_ports -regexp {scan_en|scan_in\[([12]?[0-9]|3[0-4])\]}]
+set core_scan_outputs [get_ports -regexp {scan_out\[([12]?[0-9]|3[0-4])\]}]
+set_input_delay {*}$core -max 4000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 4000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
+
+# Functional ports, at their functional budgets
+set header_inputs [get_ports {hdr_valid[*] hdr_header[*] hdr_tag[*] hdr_port_class[*]}]
+set_input_delay {*}$core -max 350 $header_inputs
+set_input_delay {*}$core -min 0 $header_inputs
+set_output_delay {*}$core -max 350 [get_ports {hdr_ready[*]}]
+set_output_delay {*}$core -min 0 [get_ports {hdr_ready[*]}]
+set result_outputs [get_ports {vec_valid[*] vec_ports[*] vec_tag[*] vec_status[*] vec_link_up}]
+set_output_delay {*}$core -max 500 $result_outputs
+set_output_delay {*}$core -min 0 $result_outputs
+set_input_delay {*}$core -max 500 [get_ports {vec_credit[*]}]
+set_input_delay {*}$core -min 0 [get_ports {vec_credit[*]}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Resets
+# rst_n and presetn are asynchronous at the pins and pass two-flop
+# synchronizers, so only the wire to the first stage is bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Crossings between clk and pclk
+# No chain crosses between the clocks, and the functional crossings pass
+# synchronizers as in functional mode, with the same bound.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

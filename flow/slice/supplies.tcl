@@ -1,0 +1,2 @@
+# Cells added by repair join the supplies
+global_connect

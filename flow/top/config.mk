@@ -1,0 +1,64 @@
+# OpenROAD-flow-scripts configuration of irt_top
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/top
+
+export DESIGN_NAME = irt_top
+export DESIGN_NICKNAME = irt_top
+export PLATFORM = asap7
+
+# Design
+# The slice is a hardened macro here, so only the top's own modules are read.
+export VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
+  irt_pkg.sv irt_sync.sv irt_reset_sync.sv irt_clock_gate.sv \
+  irt_gated_register.sv irt_apb_slave.sv irt_register_file.sv \
+  irt_violation_log.sv irt_output_stage.sv irt_top.sv)
+export SDC_FILE = $(TOP_ROOT)/constraints/irt_top_func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Slice abstract, given by top.mk
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
+
+# Corners
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
+
+# Synthesis
+# The stock adder map builds the log's drop counter as a ripple of half
+# adders, about 1.5 ns long, so adders are left to ABC's delay mapping.
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/slices.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/hub.tcl
+export PLACE_DENSITY = 0.55
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair
+# Signal nets are repaired toward 75 ps while the sign-off limit stays at
+# 100 ps, and hold gets 15 ps beyond its 5 ps uncertainty, so that the ECO
+# revision's 75 ps and 10 ps fit in its 3% of instances.
+export SLEW_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15

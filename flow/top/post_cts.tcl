@@ -1,0 +1,16 @@
+# Port budgets and repair once the tree is built
+
+# The port delays count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup first with the delay cells barred, then hold with them free
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,149 @@
+// Violation log. Each cycle one violating result link is taken in rotating
+// priority, starting after the link taken last, and its slice, tag and status
+// go into a 16-entry FIFO. Every other violation of the cycle, and the taken
+// one when the FIFO is full and not read in the same cycle, is counted as a
+// drop and sets the overflow flag.
+module irt_violation_log
+  import irt_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [7:0]   link_valid,
+  input  logic [127:0] link_tag,
+  input  logic [63:0]  link_status,
+
+  input  logic         pop,
+  input  logic         clear_drops,
+  input  logic         clear_overflow,
+  output logic [31:0]  head,
+  output logic [4:0]   count,
+  output logic [15:0]  drops,
+  output logic         overflow
+);
+
+  localparam int ENTRY_BITS = 27;
+
+  // Violations of this cycle
+  logic [7:0] violation;
+  logic any_violation;
+  logic [3:0] violation_count;
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_violation
+    assign violation[i] = link_valid[i] & link_status[8*i+7];
+  end
+
+  assign any_violation = |violation;
+
+  always_comb begin
+    violation_count = 4'd0;
+    for (int i = 0; i < SLICES; i++)
+      violation_count = violation_count + {3'd0, violation[i]};
+  end
+
+  // Rotating priority
+  logic [2:0] last_link;
+  logic [2:0] first_link;
+  logic [7:0] rotated;
+  logic [2:0] rotated_index;
+  logic [2:0] chosen_link;
+
+  assign first_link = last_link + 3'd1;
+  assign rotated = 8'({violation, violation} >> first_link);
+
+  always_comb begin
+    rotated_index = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (rotated[i])
+        rotated_index = 3'(i);
+    end
+  end
+
+  assign chosen_link = first_link + rotated_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_link <= 3'd7;
+    else if (any_violation)
+      last_link <= chosen_link;
+  end
+
+  // FIFO
+  logic [15:0][ENTRY_BITS-1:0] entry;
+  logic [ENTRY_BITS-1:0] new_entry;
+  logic [3:0] write_pointer;
+  logic [15:0] write_select;
+  logic [3:0] read_pointer;
+  logic read;
+  logic write;
+
+  assign read = pop && count != 5'd0;
+  assign write = any_violation && (count != 5'd16 || read);
+  assign write_select = 16'b1 << write_pointer;
+  assign new_entry = {chosen_link, link_tag[16*chosen_link +: 16], link_status[8*chosen_link +: 8]};
+
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    irt_gated_register #(
+      .WIDTH(ENTRY_BITS)
+    ) u_entry (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .scan_en(scan_en),
+      .load   (write && write_select[i]),
+      .d      (new_entry),
+      .q      (entry[i])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      count <= 5'd0;
+    end else begin
+      if (write)
+        write_pointer <= write_pointer + 4'd1;
+      if (read)
+        read_pointer <= read_pointer + 4'd1;
+      count <= count + {4'd0, write} - {4'd0, read};
+    end
+  end
+
+  assign head = count != 5'd0 ? {5'b10000, entry[read_pointer]} : 32'd0;
+
+  // Drop counter and overflow
+  // The drops of a cycle are added one cycle later, to keep the population
+  // count and the saturating add out of one path.
+  logic [3:0] dropped;
+  logic [3:0] dropped_last;
+  logic [16:0] drop_sum;
+
+  assign dropped = violation_count - {3'd0, write};
+  assign drop_sum = {1'b0, drops} + {13'd0, dropped_last};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_last <= 4'd0;
+      drops <= 16'd0;
+    end else begin
+      dropped_last <= dropped;
+      if (clear_drops)
+        drops <= {12'd0, dropped_last};
+      else if (drop_sum[16])
+        drops <= 16'hFFFF;
+      else
+        drops <= drop_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      overflow <= 1'b0;
+    else if (dropped_last != 4'd0)
+      overflow <= 1'b1;
+    else if (clear_overflow)
+      overflow <= 1'b0;
+  end
+
+endmodule
