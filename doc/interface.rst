@@ -151,11 +151,9 @@ register and does not depend on ``hdr_valid``.
 
 Each link accepts one header per cycle. ``hdr_ready`` is low only:
 
-* while the core domain is in reset, and while the slices clear their tables
-  after it (``hdr_ready`` rises when the link's slice has finished its clear,
-  up to two cycles before ``vec_link_up`` rises, and a header accepted in
-  those cycles waits in the queue for the first credit),
-* while the link's slice holds ``SKID_DEPTH`` (12) headers that have not left
+* while ``vec_link_up`` is low, that is during a core reset and while the
+  slices clear their tables after it,
+* while the link's slice holds ``SKID_DEPTH`` (16) headers that have not left
   as vectors,
 * for one cycle in each table write or settings write, on every link, and for
   one cycle in each read-back, on the link of the slice that is read.
@@ -735,10 +733,9 @@ their own clocks by two flops. Every core register then takes a synchronous
 reset.
 
 A core reset (``rst_n``) clears every pipeline, queue, credit counter,
-setting, staging word and the log. ``vec_valid`` and ``vec_link_up`` are low
-from the fourth ``clk`` edge after ``rst_n`` falls, and ``hdr_ready`` from the
-fifth, because each slice registers the reset once more. Every header that was
-accepted before ``hdr_ready`` fell, and whose vector had not appeared on
+setting, staging word and the log. ``hdr_ready``, ``vec_valid`` and
+``vec_link_up`` are low from the fourth ``clk`` edge after ``rst_n`` falls.
+Every header that was accepted, and whose vector had not appeared on
 ``vec_valid`` before ``vec_link_up`` fell, is dropped. After ``rst_n`` rises, each slice writes
 zero to every row of its tables, one row per cycle, and ``vec_link_up`` rises
 within 270 cycles of ``rst_n`` rising. From then on the links accept headers. APB accesses during the

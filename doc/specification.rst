@@ -278,7 +278,7 @@ gated registers see a clock edge while they are held in reset.
 Slice floorplan and constraints
 -------------------------------
 
-The slice is a rectangle of 166.0 by 57.24 um, routed on M2 to M6, with its
+The slice is a rectangle of 172.0 by 57.24 um, routed on M2 to M6, with its
 supply pins on M6. Its five SRAMs stand upright along the north edge of the
 core, and the logic fills the channels between their pin edges and a strip
 along the south edge. Headers enter on the west edge, results and the credit
@@ -290,8 +290,10 @@ Size
 
 We size the core for 52% utilization, counting standard cells, taps and SRAMs
 over the core area. The first synthesis of the slice (``SKID_DEPTH`` 12) gave
-12,508 standard cells. Fixes to the RTL since then brought it to 13,183 cells
-of 1,605 um2, with 2,565 flops, and the size below is derived from that count.
+12,508 standard cells. Since then the RTL has been fixed, and synthesis now
+keeps to whole-drive LVT and RVT cells (see Synthesis and repair below). That
+gives 13,314 cells of 1,772 um2 with 2,565 flops, and the size below is
+derived from it.
 This is about half of the 24,000 cells that the plan expected, so the slice
 is narrower than the plan's first guess of 180 by 60 um.
 
@@ -302,8 +304,8 @@ is narrower than the plan's first guess of 180 by 60 um.
      - Area (um2)
      - Basis
    * - Logic from synthesis
-     - 1,605
-     - 13,183 cells
+     - 1,772
+     - 13,314 cells
    * - Scan flops
      - 187
      - 2,565 flops, SDFHx1 is 0.073 um2 larger than DFFHQNx1
@@ -314,23 +316,23 @@ is narrower than the plan's first guess of 180 by 60 um.
      - 2,854
      - LEF sizes: 1,556 + 2 x 351 + 361 + 234
    * - Total
-     - 4,699
+     - 4,866
      -
    * - Core at 52%
-     - 9,036
+     - 9,357
      -
 
 The height follows from the window table. The 64x256 macro is 46.8 um tall,
 and below it we keep a 2 um keep-out and a strip of about 6 um of rows for the
 configuration bus that comes up from the south edge. That gives a core height
-of 55.08 um (204 rows of 0.27 um). The core width is then about 164 um, and we
-use 163.836 um (3,034 sites). The die adds 1.08 um on every side for
-pin access, so the slice is 165.996 by 57.24 um. The floorplan measures 52% at
+of 55.08 um (204 rows of 0.27 um). The core width is then 169.9 um, which is
+169.884 um in whole sites (3,146). The die adds 1.08 um on every side for
+pin access, so the slice is 172.044 by 57.24 um. The floorplan measures 52% at
 the floorplan and 54% after placement, when the port buffers and the repair
 buffers are in.
 
 The top's outline shrinks with the slice. With a 5 um west strip and 10 um
-channels, W = 2(5 + 166.0 + 10) = 362 um.
+channels, W = 2(5 + 172.0 + 10) = 374 um.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -393,7 +395,7 @@ on tracks.
      - 12
      - Bus row registers
    * - East band
-     - 35
+     - 41
      - Skid queue, output registers and credit counter
 
 Every macro has a 2 um keep-out on all sides, in which the rows are cut, so
@@ -564,6 +566,19 @@ paths from each QN to the next SI get their hold repair at both corners. Setup
 uncertainty is 30 ps and hold uncertainty 5 ps. Cells and nets take a 5%
 derate early and late, and the SRAMs, which have only a typical view, take
 10%. The limit on transition is 100 ps.
+
+Synthesis and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to whole-drive LVT and RVT cells, with flops and clock cells in
+LVT. With all three Vt flavours, ABC's delay mapping put 29% of the cells in
+SLVT, over the quarter that the requirements allow. With the fractional
+drives, repair after global placement found 1,656 nets above 75 ps of slew at
+the slow corner and threaded chains of up to 20 buffers through them, against
+1,074 nets with whole drives. Repair
+may still use SLVT and the smaller drives where a path needs them. The delay
+cells (HB) are kept for hold repair after the clock tree, and are barred from
+slew and wire repair, where they would add about 50 ps a stage.
 
 The flow repairs toward the ECO revision from the start. Repair of slew uses a
 25% margin, so signal nets are repaired to 75 ps. Hold is repaired with a

@@ -217,13 +217,14 @@ state and cuts the setup time by about three quarters.
      - ``routes``
      - Violations on all eight links in the same cycles from reset on, the
        log filling and overflowing, reads of ``LOG_DATA`` while single
-       violations arrive, and 65,535 drops to saturate the counter. The bench
+       violations arrive, a read with a violation arriving in each of its
+       cycles, and 65,535 drops to saturate the counter. The bench
        models the log from the vectors it sees (rotating priority, depth 16,
        drops and overflow) and compares every entry, ``LOG_COUNT``,
        ``IRQ_STATUS`` and ``apb_irq`` under each ``IRQ_ENABLE`` value, the
        W1C bit and the clearing of drops.
    * - ``apb``
-     - ``routes``
+     - ``windows``
      - Reset value of every register and the ID, read and write of every RW
        register with all ones and random data (ignoring address bits 1:0),
        writes to read-only registers, 14 unused addresses, and every kind of

@@ -484,14 +484,15 @@ module irt_register_file
 
   // Log controls
   // These act one cycle after the decode, to keep the address decode out of
-  // the log's write and drop paths. The head is already in the read data.
+  // the log's write and drop paths. The head is already in the read data, so
+  // a read of an empty log must not pop an entry written in the decode cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_pop <= 1'b0;
       log_clear_drops <= 1'b0;
       log_clear_overflow <= 1'b0;
     end else begin
-      log_pop <= state == DECODE && !command_write && select_log_data;
+      log_pop <= state == DECODE && !command_write && select_log_data && log_data[31];
       log_clear_drops <= state == DECODE && command_write && select_log_count;
       log_clear_overflow <= state == DECODE && command_write && select_irq_status && command_wdata[1];
     end

@@ -8,7 +8,7 @@
 module irt_skid_queue
   import irt_slice_pkg::*;
 #(
-  parameter int SKID_DEPTH = 12
+  parameter int SKID_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        reset_n,

@@ -1,6 +1,6 @@
 // One lookup slice: a header a cycle in, a port vector and status out
 module irt_slice #(
-  parameter int SKID_DEPTH = 12
+  parameter int SKID_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

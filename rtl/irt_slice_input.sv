@@ -185,6 +185,7 @@ module irt_slice_input
   // boundary compare and Fmt pick one at the end, so that no select waits in
   // front of the hash. The picks are written as gates, because multiplexers
   // here let synthesis share one hash behind the compare.
+
   // fold(value >> shift) bit j is the XOR of the value bits i at or above the
   // shift with (i - shift) mod 6 == j, so each address bit passes one gate
   // and an XOR tree, and the one-hot shift only steers the gates.

@@ -186,15 +186,25 @@ module irt_top (
     .readback_word (readback_word)
   );
 
+  // Header link gating
+  // A slice ends its clear two cycles before vec_link_up rises and takes its
+  // reset one cycle after vec_link_up falls, so the links are held closed
+  // here whenever the link is down.
+  logic [7:0] slice_hdr_valid;
+  logic [7:0] slice_hdr_ready;
+
+  assign slice_hdr_valid = hdr_valid & {8{vec_link_up}};
+  assign hdr_ready = slice_hdr_ready & {8{vec_link_up}};
+
   // Slices
   irt_slice u_slice0 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[0]),
+    .hdr_valid     (slice_hdr_valid[0]),
     .hdr_header    (hdr_header[0*128 +: 128]),
     .hdr_tag       (hdr_tag[0*16 +: 16]),
     .hdr_port_class(hdr_port_class[0*8 +: 8]),
-    .hdr_ready     (hdr_ready[0]),
+    .hdr_ready     (slice_hdr_ready[0]),
     .res_valid     (res_valid[0]),
     .res_ports     (res_ports[0*64 +: 64]),
     .res_tag       (res_tag[0*16 +: 16]),
@@ -217,11 +227,11 @@ module irt_top (
   irt_slice u_slice1 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[1]),
+    .hdr_valid     (slice_hdr_valid[1]),
     .hdr_header    (hdr_header[1*128 +: 128]),
     .hdr_tag       (hdr_tag[1*16 +: 16]),
     .hdr_port_class(hdr_port_class[1*8 +: 8]),
-    .hdr_ready     (hdr_ready[1]),
+    .hdr_ready     (slice_hdr_ready[1]),
     .res_valid     (res_valid[1]),
     .res_ports     (res_ports[1*64 +: 64]),
     .res_tag       (res_tag[1*16 +: 16]),
@@ -244,11 +254,11 @@ module irt_top (
   irt_slice u_slice2 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[2]),
+    .hdr_valid     (slice_hdr_valid[2]),
     .hdr_header    (hdr_header[2*128 +: 128]),
     .hdr_tag       (hdr_tag[2*16 +: 16]),
     .hdr_port_class(hdr_port_class[2*8 +: 8]),
-    .hdr_ready     (hdr_ready[2]),
+    .hdr_ready     (slice_hdr_ready[2]),
     .res_valid     (res_valid[2]),
     .res_ports     (res_ports[2*64 +: 64]),
     .res_tag       (res_tag[2*16 +: 16]),
@@ -271,11 +281,11 @@ module irt_top (
   irt_slice u_slice3 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[3]),
+    .hdr_valid     (slice_hdr_valid[3]),
     .hdr_header    (hdr_header[3*128 +: 128]),
     .hdr_tag       (hdr_tag[3*16 +: 16]),
     .hdr_port_class(hdr_port_class[3*8 +: 8]),
-    .hdr_ready     (hdr_ready[3]),
+    .hdr_ready     (slice_hdr_ready[3]),
     .res_valid     (res_valid[3]),
     .res_ports     (res_ports[3*64 +: 64]),
     .res_tag       (res_tag[3*16 +: 16]),
@@ -298,11 +308,11 @@ module irt_top (
   irt_slice u_slice4 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[4]),
+    .hdr_valid     (slice_hdr_valid[4]),
     .hdr_header    (hdr_header[4*128 +: 128]),
     .hdr_tag       (hdr_tag[4*16 +: 16]),
     .hdr_port_class(hdr_port_class[4*8 +: 8]),
-    .hdr_ready     (hdr_ready[4]),
+    .hdr_ready     (slice_hdr_ready[4]),
     .res_valid     (res_valid[4]),
     .res_ports     (res_ports[4*64 +: 64]),
     .res_tag       (res_tag[4*16 +: 16]),
@@ -325,11 +335,11 @@ module irt_top (
   irt_slice u_slice5 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[5]),
+    .hdr_valid     (slice_hdr_valid[5]),
     .hdr_header    (hdr_header[5*128 +: 128]),
     .hdr_tag       (hdr_tag[5*16 +: 16]),
     .hdr_port_class(hdr_port_class[5*8 +: 8]),
-    .hdr_ready     (hdr_ready[5]),
+    .hdr_ready     (slice_hdr_ready[5]),
     .res_valid     (res_valid[5]),
     .res_ports     (res_ports[5*64 +: 64]),
     .res_tag       (res_tag[5*16 +: 16]),
@@ -352,11 +362,11 @@ module irt_top (
   irt_slice u_slice6 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[6]),
+    .hdr_valid     (slice_hdr_valid[6]),
     .hdr_header    (hdr_header[6*128 +: 128]),
     .hdr_tag       (hdr_tag[6*16 +: 16]),
     .hdr_port_class(hdr_port_class[6*8 +: 8]),
-    .hdr_ready     (hdr_ready[6]),
+    .hdr_ready     (slice_hdr_ready[6]),
     .res_valid     (res_valid[6]),
     .res_ports     (res_ports[6*64 +: 64]),
     .res_tag       (res_tag[6*16 +: 16]),
@@ -379,11 +389,11 @@ module irt_top (
   irt_slice u_slice7 (
     .clk           (clk),
     .rst_n         (core_reset_n),
-    .hdr_valid     (hdr_valid[7]),
+    .hdr_valid     (slice_hdr_valid[7]),
     .hdr_header    (hdr_header[7*128 +: 128]),
     .hdr_tag       (hdr_tag[7*16 +: 16]),
     .hdr_port_class(hdr_port_class[7*8 +: 8]),
-    .hdr_ready     (hdr_ready[7]),
+    .hdr_ready     (slice_hdr_ready[7]),
     .res_valid     (res_valid[7]),
     .res_ports     (res_ports[7*64 +: 64]),
     .res_tag       (res_tag[7*16 +: 16]),

@@ -301,8 +301,7 @@ module irt_tb;
       report_error($sformatf("link %0d vector tag %h where header %0d with tag %h is next",
                              link, tag, entry.index, record_tag(record)));
     end else if (!result_allowed(record, entry.phase, ports, status)) begin
-      report_error($sformatf({"link %0d header %0d tag %h port/class %h header %h: ",
-                              "got ports %h status %h, expected %h %h, alternative %h %h (%s, phase %0d)"},
+      report_error($sformatf("link %0d header %0d tag %h port/class %h header %h: got ports %h status %h, expected %h %h, alternative %h %h (%s, phase %0d)",
                              link, entry.index, tag, record_port_class(record), record_header(record),
                              ports, status, record_ports(record), record_status(record),
                              record_alternative_ports(record), record_alternative_status(record),
@@ -1222,7 +1221,7 @@ module irt_tb;
     configure_scheduler(8, CREDIT_LIMIT, 1, 16);
     gap_percent = 20;
     gap_max = 3;
-    power_on("routes", 1'b0, 1'b0);
+    power_on("windows", 1'b0, 1'b0);
 
     // Reset values
     apb_read_check(REG_ID, ID_VALUE);
@@ -1275,7 +1274,7 @@ module irt_tb;
     check_registers();
     apb_read_check(REG_ID, ID_VALUE);
 
-    // Settings back to zero, then the routes setup and its traffic
+    // Settings back to zero, then the setup and its traffic
     for (address = REG_PORT_A; address < REG_PORT_A + 16'h40; address += 16'h4) apb_write(address, '0);
     for (address = REG_PART; address < REG_PART + 16'h40; address += 16'h4) apb_write(address, '0);
     for (address = REG_MC_BASE; address <= REG_WIN_GRANULE; address += 16'h4) apb_write(address, '0);

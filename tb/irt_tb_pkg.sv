@@ -5,7 +5,7 @@ package irt_tb_pkg;
 
   // Block sizes
   localparam int LINKS = 8;
-  localparam int SKID_DEPTH = 12;
+  localparam int SKID_DEPTH = 16;
   localparam int CREDIT_LIMIT = 31;
   localparam int LOG_DEPTH = 16;
   localparam int PIPELINE_LATENCY = 6;
@@ -13,7 +13,7 @@ package irt_tb_pkg;
   // Reset and timing rules
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES = 4;
-  localparam int RESET_OUTPUT_EDGE = 5;
+  localparam int RESET_OUTPUT_EDGE = 4;
   localparam int CLEAR_CYCLES = 256;
   localparam int LINK_UP_BOUND = 270;
   localparam int READBACK_BOUND = 12;
