@@ -46,6 +46,7 @@
     "data": [
       "tests/cases"
     ],
+    "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=routes",
