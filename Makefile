@@ -7,6 +7,12 @@ PYTHON_EXE ?= python3
 
 include flow/slice/slice.mk
 -include flow/top/top.mk
+include flow/handoff.mk
+
+# Landing checks
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
 
 .PHONY: help
 help:

@@ -22,23 +22,29 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The slice's abstract is judged as a typical-only view, so its instances
+# take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */irt_slice]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */irt_slice]
 set_max_transition 100 [current_design]
 
 # Drivers and loads
+set header_inputs [get_ports {hdr_valid[*] hdr_header[*] hdr_tag[*] hdr_port_class[*]}]
+set result_outputs [get_ports {vec_valid[*] vec_ports[*] vec_tag[*] vec_status[*] vec_link_up}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
 # Header links
 set core [at_mean_arrival clk]
-set header_inputs [get_ports {hdr_valid[*] hdr_header[*] hdr_tag[*] hdr_port_class[*]}]
 set_input_delay {*}$core -max 350 $header_inputs
 set_input_delay {*}$core -min 0 $header_inputs
 set_output_delay {*}$core -max 350 [get_ports {hdr_ready[*]}]
 set_output_delay {*}$core -min 0 [get_ports {hdr_ready[*]}]
 
 # Result links
-set result_outputs [get_ports {vec_valid[*] vec_ports[*] vec_tag[*] vec_status[*] vec_link_up}]
 set_output_delay {*}$core -max 500 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 set_input_delay {*}$core -max 500 [get_ports {vec_credit[*]}]
@@ -46,18 +52,30 @@ set_input_delay {*}$core -min 0 [get_ports {vec_credit[*]}]
 
 # APB
 set apb [at_mean_arrival pclk]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan ports
-# The chains carry no data in functional mode, where scan_en is low, and
-# they are timed in the shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains carry no data in functional mode. Their ports get a nominal
+# 50 ps, which only keeps every port and slice scan pin constrained, and
+# leaves a far slice's scan_out its own 350 ps and about 550 ps of wire.
+# Chain 35 shifts on pclk, the others on clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 50 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 50 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb -max 50 [get_ports {scan_in[35]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb -max 50 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
 # Resets
 # rst_n and presetn are asynchronous at the pins and pass two-flop

@@ -22,6 +22,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The slice's abstract is judged as a typical-only view, so its instances
+# take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */irt_slice]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */irt_slice]
 set_max_transition 100 [current_design]
 
 # Drivers and loads
@@ -33,18 +37,24 @@ set_load 4 [all_outputs]
 # Chains 0 to 34 shift on clk and chain 35 on pclk.
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
-set core_scan_inputs [get_ports -regexp {scan_en|scan_in\[([12]?[0-9]|3[0-4])\]}]
-set core_scan_outputs [get_ports -regexp {scan_out\[([12]?[0-9]|3[0-4])\]}]
-set_input_delay {*}$core -max 4000 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 4000 $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
+set core_scan_inputs scan_en
+set core_scan_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 4000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 4000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[35]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 
-# Functional ports, at their functional budgets
+# Functional ports
+# They carry no data while the chains shift, and keep their functional
+# budgets so that every port stays constrained.
 set header_inputs [get_ports {hdr_valid[*] hdr_header[*] hdr_tag[*] hdr_port_class[*]}]
 set_input_delay {*}$core -max 350 $header_inputs
 set_input_delay {*}$core -min 0 $header_inputs

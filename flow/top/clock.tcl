@@ -13,17 +13,18 @@ set row_channel [expr { $pitch - $slice_height }]
 set trunk_x [expr { ([dict get $geometry west_x] + $slice_width + $half_width) / 2 }]
 set west_branch_x [expr { $trunk_x - $slice_width / 4 }]
 set east_branch_x [expr { $trunk_x + $slice_width / 4 }]
-set buffer BUFx12f_ASAP7_75t_R
+set buffer BUFx12f_ASAP7_75t_L
 set clock_net [[$block findBTerm clk] getNet]
 
-proc at { x y } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
-}
-
+# New buffer on clk driving the given loads; its input pin. insert_buffer
+# adds a number to the names that it is given. The tree builder skips a net
+# whose driver it takes for one of its own buffers (CTS-0105), so the trunk's
+# buffers are marked as netlist cells.
 proc clock_buffer { name loads location } {
-  insert_buffer -buffer_cell $::clock_buffer_cell -net $::clock_net_name \
-    -load_pins $loads -location $location -buffer_name $name -net_name $name
+  set inst [insert_buffer -buffer_cell $::clock_buffer_cell -net $::clock_net_name \
+    -load_pins $loads -location $location -buffer_name $name -net_name $name]
+  set name [get_full_name $inst]
+  [[ord::get_db_block] findInst $name] setSourceType NETLIST
   return $name/A
 }
 
@@ -58,7 +59,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
       }
     }
     if { [llength $pins] } {
-      dict lappend branches $pair [clock_buffer clk_pair${pair}_$side $pins [at $x $y]]
+      dict lappend branches $pair [clock_buffer clk_pair${pair}_$side $pins [top_microns [list $x $y] $dbu]]
     }
   }
 }
@@ -67,7 +68,7 @@ for {set pair 0} {$pair < 3} {incr pair} {
 set hub [dict get $geometry hub]
 set hub_x [expr { ([lindex $hub 0] + [lindex $hub 2]) / 2 }]
 set hub_y [expr { ([lindex $hub 1] + [lindex $hub 3]) / 2 }]
-set hub_tap [clock_buffer clk_hub $top_sinks [at $hub_x $hub_y]]
+set hub_tap [clock_buffer clk_hub $top_sinks [top_microns [list $hub_x $hub_y] $dbu]]
 
 # Trunk
 # Up and down the central channel from the inner corner, with one stage on
@@ -75,17 +76,18 @@ set hub_tap [clock_buffer clk_hub $top_sinks [at $hub_x $hub_y]]
 # the clk pin.
 set corner_y [expr { 3 * $pitch + $row_channel / 2 }]
 set down [clock_buffer clk_trunk_down [dict get $branches 0] \
-  [at $trunk_x [expr { 2 * $pitch + $row_channel / 2 }]]]
-set middle [clock_buffer clk_trunk_middle [dict get $branches 1] [at $trunk_x $corner_y]]
+  [top_microns [list $trunk_x [expr { 2 * $pitch + $row_channel / 2 }]] $dbu]]
+set middle [clock_buffer clk_trunk_middle [dict get $branches 1] [top_microns [list $trunk_x $corner_y] $dbu]]
 set up [clock_buffer clk_trunk_up [dict get $branches 2] \
-  [at $trunk_x [expr { 4 * $pitch + $row_channel / 2 }]]]
-set to_hub [clock_buffer clk_trunk_hub $hub_tap [at [expr { $trunk_x + 2000 }] $corner_y]]
-set corner [clock_buffer clk_trunk_corner [list $down $middle $up $to_hub] [at $trunk_x $corner_y]]
-set riser [clock_buffer clk_trunk_riser $corner [at $trunk_x [expr { 3 * $pitch / 2 }]]]
-clock_buffer clk_trunk_root $riser [at $trunk_x [expr { $row_channel / 2 }]]
+  [top_microns [list $trunk_x [expr { 4 * $pitch + $row_channel / 2 }]] $dbu]]
+set to_hub [clock_buffer clk_trunk_hub $hub_tap [top_microns [list [expr { $trunk_x + 2000 }] $corner_y] $dbu]]
+set corner [clock_buffer clk_trunk_corner [list $down $middle $up $to_hub] [top_microns [list $trunk_x $corner_y] $dbu]]
+set riser [clock_buffer clk_trunk_riser $corner [top_microns [list $trunk_x [expr { 3 * $pitch / 2 }]] $dbu]]
+clock_buffer clk_trunk_root $riser [top_microns [list $trunk_x [expr { $row_channel / 2 }]] $dbu]
 
 # Tree below the hub tap and behind its clock gates
-set tree_nets clk_hub
+set hub_inst [[ord::get_db_block] findInst [file dirname $hub_tap]]
+set tree_nets [[[$hub_inst findITerm Y] getNet] getName]
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set net [[$inst findITerm GCLK] getNet]
@@ -94,4 +96,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets]
+# The tree builder splits -clk_nets at spaces and takes the names as they
+# stand in the database, escaped brackets included, so they are joined
+# rather than passed as a Tcl list.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets]

@@ -29,6 +29,11 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
 # Wire estimates
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
+# Cells
+# LVT first, so that flops and clock buffers are LVT, with RVT beside it.
+# The top's paths are mostly repeated wire, and SLVT stays out of the top.
+export ASAP7_USE_VT = LVT RVT
+
 # Synthesis
 # The stock adder map builds the log's drop counter as a ripple of half
 # adders, about 1.5 ns long, so adders are left to ABC's delay mapping.
@@ -48,7 +53,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/hub.tcl
 export PLACE_DENSITY = 0.55
 
 # Clock tree

@@ -23,5 +23,7 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Slices
-define_pdn_grid -macro -cells irt_slice -name slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+source [file join [file dirname [info script]] geometry.tcl]
+define_pdn_grid -macro -cells [[top_slice_master] getName] -name slice -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}

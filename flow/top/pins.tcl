@@ -1,17 +1,14 @@
-# Top pins: headers west, results east below the notch, APB, scan, clocks
-# and resets south, nothing on the notch edges
+# Top pins, on the west, east and south edges
 
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
 set geometry [top_geometry]
 set dbu [dict get $geometry dbu]
-set pitch [dict get $geometry row_pitch]
 set half_width [dict get $geometry half_width]
 set half_height [dict get $geometry half_height]
 set width [dict get $geometry width]
 set slice_width [dict get $geometry slice_width]
-set slice_height [dict get $geometry slice_height]
 set ::pin_used {}
 
 # Free track coordinates of a layer along one edge
@@ -118,6 +115,17 @@ proc link_bits { link fields edge } {
 
 set ::pin_die_width [expr { double($width) / $dbu }]
 set slots [top_slots]
+
+# Placed box of the slice in a slot, as the slices sit a little off their
+# nominal slots to put their pins on tracks
+proc slot_box { slots column row } {
+  dict for {name slot} $slots {
+    if { [lrange $slot 0 1] eq [list $column $row] } {
+      set box [[[ord::get_db_block] findInst $name] getBBox]
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 set header_fields {
   hdr_valid hdr_valid 1 hdr_header hdr_header 128 hdr_tag hdr_tag 16
   hdr_port_class hdr_port_class 8 hdr_ready hdr_ready 1
@@ -142,8 +150,8 @@ for {set link 0} {$link < 8} {incr link} {
 # strip and the one in r1 along the channel between r1 and r2. These need
 # two layers, because one channel is narrower than a slice's header pins.
 foreach {link lo hi} [list \
-  6 200 [expr { $pitch - $slice_height }] \
-  7 [expr { 2 * $pitch }] [expr { 3 * $pitch - $slice_height }]] {
+  6 200 [lindex [slot_box $slots west 0] 1] \
+  7 [lindex [slot_box $slots west 1] 3] [lindex [slot_box $slots west 2] 1]] {
   set names {}
   foreach bit [link_bits $link $header_fields west] {
     lappend names [lindex $bit 0]
@@ -160,7 +168,7 @@ foreach link {6 7} {
 
 # East edge below the notch: results of the west column, one group a slice
 # from r0 upwards, beside the hub where their buses turn east
-set lo [expr { 2 * $pitch }]
+set lo [lindex [slot_box $slots east 1] 3]
 set hi [expr { $half_height - 2000 }]
 set group [expr { ($hi - $lo) / 6 }]
 for {set link 0} {$link < 6} {incr link} {

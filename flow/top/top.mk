@@ -28,7 +28,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS = $(TOP_WORK)/results/asap7/irt_top/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-early check-top-floorplan
+.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-early check-top-floorplan
 
 top-views:
 	@test -f "$(SLICE_LEF)" || { echo "irt_top: no slice LEF ($(SLICE_READY))"; exit 1; }
@@ -43,13 +43,18 @@ top-floorplan: top-views
 
 top-place: top-views
 	$(TOP_ORFS) place
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/report.tcl RUN_LOG_NAME_STEM=3_report run
+	$(MAKE) -f $(TOP_DIR)/top.mk top-report top-image
 
+# Slow-corner timing and slice port arrivals of the placed top
 top-report: top-views
 	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/report.tcl RUN_LOG_NAME_STEM=3_report run
 
+top-image:
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(TOP_WORK)/irt_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(TOP_DIR)/image.tcl
+
 top-early:
-	cd $(TOP_REPO) && signoff run signoff/irt_top.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
+	cd $(TOP_REPO) && signoff run signoff/irt_top.toml -j $(TOP_THREADS) --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
 
 check-top-floorplan:
 	openroad -python -exit $(TOP_REPO)/scripts/check_top_floorplan.py \

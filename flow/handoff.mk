@@ -1,0 +1,20 @@
+# Slice abstract for the top, and the top's early sign-off on its netlist
+
+SLICE_ABSTRACT_SOURCE ?= 3_3_place_gp
+SLICE_ABSTRACT_FILE = $(CURDIR)/build/handoff/slice_abstract_ready
+
+# One corner per session, because with both loaded the fast view takes the
+# slow clock-to-output and hides hold at the top
+.PHONY: slice-abstract top-early-synth
+slice-abstract:
+	for corner in slow fast; do \
+	  $(SLICE_ORFS) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	mkdir -p $(dir $(SLICE_ABSTRACT_FILE))
+	printf 'lef = "%s"\nslow_lib = "%s"\nfast_lib = "%s"\nsource = "%s"\n' \
+	  $(SLICE_RESULTS)/irt_slice.lef $(SLICE_RESULTS)/irt_slice_slow.lib $(SLICE_RESULTS)/irt_slice_fast.lib \
+	  $(SLICE_ABSTRACT_SOURCE) > $(SLICE_ABSTRACT_FILE)
+
+top-early-synth: slice-abstract
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/irt_top.toml -j 4 --early build/top/results/asap7/irt_top/base/1_2_yosys.v --out build/top/early_synth

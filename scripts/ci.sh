@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Landing checks, in two parallel streams: function (six threads) and the
+# slice flow through global placement (eight threads)
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "ok    $name ($((SECONDS - start)) s)"
+    return 0
+  fi
+  echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+  tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  return 1
+}
+
+# A stream runs its steps in order and stops at the first failure, since
+# later steps read what earlier ones built
+stream() {
+  local result=$1
+  shift
+  local name
+  : > "$result"
+  for name in "$@"; do
+    if step "$name" "ci_$name"; then
+      echo "pass $name" >> "$result"
+    else
+      echo "fail $name" >> "$result"
+      return
+    fi
+  done
+}
+
+ci_model() {
+  python3 model/gen_cases.py --check && python3 -m pytest model -q
+}
+
+ci_top_function() {
+  signoff run signoff/irt_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/irt_top.function
+}
+
+ci_slice_function() {
+  signoff run signoff/irt_slice.toml --only lock,design,bench -j 6 --out build/signoff/irt_slice.function
+}
+
+ci_slice_gpl() {
+  make slice-gpl
+}
+
+ci_slice_floorplan_check() {
+  make check-floorplan && make check-floorplan-wrong
+}
+
+ci_slice_early() {
+  make slice-early
+}
+
+ci_top_early() {
+  make top-early-synth
+}
+
+stream "$logs/function.result" model top_function slice_function &
+stream "$logs/flow.result" slice_gpl slice_floorplan_check slice_early top_early &
+wait
+
+expected=(model top_function slice_function slice_gpl slice_floorplan_check slice_early top_early)
+for name in "${expected[@]}"; do
+  if grep -qx "pass $name" "$logs"/*.result; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
+
+[ ${#failures[@]} -eq 0 ] || echo "failed or not reached: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
