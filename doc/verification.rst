@@ -77,7 +77,7 @@ spread evenly over the eight links, and tags are unique on each link.
    * - ``routes``
      - 415
      - none
-     - A station of four partitions, with upstream and downstream ports in
+     - A station of four partitions (``PART`` 7 and 11 are also written), with upstream and downstream ports in
        both domains and mixed ACS controls. Every status code occurs at least
        eight times, and every status that a route kind can give occurs at
        least twice for that kind (memory read and write in 3DW and 4DW,
@@ -109,9 +109,12 @@ spread evenly over the eight links, and tags are unique on each link.
    * - ``settings``
      - 400
      - 12
-     - The routes station, with writes of ``PORT_A`` (ACS controls,
-       partition, domain and upstream flag), ``PORT_B``, ``PART``,
-       ``MC_CTRL`` (multicast disabled) and ``WIN_GRANULE``.
+     - The routes station with three more domain 0 windows above 4 GB,
+       with writes of ``PORT_A`` (ACS controls, partition, domain and
+       upstream flag, with ports 2 and 4 moving to partitions 11 and 7),
+       ``PORT_B``, ``PART``, ``MC_CTRL`` (multicast disabled),
+       ``WIN_BOUNDARY`` and ``WIN_GRANULE``. 4DW requests into the windows
+       above 4 GB are sent from ports 0 and 7 on every link.
    * - ``tables``
      - 400
      - 216
@@ -203,7 +206,13 @@ state and cuts the setup time by about three quarters.
      - own
      - Every record before the mid-traffic writes (expected result), then
        random records while the writes are made (either result), then every
-       record again (alternative result). In ``tables`` each written row is
+       record again (alternative result). In ``settings`` every link also
+       carries misses and implicit messages from the two ports that move to
+       partitions 7 and 11, and 4DW requests to three domain 0 windows above
+       4 GB whose bases set every address bit from 32 up. A
+       ``WIN_BOUNDARY`` write of ``0xC000_0000`` brings those windows below
+       the boundary under a ``GRAN_LO`` of 5, so each slice shows its own
+       copy of ``PART`` and its own hash of the high address bits. In ``tables`` each written row is
        read back right after its write, the rows are read back again on
        rotating slices, and three read-backs are made at full rate right
        after a credit pause, with 12 headers outstanding on the slice read.
@@ -245,8 +254,10 @@ state and cuts the setup time by about three quarters.
      - ``presetn`` of the minimum length asserted in each cycle of five kinds
        of transfer (staging write, settings write, table write, read-back, ID
        read), each followed by an access in the first ``pclk`` cycle after
-       the reset. ``apb_irq`` is low at the end of the reset and follows the
-       log again afterwards. Traffic runs throughout.
+       the reset. ``apb_irq`` is low from the third ``pclk`` edge after
+       ``presetn`` falls, because the reset passes two synchronizer flops and
+       then clears the ``pclk`` registers at the next edge. It follows the log
+       again afterwards. Traffic runs throughout.
    * - ``reset_both``
      - ``windows``
      - Both resets at their minimum lengths, together and overlapping in both

@@ -330,12 +330,24 @@ def evaluate(states: list[irt.Station], header: int,
     return Case(header, port_class, first, last if last != first else None)
 
 
-def place(cases: list[Case], rng: random.Random) -> list[Case]:
-    """Spread the cases over the links and give each a tag unique on its link."""
+def place(cases: list[Case], rng: random.Random,
+          fixed: list[Case] | None = None) -> list[Case]:
+    """Spread the cases over the links and give each a tag unique on its link.
+
+    Cases in fixed keep the link they were given, and the others fill up the
+    links around them.
+    """
     cases = list(cases)
     rng.shuffle(cases)
+    load = Counter(case.link for case in fixed or [])
     for index, case in enumerate(cases):
         case.link = index % LINKS
+        if fixed:
+            case.link = min(range(LINKS), key=lambda link: load[link])
+            load[case.link] += 1
+    if fixed:
+        cases += fixed
+        rng.shuffle(cases)
     for link in range(LINKS):
         on_link = [case for case in cases if case.link == link]
         for case, tag in zip(on_link, rng.sample(range(1 << 16), len(on_link))):
@@ -375,7 +387,7 @@ def routes_station() -> irt.Station:
     bus_ranges = [(0x00, 0x3F), (0x10, 0x1F), (0x20, 0x2F), (0x80, 0x8F),
                   (0x40, 0xFF), (0x50, 0x5F), (0x60, 0x6F), (0xA0, 0xAF)]
     station = new_station(
-        ports, bus_ranges, {0: 4, 1: 20, 2: 44, 3: 52, 15: 60},
+        ports, bus_ranges, {0: 4, 1: 20, 2: 44, 3: 52, 7: 57, 11: 59, 15: 60},
         boundary=0x1000, granule=irt.win_granule(2, 8),
         mc_base=0x40000, mc_control=irt.mc_ctrl(True, 0, 1, 16))
 
@@ -742,9 +754,59 @@ def mixed_cases(states: list[irt.Station], rng: random.Random, total: int,
     return changed + unchanged[:total - len(changed)]
 
 
+# Domain 0 windows of partition 3 high above 4 GB, whose bases set every
+# address bit from 32 up. They are stored for the granules after the settings
+# writes, when they lie below the new boundary.
+HIGH_WINDOWS = [Window(0, base, 8, 54 + index, 3)
+                for index, base in enumerate([0x55555000, 0xAAAAA000,
+                                              0xBFFFF000])]
+SETTINGS_BOUNDARY = 0xC0000000
+SETTINGS_GRANULE = irt.win_granule(5, 9)
+
+
+def settings_station() -> irt.Station:
+    station = routes_station()
+    boundary, granule = station.win_boundary, station.win_granule
+    station.win_boundary, station.win_granule = SETTINGS_BOUNDARY, SETTINGS_GRANULE
+    install(station, HIGH_WINDOWS)
+    station.win_boundary, station.win_granule = boundary, granule
+    return station
+
+
+def settings_probes(states: list[irt.Station],
+                    rng: random.Random) -> list[Case]:
+    """Headers on every link that show the moved partitions and the new hash."""
+    traffic = Traffic(states[0], rng)
+    probes = []
+    for link in range(LINKS):
+        requests = []
+        # Ports 2 and 4 move to partitions 11 and 7, so their misses and
+        # implicit messages go to the upstream port of the new partition
+        for port in (2, 4):
+            requests.append((port, "mrd", rng.randrange(0x100, 0x200) * MB))
+            requests.append((port, "msg000", 0))
+        # Below the new boundary the 4DW hash takes GRAN_LO
+        for window in HIGH_WINDOWS:
+            address = traffic.window_address(window)
+            requests.append((0, "mrd", address))
+            requests.append((7, rng.choice(["mrd", "mwr"]), address))
+        for port, kind, address in requests:
+            requester = traffic.requester(port)
+            if port == 7:
+                requester = (0xA8 + rng.randrange(8)) << 8 | rng.randrange(256)
+            header = traffic.build(kind, requester, address=address)
+            case = evaluate(states, header, irt.port_class(port, rng.randrange(6)))
+            if case is None or case.alternative is None:
+                raise ValueError(f"settings probe from port {port} at {address:#x} "
+                                 "does not change once")
+            case.link = link
+            probes.append(case)
+    return probes
+
+
 def settings_set() -> CaseSet:
     rng = random.Random(5001)
-    setup = routes_station().apb_writes()
+    setup = settings_station().apb_writes()
     station = replayed(setup)
 
     def edit(port, **fields):
@@ -752,22 +814,24 @@ def settings_set() -> CaseSet:
         return irt.port_a_addr(port), settings.register_a()
 
     mid = [
+        edit(2, uf=False, tb=True, partition=11),
+        edit(4, upstream=False, partition=7),
         edit(1, rr=False, ec=False),
         edit(5, partition=2),
         (irt.port_b_addr(3), irt.port_b(0x88, 0x9F)),
         (irt.part_addr(0), 24),
         (irt.REG_MC_CTRL, irt.mc_ctrl(False, 0, 1, 16)),
-        (irt.REG_WIN_GRANULE, irt.win_granule(2, 9)),
+        (irt.REG_WIN_GRANULE, SETTINGS_GRANULE),
+        (irt.REG_WIN_BOUNDARY, SETTINGS_BOUNDARY),
         edit(6, domain=0, cr=True, ec=True),
-        edit(2, uf=False, tb=True),
         edit(0, ec=False),
         (irt.part_addr(2), 45),
-        edit(4, upstream=False),
         (irt.port_b_addr(7), irt.port_b(0xA8, 0xBF)),
     ]
     states = prefix_states(station, mid)
-    cases = mixed_cases(states, rng, 400, 15000)
-    return CaseSet("settings", setup, place(cases, rng), mid)
+    probes = settings_probes(states, rng)
+    cases = mixed_cases(states, rng, 400 - len(probes), 15000)
+    return CaseSet("settings", setup, place(cases, rng, probes), mid)
 
 
 def tables_set() -> CaseSet:

@@ -1,6 +1,7 @@
 // Behavioral model of the fakeregfile_64x64 macro, with the LEF's pins
 // Both ports are meant to share one clock. A read and a write of the same row
-// at one edge make rdata_out unknown and fail the assertion.
+// at one edge make rdata_out unknown; the slice asserts that this never
+// happens once it is out of reset.
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -32,11 +33,6 @@ module fakeregfile_64x64 (
       rdata_out <= memory[raddr_in];
     else
       rdata_out <= 'x;
-  end
-
-  always @(posedge rclk) begin
-    assert (!collision)
-    else $error("fakeregfile_64x64: read and write of row %0d at one edge", raddr_in);
   end
 
 endmodule

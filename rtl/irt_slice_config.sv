@@ -288,4 +288,13 @@ module irt_slice_config
     end
   end
 
+  // Group table port collision
+  // The register file gives unknown data when a read and a write of one row
+  // share an edge. Group writes take the command bubble, so out of reset the
+  // two ports never meet on a row.
+  always @(posedge clk) begin
+    if (reset_n)
+      assert (!(group_read_enable && group_write_enable && group_read_address == group_write_address));
+  end
+
 endmodule

@@ -1488,7 +1488,12 @@ module irt_tb;
           begin
             wait_until(fall_time);
             assert_apb_reset();
-            #(APB_RESET_CYCLES * PCLK_PERIOD - 0.1);
+            // Two synchronizer flops, then the synchronous reset of the pclk registers
+            repeat (APB_RESET_EDGES) @(posedge pclk);
+            #(APB_SAMPLE_DELAY);
+            if (apb_irq !== 1'b0)
+              report_error($sformatf("apb_irq high %0d pclk edges into an APB reset", APB_RESET_EDGES));
+            wait_until(fall_time + APB_RESET_CYCLES * PCLK_PERIOD - 0.1);
             if (apb_irq !== 1'b0) report_error("apb_irq high at the end of an APB reset");
             #(0.1);
             release_apb_reset();
