@@ -278,7 +278,7 @@ gated registers see a clock edge while they are held in reset.
 Slice floorplan and constraints
 -------------------------------
 
-The slice is a rectangle of 172.0 by 57.24 um, routed on M2 to M6, with its
+The slice is a rectangle of 178.0 by 57.24 um, routed on M2 to M6, with its
 supply pins on M6. Its five SRAMs stand upright along the north edge of the
 core, and the logic fills the channels between their pin edges and a strip
 along the south edge. Headers enter on the west edge, results and the credit
@@ -290,12 +290,10 @@ Size
 
 We size the core for 52% utilization, counting standard cells, taps and SRAMs
 over the core area. The first synthesis of the slice (``SKID_DEPTH`` 12) gave
-12,508 standard cells. Since then the RTL has been fixed, and synthesis now
-keeps to whole-drive LVT and RVT cells (see Synthesis and repair below). That
-gives 13,314 cells of 1,772 um2 with 2,565 flops, and the size below is
-derived from it.
-This is about half of the 24,000 cells that the plan expected, so the slice
-is narrower than the plan's first guess of 180 by 60 um.
+12,508 standard cells, about half of the 24,000 that the plan expected, so the
+queue went to 16 entries. With that depth and whole-drive LVT and RVT cells
+(see Synthesis and repair below), synthesis gives 14,019 cells of 1,916 um2
+with 2,925 flops, and the size below is derived from it.
 
 .. list-table::
    :header-rows: 1
@@ -304,35 +302,32 @@ is narrower than the plan's first guess of 180 by 60 um.
      - Area (um2)
      - Basis
    * - Logic from synthesis
-     - 1,772
-     - 13,314 cells
+     - 1,916
+     - 14,019 cells
    * - Scan flops
-     - 187
-     - 2,565 flops, SDFHx1 is 0.073 um2 larger than DFFHQNx1
+     - 213
+     - 2,925 flops, SDFHx1 is 0.073 um2 larger than DFFHQNx1
    * - Taps and end caps
      - 53
-     - 1,811 cells of 0.029 um2
+     - 1,832 cells of 0.029 um2
    * - SRAMs
      - 2,854
      - LEF sizes: 1,556 + 2 x 351 + 361 + 234
    * - Total
-     - 4,866
+     - 5,036
      -
    * - Core at 52%
-     - 9,357
+     - 9,685
      -
 
 The height follows from the window table. The 64x256 macro is 46.8 um tall,
 and below it we keep a 2 um keep-out and a strip of about 6 um of rows for the
 configuration bus that comes up from the south edge. That gives a core height
-of 55.08 um (204 rows of 0.27 um). The core width is then 169.9 um, which is
-169.884 um in whole sites (3,146). The die adds 1.08 um on every side for
-pin access, so the slice is 172.044 by 57.24 um. The floorplan measures 52% at
-the floorplan and 54% after placement, when the port buffers and the repair
-buffers are in.
-
-The top's outline shrinks with the slice. With a 5 um west strip and 10 um
-channels, W = 2(5 + 172.0 + 10) = 374 um.
+of 55.08 um (204 rows of 0.27 um). The core width is then 175.8 um, which is
+175.878 um in whole sites (3,257). The die adds 1.08 um on every side for pin
+access, so the slice is 178.038 by 57.24 um, close to the plan's first guess
+of 180 by 60 um. The placed slice measures 55%, with the port buffers and
+the repair buffers in.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -395,11 +390,13 @@ on tracks.
      - 12
      - Bus row registers
    * - East band
-     - 41
+     - 47
      - Skid queue, output registers and credit counter
 
-Every macro has a 2 um keep-out on all sides, in which the rows are cut, so
-that the router can escape the pin edges and no cell abuts a macro.
+Every macro has a 2 um keep-out on all sides, so that the router can escape
+the pin edges and no cell abuts a macro. The rows are cut there, and a
+placement blockage covers it too, because global placement does not see cut
+rows.
 
 Pins
 ~~~~
@@ -460,8 +457,8 @@ groups of equal length, one for each quarter of the slice, and chain ``j``
 runs from ``scan_in[j]`` to ``scan_out[j]`` through group ``j``. Inside a
 group the chain climbs and descends vertical stripes of about 6 um in turn, so
 it starts and ends near the south edge. SDFH has only a QN output, so the
-data inverts at every flop of a chain. With 2,565 flops a chain holds 641 or
-642 flops.
+data inverts at every flop of a chain. With 2,925 flops a chain holds 731 or
+732 flops.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -570,17 +567,381 @@ derate early and late, and the SRAMs, which have only a typical view, take
 Synthesis and repair
 ~~~~~~~~~~~~~~~~~~~~
 
-Synthesis maps to whole-drive LVT and RVT cells, with flops and clock cells in
-LVT. With all three Vt flavours, ABC's delay mapping put 29% of the cells in
-SLVT, over the quarter that the requirements allow. With the fractional
-drives, repair after global placement found 1,656 nets above 75 ps of slew at
-the slow corner and threaded chains of up to 20 buffers through them, against
-1,074 nets with whole drives. Repair
-may still use SLVT and the smaller drives where a path needs them. The delay
-cells (HB) are kept for hold repair after the clock tree, and are barred from
-slew and wire repair, where they would add about 50 ps a stage.
+Synthesis and the repair before the clock tree use whole-drive LVT and RVT
+cells, with flops and clock cells in LVT. With all three Vt flavours, ABC's
+delay mapping put 29% of the cells in SLVT, over the quarter that the
+requirements allow. With the fractional drives, repair after global placement
+found 1,656 nets above 75 ps of slew at the slow corner, against 1,074 with
+whole drives. The repair after the clock tree frees SLVT and the delay cells
+(HB) for setup and hold.
+
+Slew repair inserts buffers along the Steiner tree of a net, so a row of loads
+gets a chain of buffers rather than a tree. On the select of the queue's
+output register that made 30 stages and 1.2 ns, so a setup repair follows the
+slew repair at placement and rebuilds such nets.
 
 The flow repairs toward the ECO revision from the start. Repair of slew uses a
 25% margin, so signal nets are repaired to 75 ps. Hold is repaired with a
 15 ps margin, which covers the 5 ps step to a 10 ps uncertainty and the 4 to
 6 ps by which hold inside a block reads worse in flat timing.
+
+Top floorplan and constraints
+-----------------------------
+
+The top is an L. Its bounding box is W by H, and the northeast quarter (W/2 by
+H/2) is left to the station's replay buffer. Nine slots of one slice's size
+(w by h) fill the L in two columns: six slices in the west column, and two
+slices and the hub in the southeast column. The top's own cells sit in the
+strips along the die edges, in the channels between the slots and in the hub
+slot. Every size below follows from w and h, which the flow reads from the
+slice's LEF, so a new slice abstract moves the whole floorplan with it.
+
+Slots
+~~~~~
+
+Rows are counted from the south, r0 to r5. Each pair of rows faces one
+channel with its service edges, so that one copy of the configuration bus,
+clock branch and scan wiring serves both rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Instance
+     - Orientation
+     - Service edge faces
+   * - West r0, r2, r4
+     - ``u_slice0``, ``u_slice2``, ``u_slice4``
+     - MX
+     - North, the channel above
+   * - West r1, r3, r5
+     - ``u_slice1``, ``u_slice3``, ``u_slice5``
+     - R0
+     - South, the channel below
+   * - Southeast r0
+     - ``u_slice6``
+     - MX
+     - North
+   * - Southeast r1
+     - ``u_slice7``
+     - R0
+     - South
+   * - Southeast r2
+     - Hub
+     -
+     -
+
+Links 0 to 5 take the west column in row order, so that the header pins of
+link i lie level with slice i and every west header route is a few microns
+long. Links 6 and 7 take the southeast column, next to the east edge, so that
+their results reach the east strip directly. The links are alike at the
+interface, so this choice changes only the routes.
+
+Sizes
+~~~~~
+
+The west strip (m) holds the port buffers of the west headers. The central
+channel (c) separates the columns, and the notch's west edge lies on its east
+side, at W/2 = m + w + c. The east strip is therefore m + c wide and holds the
+output and credit registers.
+
+Rows have a pitch P of one slice height and one row channel. The hub's north
+edge lies on the notch's south edge and nothing lies north of r5, so
+H/2 = s + 3h + 2(P - h) and H = s + 6h + 5(P - h), where s is the south strip.
+Both hold only when s = P - h, so the south strip is as wide as a row channel,
+H = 6P and the notch starts at 3P.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+     - Value for the current slice (um)
+   * - Slice, w by h
+     - From the slice's LEF
+     - 165.996 by 57.24
+   * - West strip, m
+     - 5.4, at least 5
+     - 5.376
+   * - Central channel, c
+     - W/2 - m - w, with W/2 rounded up to the 0.054 um site grid from
+       m + w + 9.72
+     - 9.732
+   * - East strip
+     - m + c
+     - 15.132
+   * - Row pitch, P
+     - h + 9.45, rounded up to whole rows of 0.27 um
+     - 66.69
+   * - Row channels and south strip
+     - P - h
+     - 9.408 to 9.48
+   * - Die, W by H
+     - 2 (m + w + c) by 6P
+     - 362.232 by 400.14
+   * - Core
+     - The die's outline, 0.54 um inside each edge
+     - 108,100 um2, slices included
+
+The row channel starts from 9.45 um rather than 10, because rounding the pitch
+to whole rows can add up to 0.27 um. Each slice then moves down and to the
+left by less than one 48 nm track, so that its M4 and M5 pins lie on the
+top's tracks in either orientation, and the placed values in the table are
+measured after that move. The slices in r5 reach the die's north edge, outside
+the core, so the script sets their places directly rather than through
+``place_macro``. Rows under the slices are cut with a 1.08 um margin.
+
+The L covers 108,700 um2, of which the slices take 76,000. The remaining
+32,700 um2 hold the top's 19,900 cells after placement (2,580 um2,
+repeaters included) and 8,100 taps and end caps, so the top's cells fill
+about 8% of their area and the channels are sized by routing, not by area. The hub
+slot alone is 9,500 um2.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placement
+   * - West
+     - Headers of ``u_slice0`` to ``u_slice5``
+     - Level with each slice's own header pins, on M4, so that the route is
+       straight
+   * - West
+     - Headers of ``u_slice6``
+     - Beside the south strip, which leads along r0 to the slice, on M4 and
+       M6
+   * - West
+     - Headers of ``u_slice7``
+     - Beside the channel between r1 and r2, on M4 and M6
+   * - East, below the notch
+     - Results and credit of ``u_slice6`` and ``u_slice7``
+     - Level with each slice's result pins, on M4
+   * - East, below the notch
+     - Results and credit of ``u_slice0`` to ``u_slice5``, then
+       ``vec_link_up``
+     - Six groups in link order, from the top of r1 to 2 um below the notch,
+       on M4
+   * - South
+     - ``clk``
+     - Below the middle of the central channel, on M5
+   * - South
+     - ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` by chain,
+       ``pclk``, ``presetn``, APB inputs, APB outputs
+     - In that order under the southeast column, on M5
+   * - North edge and notch edges
+     - None
+     -
+
+The headers of a southeast slice (154 pins) do not fit on one layer in the
+mouth of a 9.4 um channel at two tracks a pin, so they alternate between M4
+and M6. The south strip leads ``u_slice6``'s headers along r0 rather than a
+row channel, because it is free west of the southeast column and 70 um
+shorter than the way through the channel between r1 and r2.
+
+Power grid
+~~~~~~~~~~
+
+The top's cells have M1 and M2 rails, M5 straps (0.12 um, pairs every
+4.32 um) and M6 straps (0.288 um, pairs every 4.32 um), all cut around the
+slices. M7 straps, 0.544 um wide with VDD and VSS alternating every 5.4 um,
+run over the whole L and are the top's supply pins. They meet the slices' M6
+supply pins, which run every 5.4 um, through via arrays, so the IR drop
+budget of 1% at the top covers only the M7 straps and those vias. The M6 to
+M7 arrays use a 78 nm cut pitch, because V6 cuts at the default pitch stand
+34 nm apart and the layout deck asks for 45 nm.
+
+Signals route on M2 to M7, with M1 for cell pins only. Only M7 crosses the
+slices, and it runs vertically, so every horizontal route between the columns
+uses a channel, a strip or the hub slot.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin enters the south edge below the central channel. A trunk of
+BUFx12f buffers runs up the channel to the inner corner, where it splits up,
+down and into the hub. Each paired channel gets a branch buffer halfway
+between the trunk and the slices' clock pins on each side, and those buffers
+alone drive the slice clock pins, which sit at the middle of the service
+edges. Every slice pin and the hub tap lie five buffers from the pin. The tree
+builder makes only the tree below the hub tap and behind the top's clock
+gates, and the trunk's buffers are marked as netlist cells so that it does
+not take them for its own and skip those nets. After the tree, the
+constraints are read again, because the port delays count from the
+registers' mean clock arrival, and setup and then hold are repaired.
+
+The trunk and the tree below it were built once on the placed top, as a
+trial. The top's registers then saw 430 to 615 ps of clock latency at the
+slow corner (mean 485 ps). The slice pins could not be judged, because the
+abstract of the placed slice has an unbuffered clock pin of 520 fF and clock
+tree arcs of 0.5 to 1.8 ns. Matching the hub's latency to the slice pins plus
+the slice's own insertion delay waits for an abstract of the slice with its
+tree built.
+
+Modes and clocks
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+   * - ``func``
+     - ``constraints/irt_top_func.sdc``
+     - 1,000 ps
+     - 10,000 ps
+     - 0 by case analysis
+   * - ``shift``
+     - ``constraints/irt_top_shift.sdc``
+     - 10,000 ps
+     - 10,000 ps
+     - 1 by case analysis
+
+Both clocks have 30 ps of setup and 5 ps of hold uncertainty. Cells and nets
+take a 5% derate early and late, and the slice instances 10%, because
+sign-off treats the slice abstract as a typical-only view. Transition is
+limited to 100 ps. The flow reads the functional file.
+
+Port budgets
+~~~~~~~~~~~~
+
+Delays count from the mean clock arrival at the top's registers
+(``at_mean_arrival``). Every minimum is 0. Inputs are driven by a BUFx2,
+``clk`` and ``pclk`` by a BUFx4, and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``hdr_valid``, ``hdr_header``, ``hdr_tag``, ``hdr_port_class``,
+       ``hdr_ready``
+     - ``clk``
+     - 350
+     - 350
+   * - ``vec_valid``, ``vec_ports``, ``vec_tag``, ``vec_status``,
+       ``vec_link_up``, ``vec_credit``
+     - ``clk``
+     - 500
+     - 500
+   * - APB
+     - ``pclk``
+     - 4,000
+     - 4,000
+   * - ``scan_in``, ``scan_out``, ``scan_en``, shift mode
+     - ``clk``, chain 35 on ``pclk``
+     - 4,000
+     - 4,000
+   * - ``scan_in``, ``scan_out``, functional mode
+     - ``clk``, chain 35 on ``pclk``
+     - 50
+     - 50
+
+In shift mode the functional ports keep their functional budgets, and in
+functional mode the scan ports get a nominal 50 ps, so that no port is left
+unconstrained in either mode. With 50 ps a far slice still has its own 350 ps
+to present ``scan_out`` and about 550 ps of wire to the south edge.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en``, 0 in ``func`` and 1 in
+       ``shift``
+     - Selects the functional or the scan input of every scan flop and clock
+       gate for the mode
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
+       ``presetn``, with ``set_false_path -hold``
+     - Both are asynchronous at the pins and pass two-flop synchronizers, so
+       only the wire to the first stage is bounded
+   * - ``set_max_delay 1000 -ignore_clock_latency`` between ``clk`` and
+       ``pclk`` both ways, with ``set_false_path -hold``
+     - The request, acknowledge, interrupt and core reset pass two-flop
+       synchronizers, and the address, data and response are held stable
+       while they cross, so each crossing is bounded to one ``clk`` cycle
+
+Flow settings
+~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT, with flops and clock buffers in LVT, and keeps
+SLVT out of the top. The stock adder map is off, because it built the log's
+drop counter as a 1.5 ns ripple of half adders. The platform's list of barred
+cells is replaced so that scan flops and clock gates can be used, and DFFHQx4,
+which has no scan twin, is barred. Before routing, wire delay is estimated
+with the RC of M4 and M5, because the top's buses run for hundreds of microns
+above M3, where the platform's average suits short nets. Repair follows the
+ECO revision's needs. Slew is repaired to 75 ps (a 25% margin) and hold with
+a 15 ps margin, while the constraints keep 100 ps and 5 ps.
+
+Slice port budgets seen from the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's budgets were set before the top existed. The first placement of
+the top measures them as below, at the slow corner with ideal clocks and wire
+estimates, before any setup repair and against the abstract of the placed
+slice, so every figure is an estimate. Inputs give the latest arrival at the
+slice's pins, and outputs the latest time after the clock edge at which the
+slice may present them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget (ps)
+     - West slices (ps)
+     - Southeast slices (ps)
+     - Verdict
+   * - Header data
+     - 550
+     - 386 to 401
+     - 652 to 704
+     - Met in the west, about 150 ps over in the southeast
+   * - ``hdr_valid``
+     - 550
+     - 406 to 524
+     - 685 to 713
+     - As the header data, since the top gates it with ``vec_link_up``
+   * - Configuration
+     - 500
+     - 336 to 782
+     - 437 to 438
+     - Over by up to 282 ps at r2 to r5
+   * - Credit
+     - 600
+     - 104 to 361
+     - 83 to 84
+     - Met
+   * - Results, present by
+     - 350
+     - 448 to 626
+     - 915 to 918
+     - Met with at least 98 ps to spare
+   * - ``hdr_ready``, present by
+     - 350
+     - 550
+     - 294 to 305
+     - About 55 ps short in the southeast
+
+Three budgets do not hold. The southeast headers cross the west column along
+a strip or channel, about 250 um of repeated wire, and the configuration bus
+runs from the hub to the r4 and r5 channels, about 330 um. The header data
+and the configuration bus are registered at the slice's edge, where the
+abstract asks 80 to 120 ps of setup, so the slice can take them at about
+750 ps (headers) and 800 ps (configuration). ``hdr_valid`` is different: the
+abstract asks 410 to 430 ps of setup for it, so at 713 ps it misses by about
+170 ps unless the slice registers it before its reservation logic. The
+southeast ``hdr_ready`` has to leave the slice by about 300 ps, or its budget
+at the top's pin must grow. The alternative on the top's side is a register
+stage on these routes, which the RTL does not have.

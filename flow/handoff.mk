@@ -7,12 +7,12 @@ SLICE_ABSTRACT_FILE = $(CURDIR)/build/handoff/slice_abstract_ready
 # slow clock-to-output and hides hold at the top
 .PHONY: slice-abstract top-early-synth
 slice-abstract:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(SLICE_ORFS) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(dir $(SLICE_ABSTRACT_FILE))
-	printf 'lef = "%s"\nslow_lib = "%s"\nfast_lib = "%s"\nsource = "%s"\n' \
-	  $(SLICE_RESULTS)/irt_slice.lef $(SLICE_RESULTS)/irt_slice_slow.lib $(SLICE_RESULTS)/irt_slice_fast.lib \
+	printf 'lef = "%s"\nslow_lib = "%s"\nfast_lib = "%s"\ntypical_lib = "%s"\nsource = "%s"\n' \
+	  $(SLICE_RESULTS)/irt_slice.lef $(SLICE_RESULTS)/irt_slice_slow.lib $(SLICE_RESULTS)/irt_slice_fast.lib $(SLICE_RESULTS)/irt_slice_typical.lib \
 	  $(SLICE_ABSTRACT_SOURCE) > $(SLICE_ABSTRACT_FILE)
 
 top-early-synth: slice-abstract

@@ -19,7 +19,8 @@ proc um {value} {
 
 # Targets
 set utilization_target 0.52
-set utilization_tolerance 0.04
+set utilization_tolerance 0.02
+set placed_utilization_limit 0.60
 set halo_um 2.0
 set top_layer M6
 set chains 4
@@ -43,18 +44,33 @@ verdict [expr {$core_setting eq [list [$core xMin] [$core yMin] [$core xMax] [$c
   "core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um"
 verdict [expr {$die_setting eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]}] die "DIE_AREA $::env(DIE_AREA)"
 
-# Utilization: cells, taps and macros over the core
-set cell_area 0.0
+# Utilization: cells, taps and macros over the core. The target holds for
+# the floorplan, before port buffers and repair; the placed slice keeps room
+# for the tree and hold repair.
+proc utilization_of {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {$area / (double([$core dx]) * [$core dy])}]
+}
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
+set utilization [utilization_of [[$floorplan_db getChip] getBlock]]
+verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
+  [format "%.1f%% at the floorplan, against %.0f%% +- %.0f" [expr {100 * $utilization}] \
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+set utilization [utilization_of $block]
+verdict [expr {$utilization <= $placed_utilization_limit}] placed_utilization \
+  [format "%.1f%% placed, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $placed_utilization_limit}]]
+
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller]} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} { lappend macros $inst }
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
-verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% against %.0f%% +- %.0f" [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
 # Macros: upright, with their keep-out free of cells
 verdict [expr {$::env(MACRO_ROWS_HALO_X) >= $halo_um && $::env(MACRO_ROWS_HALO_Y) >= $halo_um}] halo_setting \

@@ -25,20 +25,21 @@ export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Only the typical abstract for sign-off uses it
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Synthesis
-# The stock adder map and ABC's internal pass gave slow carry chains at this
-# size; the speed script with three Vt flavours keeps SLVT well under a quarter.
+# Synthesis: adders go through ABC rather than the kit's FA and HA cells, and
+# ABC runs once, with its speed script; slice.mk sets the cells it may use
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 
-# Floorplan: sized from the first synthesis, see the specification
-export DIE_AREA = 0 0 165.996 57.24
-export CORE_AREA = 1.08 1.08 164.916 56.16
+# Floorplan: 52% utilization from the synthesized area, see the specification
+export DIE_AREA = 0 0 178.038 57.24
+export CORE_AREA = 1.08 1.08 176.958 56.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
@@ -51,14 +52,12 @@ export POST_PDN_TCL = $(SLICE_FLOW)/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-# Timing-driven placement keeps its buffers from the first pass by default,
-# while the placement is still loose; they ended as chains of 13 BUFx2 on a
-# few microns of wire. Its repairs stay virtual, and the resize step buffers
-# the final placement.
+# Timing-driven placement keeps the 2,200 buffers of its first pass by
+# default, placed while the cells are still loose (overflow 0.63). Its
+# repairs stay virtual here, and the resize step buffers the final placement.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/no_delay_cells.tcl
-export PRE_RESIZE_TCL = $(SLICE_FLOW)/no_delay_cells.tcl
+export POST_RESIZE_TCL = $(SLICE_FLOW)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/supplies.tcl
 
 # Repair toward the revision that follows: 75 ps slew on signal nets against

@@ -50,6 +50,9 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 963 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
 }
 
+# Hold repair takes the delay cells, and setup repair SLVT where a path needs it
+unset_dont_use {HB*_ASAP7_75t_* *_ASAP7_75t_SL}
+
 # Port budgets now count from the measured arrival
 set ::clock_tree_built 1
 read_sdc $::env(IRT_SLICE_FLOW_SDC)

@@ -8,19 +8,16 @@ SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/irt_slice/base
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/irt_slice/base
 
 # The platform's list bars scan flops, clock gates and the small hold cells,
-# and is replaced here. DFFHQx4 has no scan twin, and the weakest gates stay
-# out to keep congestion down.
-SLICE_DONT_USE = DFFHQx4_ASAP7_75t_* *xp33_ASAP7_75t_* *xp25_ASAP7_75t_* *xp2_ASAP7_75t_*
-
-# ABC maps for delay and took 29% of the cells in SLVT, so synthesis maps to
-# LVT and RVT alone and leaves SLVT to the repair of critical paths. It also
-# took the delay cells for buffers, which only hold repair should use.
-SLICE_SYNTH_DONT_USE = $(SLICE_DONT_USE) *_ASAP7_75t_SL HB*_ASAP7_75t_*
+# and is replaced here, for every stage alike because any stage may rerun
+# synthesis. DFFHQx4 has no scan twin. ABC maps for delay and took 29% of the
+# cells in SLVT, and with the fractional drives repair found 1,656 nets over
+# 75 ps of slew (1,074 with whole drives). The repair after the clock tree
+# frees SLVT and the delay cells again.
+SLICE_DONT_USE = DFFHQx4_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_SL
 
 # Eight threads, fixed, for every flow step
-SLICE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
-  WORK_HOME=$(SLICE_WORK) IRT_ROOT=$(SLICE_ROOT) NUM_CORES=8
-SLICE_ORFS = $(SLICE_MAKE) DONT_USE_CELLS="$(SLICE_DONT_USE)"
+SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
+  WORK_HOME=$(SLICE_WORK) IRT_ROOT=$(SLICE_ROOT) NUM_CORES=8 DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 # Database that the floorplan check and the early sign-off judge: the global
 # placement that CI reaches, unless another is named
@@ -29,7 +26,7 @@ SLICE_PLACED ?= $(SLICE_RESULTS)/3_3_place_gp.odb
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-early slice-image check-floorplan check-floorplan-wrong
 
 slice-synth:
-	$(SLICE_MAKE) DONT_USE_CELLS="$(SLICE_SYNTH_DONT_USE)" synth
+	$(SLICE_ORFS) synth
 	@grep -E "Number of cells|Chip area" $(SLICE_REPORTS)/synth_stat.txt | tail -2
 
 slice-floorplan: slice-synth

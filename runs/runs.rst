@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) at 1.0 GHz with 30 ps setup uncertainty and 5% derates. Figures
+from placed databases use estimated wires, and every figure that passes
+through an SRAM rests on its typical-only view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - GRT overflow
+     - DRC
+     - Area
+     - Record
+   * - R01
+     - slice
+     - detailed placement
+     - +67
+     - 0
+     - -5.8 (before the tree)
+     - not run
+     - not run
+     - 4,282 um2 of cells, 13,187 cells
+     - `R01 <r01_slice_first_place.rst>`_
+   * - R02
+     - slice
+     - detailed placement
+     - -307
+     - -5,620
+     - -11.8 (before the tree)
+     - not run
+     - not run
+     - 5,326 um2 design, 57%
+     - `R02 <r02_slice_reset_chain.rst>`_
+   * - R03
+     - slice
+     - GDS
+     - -20 (flow), -20 (sign-off)
+     - -54
+     - +11 (FF, sign-off)
+     - 0
+     - 0 router, drc PASS
+     - 2,980 um2 cells, 20,261 placed, 63%
+     - `R03 <r03_slice_first_route.rst>`_
+   * - R04
+     - slice
+     - sign-off on R03
+     - -20
+     - -54
+     - +11
+     - 0
+     - 0
+     - 9,848 um2 die
+     - `R04 <r04_slice_first_signoff.rst>`_
+   * - R05
+     - top
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R05 <r05_top_function.rst>`_
+   * - R06
+     - top
+     - detailed placement
+     - -185 (own paths), -851 (with abstract)
+     - -465,158
+     - -625
+     - not run
+     - not run
+     - 19,904 cells, 2,581 um2
+     - `R06 <r06_top_first_place.rst>`_
