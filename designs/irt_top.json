@@ -92,6 +92,9 @@
     {
       "name": "fakeregfile_64x64",
       "model": "models/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "irt_slice"
     }
   ],
   "platform": "asap7",

@@ -18,3 +18,30 @@ slice-abstract:
 top-early-synth: slice-abstract
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/irt_top.toml -j 4 --early build/top/results/asap7/irt_top/base/1_2_yosys.v --out build/top/early_synth
+
+# Routed levels, sign-off and hand-off views
+.PHONY: slice-final slice-signoff top-final top-signoff signoff views
+slice-final: slice-place
+	$(SLICE_ORFS) finish
+
+slice-signoff: slice-final
+	signoff run signoff/irt_slice.toml -j 8
+
+top-final: slice-final
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory top-views
+	$(TOP_ORFS) finish
+
+top-signoff: top-final
+	signoff run signoff/irt_top.toml -j 8
+
+signoff: slice-signoff top-signoff
+
+# Views for the station owner: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+VIEWS = build/views
+views: slice-final
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
+	mkdir -p $(VIEWS)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc \
+	  $(SLICE_RESULTS)/irt_slice.lef $(SLICE_RESULTS)/irt_slice_slow.lib $(SLICE_RESULTS)/irt_slice_typical.lib \
+	  $(SLICE_RESULTS)/irt_slice_fast.lib $(VIEWS)/

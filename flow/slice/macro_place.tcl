@@ -87,17 +87,6 @@ set x [expr {$x + $bus_width + $bus_channel}]
 place_macro -macro_name [$bus_domain1 getName] -orientation R0 \
   -location [list $x [below_top $bus_height]]
 
-# Keep-outs: global placement ignores the cut rows, so each macro's halo is
-# also a hard blockage
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-foreach inst [concat $window $permission $group $bus] {
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block \
-    [expr {max([$box xMin] - $halo_x, [$core xMin])}] [expr {max([$box yMin] - $halo_y, [$core yMin])}] \
-    [expr {min([$box xMax] + $halo_x, [$core xMax])}] [expr {min([$box yMax] + $halo_y, [$core yMax])}]
-}
-
 # Every macro inside the core, clear of the others
 set placed [concat $window $permission $group $bus]
 foreach inst $placed {
