@@ -28,7 +28,7 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        advertises after it rises and forgets its credits when it falls. The
        interface document says which headers a core reset drops.
      - Bench ``reset_core``, ``reset_both`` (joint reset with credits at the
-       earliest legal cycle, then full rate)
+       earliest legal cycle, then full rate): pass (R05)
    * - R2
      - An APB write of bus row 200 issued right after reset landed during
        the 256-cycle clear and was then zeroed by it. A read-back in that
@@ -37,7 +37,7 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - Each slice reports ``cfg_ready``, and the top holds every table
        command until all eight report it.
      - Bench ``reset_core``, ``reset_both`` (write and read-back in the first
-       cycles after the reset, checked after the clear)
+       cycles after the reset, checked after the clear): pass (R05)
    * - R3
      - A 44-bit base left 9 bits of size, and no single granule held five
        packed 1 MB windows below 4 GB together with five 128 MB windows above
@@ -48,7 +48,8 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        hit compares the domain. Two granules split at a programmable
        boundary.
      - Bench ``windows`` (the ten windows, one range in both domains, a 32 GB
-       window, an address above 2^52)
+       window, an address above 2^52): pass (R05). At most four windows can
+       share one granule, which the interface document now states.
    * - R4
      - Under full load the result bus was busy every cycle, and a read-back
        word waiting for a free cycle never left.
@@ -56,7 +57,7 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - The word takes R5 ahead of the queue head for one cycle, with no
        credit, in the bubble its own read made.
      - Bench ``tables`` (read-back during full-rate traffic after a credit
-       pause, within the stated bound)
+       pause, within the stated bound): pass (R05)
    * - R5
      - The top's repeated buses hold about 3,000 repeater stages. A repair to
        100 ps leaves most of them between 75 and 100 ps, far beyond the ECO's
@@ -72,16 +73,16 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - Serious
      - Macros stay R0 or MY in facing pairs with the logic between their pin
        edges, and the slice is at least about 55 um high.
-     - Run: slice floorplan, with the floorplan check holding the macro
-       orientation
+     - Runs R01 and R03 (slice placed and routed with the macros R0 and
+       MY), and the floorplan check in CI
    * - R7
      - At W = 380 um the west margin was zero, so header pins met slice pins
        with no buffer, and the notch cut the central channel to 5 um.
      - Moderate
      - W = 2(m + w + c) with a west strip of at least 5 um, and the hub's
        north edge on the notch's south edge.
-     - Run: top floorplan, with the floorplan check holding the notch and
-       the channel widths (open)
+     - Run R06 (top floorplan), with the top floorplan check holding the
+       notch, the strips and the channel widths: 34 items pass
    * - R8
      - The partition picked the permission row in cycle 1 while the ACS
        controls were applied in cycle 3, so a settings write in mid-traffic
@@ -90,7 +91,7 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - The ingress port's settings are captured with the header in cycle 1
        and carried down the pipeline.
      - Bench ``settings`` (each header checked against the old or the new
-       verdict)
+       verdict): pass (R05)
    * - R9
      - Cycle 3 had neither an upstream port for a redirect nor the fabric
        port number to clear the ingress port's own multicast bit.
@@ -98,7 +99,8 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - Per port the fabric port number and an upstream flag, and per
        partition the upstream fabric port.
      - Bench ``routes`` (redirect and upstream forwarding in several
-       partitions), ``multicast`` (a group holding the ingress port)
+       partitions), ``multicast`` (a group holding the ingress port): pass
+       (R05)
    * - R10
      - A gated flop with a write enable saw no clock edge during reset, so
        settings copies, the log and ``apb_irq`` stayed unknown.
@@ -111,13 +113,14 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        small hold cells.
      - Note
      - The flow overrides the list.
-     - Run: slice synthesis and placement
+     - Runs R01 to R03
    * - N2
      - The southeast slices' header arrival depends on the routing layer,
        about 540 to 560 ps against the 550 ps slice budget.
      - Note
      - The budget is set again from the first top placement.
-     - Run: top placement (open)
+     - Run R06 measured 652 to 704 ps at the southeast slices, over the
+       550 ps budget (open)
    * - M1
      - Domain 0 has a multicast base at 0x80_0000_0000 and domain 1 an
        ordinary window at the same address. A domain 1 memory write there hit
@@ -125,16 +128,18 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - Serious
      - ``MC_CTRL`` holds an enable and a domain, and the range check hits
        only for a port of that domain.
-     - Bench ``multicast`` (the domain 1 write routes by its window)
+     - Bench ``multicast`` (the domain 1 write routes by its window): pass
+       (R05)
    * - M2
      - A group-table write on the separate write port could meet a lookup
        read of the same row on one edge, and a two-port array may return a
        mix of old and new bits.
      - Serious
      - Group writes take the same one-cycle bubble as every other table
-       write, and the register file model gives unknown data and fails an
-       assertion on a collision.
-     - Bench ``tables`` (group writes during traffic, old or new vector)
+       write. The register file model gives unknown data on a collision, and
+       the slice asserts after reset that its two ports never meet on a row.
+     - Bench ``tables`` (group writes during traffic, old or new vector):
+       pass (R05)
    * - M3
      - A wide port spreads its headers over several slices, so a flag write
        in one slice could reach the scheduler before the data write it
