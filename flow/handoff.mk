@@ -1,6 +1,6 @@
 # Slice abstract for the top, and the top's early sign-off on its netlist
 
-SLICE_ABSTRACT_SOURCE ?= 3_3_place_gp
+SLICE_ABSTRACT_SOURCE ?= 3_place
 SLICE_ABSTRACT_FILE = $(CURDIR)/build/handoff/slice_abstract_ready
 
 # One corner per session, because with both loaded the fast view takes the

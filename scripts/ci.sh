@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks, in two parallel streams: function (six threads) and the
-# slice flow through global placement (eight threads)
+# slice flow through placement (eight threads)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -53,16 +53,20 @@ ci_slice_function() {
   signoff run signoff/irt_slice.toml --only lock,design,bench -j 6 --out build/signoff/irt_slice.function
 }
 
-ci_slice_gpl() {
-  make slice-gpl
+# The floorplan check and the early sign-off judge the legalized placement,
+# since global placement still leaves cells in the macro keep-outs
+placed=$PWD/build/slice/results/asap7/irt_slice/base/3_place.odb
+
+ci_slice_place() {
+  make slice-place
 }
 
 ci_slice_floorplan_check() {
-  make check-floorplan && make check-floorplan-wrong
+  make check-floorplan SLICE_PLACED=$placed && make check-floorplan-wrong SLICE_PLACED=$placed
 }
 
 ci_slice_early() {
-  make slice-early
+  make slice-early SLICE_PLACED=$placed
 }
 
 ci_top_early() {
@@ -70,10 +74,10 @@ ci_top_early() {
 }
 
 stream "$logs/function.result" model top_function slice_function &
-stream "$logs/flow.result" slice_gpl slice_floorplan_check slice_early top_early &
+stream "$logs/flow.result" slice_place slice_floorplan_check slice_early top_early &
 wait
 
-expected=(model top_function slice_function slice_gpl slice_floorplan_check slice_early top_early)
+expected=(model top_function slice_function slice_place slice_floorplan_check slice_early top_early)
 for name in "${expected[@]}"; do
   if grep -qx "pass $name" "$logs"/*.result; then
     passed=$((passed + 1))
