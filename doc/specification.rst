@@ -291,7 +291,7 @@ Size
 We size the core for 52% utilization, counting standard cells, taps and SRAMs
 over the core area. The first synthesis of the slice (``SKID_DEPTH`` 12) gave
 12,508 standard cells, about half of the 24,000 that the plan expected, so the
-queue went to 16 entries. With that depth and whole-drive LVT and RVT cells
+queue was set to 16 entries. With that depth and whole-drive LVT and RVT cells
 (see Synthesis and repair below), synthesis gives 14,019 cells of 1,916 um2
 with 2,925 flops, and the size below is derived from it.
 
@@ -393,10 +393,9 @@ on tracks.
      - 47
      - Skid queue, output registers and credit counter
 
-Every macro has a 2 um keep-out on all sides, so that the router can escape
-the pin edges and no cell abuts a macro. The rows are cut there, and a
-placement blockage covers it too, because global placement does not see cut
-rows.
+Every macro has a 2 um keep-out on all sides, in which the rows are cut, so
+that the router can escape the pin edges and no cell abuts a macro. Global
+placement still puts cells there, and legalization moves them out.
 
 Pins
 ~~~~

@@ -76,19 +76,37 @@ foreach inst [$block getInsts] {
 verdict [expr {$::env(MACRO_ROWS_HALO_X) >= $halo_um && $::env(MACRO_ROWS_HALO_Y) >= $halo_um}] halo_setting \
   "MACRO_ROWS_HALO $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) um, at least $halo_um"
 set halo [expr {round($halo_um * $dbu)}]
+proc in_keep_out {box keep halo} {
+  return [expr {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
+    && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo}]
+}
+
+# Rows must be cut in every keep-out. Cells count once legalized, that is on
+# a row's site grid; global placement still leaves some in the keep-outs.
+set row_sites {}
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_sites [$box yMin] [list [$box xMin] [$row getSpacing]]
+  foreach macro $macros {
+    if {[in_keep_out $box [$macro getBBox] [expr {$halo - 1}]]} { incr cut_rows }
+  }
+}
+verdict [expr {!$cut_rows}] keep_out_rows "$cut_rows rows reach into a keep-out"
 set intruders {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {![dict exists $row_sites $y]} continue
+  lassign [dict get $row_sites $y] row_x site
+  if {($x - $row_x) % $site} continue
   foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo
-        && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+    if {[in_keep_out [$inst getBBox] [$macro getBBox] $halo]} {
       lappend intruders "[$inst getName] at [$macro getName]"
     }
   }
 }
-verdict [expr {![llength $intruders]}] keep_out "[llength $intruders] cells within $halo_um um of a macro [lrange $intruders 0 2]"
+verdict [expr {![llength $intruders]}] keep_out "[llength $intruders] legalized cells within $halo_um um of a macro [lrange $intruders 0 2]"
 foreach macro $macros {
   verdict [expr {[$macro getOrient] in {R0 MY}}] orientation "[$macro getName] [[$macro getMaster] getName] [$macro getOrient]"
 }

@@ -43,7 +43,6 @@ export CORE_AREA = 1.08 1.08 176.958 56.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(SLICE_FLOW)/keep_out.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

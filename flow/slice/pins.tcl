@@ -6,11 +6,9 @@
 # and r4 about the x axis.
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]

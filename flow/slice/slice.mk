@@ -5,7 +5,6 @@ SLICE_WORK := $(SLICE_ROOT)/build/slice
 SLICE_CONFIG ?= $(SLICE_ROOT)/flow/slice/config.mk
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/irt_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/irt_slice/base
-SLICE_LOGS = $(SLICE_WORK)/logs/asap7/irt_slice/base
 
 # The platform's list bars scan flops, clock gates and the small hold cells,
 # and is replaced here, for every stage alike because any stage may rerun
@@ -27,7 +26,7 @@ SLICE_PLACED ?= $(SLICE_RESULTS)/3_3_place_gp.odb
 
 slice-synth:
 	$(SLICE_ORFS) synth
-	@grep -E "Number of cells|Chip area" $(SLICE_REPORTS)/synth_stat.txt | tail -2
+	@grep -m1 -E "[0-9.E+]+ +irt_slice$$" $(SLICE_REPORTS)/synth_stat.txt | awk '{print "irt_slice: " $$1 " cells, " $$2 " um2, macros included"}'
 
 slice-floorplan: slice-synth
 	$(SLICE_ORFS) floorplan
@@ -75,7 +74,7 @@ check-floorplan-wrong:
 	sed -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/' \
 	    -e 's/^export MACRO_ROWS_HALO_X = .*/export MACRO_ROWS_HALO_X = 0.5/' \
 	    $(SLICE_CONFIG) > $(SLICE_WRONG_CONFIG)
-	@if $(MAKE) --no-print-directory check-floorplan SLICE_CONFIG=$(SLICE_WRONG_CONFIG) IRT_ROOT=$(SLICE_ROOT); then \
+	@if $(MAKE) --no-print-directory check-floorplan SLICE_CONFIG=$(SLICE_WRONG_CONFIG); then \
 	  echo "check_floorplan passed wrong settings"; exit 1; \
 	else \
 	  echo "check_floorplan failed on the wrong settings, as it must"; \
