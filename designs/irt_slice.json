@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/slice/config.mk",
     "sdc": [
-      "constraints/irt_slice_func.sdc",
-      "constraints/irt_slice_shift.sdc"
+      "constraints/irt_slice_func.sdc"
     ]
   },
   "goal": {
