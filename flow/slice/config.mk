@@ -69,3 +69,6 @@ export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_post.tcl

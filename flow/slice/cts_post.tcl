@@ -1,6 +1,5 @@
-# After the tree: each SRAM clock pin joins the leaf net of the nearest
-# register on the ungated tree, then timing is repaired against the measured
-# clock arrival
+# After the tree: each SRAM clock pin is hung on the ungated register tree,
+# then timing is repaired against the measured clock arrival
 
 set block [ord::get_db_block]
 
@@ -30,6 +29,11 @@ foreach inst [$block getInsts] {
   lappend leaves [list $net {*}[centre_of $inst]]
 }
 
+# Each SRAM clock pin gets a buffer of its own, a twin of the leaf buffer that
+# drives the nearest register on the ungated tree, fed from that buffer's
+# input and placed at the pin. The SRAM is then clocked with the registers
+# beside it, and the leaf's load and slew stay as the tree builder made them.
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin root
   lassign [centre_of $pin] x y
@@ -46,9 +50,27 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 962 "no ungated clock leaf for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  utl::info FLW 963 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName]"
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set master [$leaf_buffer getMaster]
+  set buffer [odb::dbInst_create $block $master "clkbuf_sram_$count"]
+  set net [odb::dbNet_create $block "clknet_sram_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Left of the pin, since the SRAM pins face left; legalized below
+  set site_x [expr {$x - 2 * [$master getWidth]}]
+  $buffer setLocation $site_x [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 963 "[[$pin getInst] getName]/[[$pin getMTerm] getName] on [$buffer getName] beside [$leaf_buffer getName]"
+  incr count
 }
+global_connect
+detailed_placement
 
 # Hold repair takes the delay cells, and setup repair SLVT where a path needs it
 unset_dont_use {HB*_ASAP7_75t_* *_ASAP7_75t_SL}

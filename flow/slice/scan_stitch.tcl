@@ -102,9 +102,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set output [$block findBTerm "scan_out\[$chain\]"]
   set driver_pin [port_driver_pin $output]
   if {$driver_pin eq "NULL"} {
+    # The port had no buffer (the flow leaves a port that a tie drives
+    # unbuffered): give it one at the pin, as the flow gives the others
     set old [$output getNet]
     $output disconnect
-    $output connect $previous
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $output connect $net
+    set box [$output getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   } else {
     set old [$driver_pin getNet]
     $driver_pin disconnect
