@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] irt_slice_ports.sdc]
 
 # Scan ports, at the configuration bus's budget
-set_input_delay {*}$outside -max 500 [get_ports scan_in[*]]
+set_input_delay {*}$outside -max 750 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 650 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -27,9 +27,9 @@ set outside [at_mean_arrival clk]
 
 # Header link, west edge
 set header_inputs [get_ports {hdr_valid hdr_header[*] hdr_tag[*] hdr_port_class[*]}]
-set_input_delay {*}$outside -max 550 $header_inputs
+set_input_delay {*}$outside -max 700 $header_inputs
 set_input_delay {*}$outside -min 0 $header_inputs
-set_output_delay {*}$outside -max 650 [get_ports hdr_ready]
+set_output_delay {*}$outside -max 700 [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
 # Result bus and credit, east edge
@@ -41,7 +41,7 @@ set_input_delay {*}$outside -min 0 [get_ports res_credit]
 
 # Configuration bus and reset, south edge
 set configuration_inputs [get_ports {cfg_write cfg_read cfg_select cfg_table[*] cfg_index[*] cfg_word[*] cfg_wdata[*] rst_n}]
-set_input_delay {*}$outside -max 500 $configuration_inputs
+set_input_delay {*}$outside -max 750 $configuration_inputs
 set_input_delay {*}$outside -min 0 $configuration_inputs
 set_output_delay {*}$outside -max 650 [get_ports cfg_ready]
 set_output_delay {*}$outside -min 0 [get_ports cfg_ready]

@@ -480,13 +480,13 @@ Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
      - Output delay (ps)
      - Left to the slice (ps)
    * - ``hdr_valid``, ``hdr_header``, ``hdr_tag``, ``hdr_port_class``
-     - 550
+     - 700
      -
-     - 420 to the input register
+     - 270 to the input register
    * - ``hdr_ready``
      -
-     - 650
-     - 320 from its register
+     - 700
+     - 270 from its register
    * - ``res_*`` outputs
      -
      - 650
@@ -496,15 +496,15 @@ Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
      -
      - 370 to the credit counter
    * - ``cfg_*`` inputs, ``rst_n``
-     - 500
+     - 750
      -
-     - 470 to the edge registers
+     - 220 to the edge registers
    * - ``cfg_ready``
      -
      - 650
      - 320 from its register
    * - ``scan_in``, ``scan_out``, functional mode
-     - 500
+     - 750
      - 650
      -
    * - ``scan_in``, ``scan_out``, shift mode
@@ -514,23 +514,31 @@ Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
 
 The figures come from the top's routes. A header reaches the top's pin 350 ps
 after the clock. For a west slice it then passes one port buffer in the 5 um
-west strip, but the headers of the two southeast slices run along a row
-channel for about 200 um to the slice's west edge, which the review put at 540
-to 560 ps with 180 um slices. We budget 550 ps for all slices, which leaves
-the slice 420 ps before the 30 ps uncertainty for a path that has only an
-input buffer. The top will set the southeast slices' figure from its first
-placement.
+west strip, but the headers of the two southeast slices cross the west column
+along the south strip or a row channel, about 200 to 250 um of repeated wire,
+to the slice's west edge. The first budget of 550 ps, from the review's 540 to
+560 ps, did not hold at the top's first placement (R06): the southeast
+headers arrived at 652 to 713 ps. The header budget is therefore 700 ps for
+every slice, since one hardened slice serves all eight slots. It leaves the
+slice 270 ps before the 30 ps uncertainty, for an input buffer and the
+eight-way settings select in front of R1, and for ``hdr_valid`` the
+reservation count, which the placer keeps at the west edge. ``hdr_ready``
+comes from that count's register and leaves by 300 ps, so that it reaches a
+west pin from a southeast slice within the top's 350 ps output budget.
 
 Results leave R5 at about 90 ps and must be at the east pin by 350 ps. That
 leaves the top 620 ps for its longest route, from a northwest slice down the
 central channel and around the inner corner to the output register in the east
-strip. ``hdr_ready`` and ``cfg_ready`` come from registers too and take the
-same budget. The credit is registered at the top in the east strip and sent
-back to the slice, a route like the results' but without the corner, so it
-arrives at 600 ps. The configuration bus and ``rst_n`` come from registers in
-the hub and travel the central channel and the paired row channels to the
-south edges, about 300 um at most, so they arrive at 500 ps. The slice
-registers every one of them at its edge.
+strip. ``cfg_ready`` comes from a register too and takes the same budget. The
+credit is registered at the top in the east strip and sent back to the slice,
+a route like the results' but without the corner, so it arrives at 600 ps. The
+configuration bus and ``rst_n`` come from registers in the hub and travel the
+central channel and the paired row channels to the service edges, about
+330 um to the r4 and r5 channel, so they arrive at 750 ps (R06 measured up
+to 782 ps with the hub's registers spread over its slot). The slice registers
+every one of them at its edge, and its clock gate enables, which close about
+80 ps before the registers' edge, are fed from the edge registers' inputs with
+one gate of logic.
 
 In shift mode both clocks run at 100 MHz, and the scan ports take the top's
 scan budget of 4 ns. In functional mode the scan ports take the configuration
@@ -558,7 +566,7 @@ Constraint files
    * - ``flow/slice/irt_slice_flow.sdc``
      - Synthesis, placement and repair
      - 1,000 ps
-     - Free, at 500 ps
+     - Free, at 750 ps
 
 All three source ``constraints/irt_slice_ports.sdc`` for the limits, derates,
 drivers and port budgets. The flow leaves ``scan_en`` free, so that the shift
@@ -948,3 +956,11 @@ abstract asks 410 to 430 ps of setup for it, so at 713 ps it misses by about
 southeast ``hdr_ready`` has to leave the slice by about 300 ps, or its budget
 at the top's pin must grow. The alternative on the top's side is a register
 stage on these routes, which the RTL does not have.
+
+The abstract behind these figures was written from a placement with an ideal
+clock, so every setup figure inside it carries 0.5 to 1.8 ns of clock-pin
+delay; the 410 to 430 ps asked for ``hdr_valid`` is that artefact, since its
+logic in the slice is an AND, a select and a 5-bit count. The budgets were
+therefore moved to the top's measured routes rather than the abstract: 700 ps
+for the headers and ``hdr_ready``, 750 ps for the configuration bus and
+``rst_n`` (Port budgets above), and the slice is closed against them.

@@ -53,15 +53,15 @@ reason = "the flow swaps every flop for a scan flop after synthesis and stitches
 [[timing.port]]
 name = "hdr_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.750]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -77,7 +77,7 @@ load_ff = 4
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -91,7 +91,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.750]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

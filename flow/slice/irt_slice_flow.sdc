@@ -9,7 +9,7 @@ source $::env(IRT_CONSTRAINTS)/irt_slice_ports.sdc
 
 # Scan ports, at the configuration bus's budget
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 500 $scan_inputs
+set_input_delay {*}$outside -max 750 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 650 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
