@@ -88,7 +88,7 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        controls were applied in cycle 3, so a settings write in mid-traffic
        gave a verdict that matched neither setting.
      - Moderate
-     - The ingress port's settings are captured with the header in R1
+     - The ingress port's settings are captured with the header in cycle 1
        and carried down the pipeline.
      - Bench ``settings`` (each header checked against the old or the new
        verdict): pass (R05)

@@ -702,9 +702,8 @@ Where requests meet
        in which the link accepts no header. Headers accepted before that
        cycle see the old row, later ones the new row.
    * - A settings write during traffic
-     - Each header sees either the old or the new settings, never a mix.
-       As with a table write, headers accepted before the write's
-       ``hdr_ready`` bubble see the old settings, later ones the new.
+     - Each header sees either the old or the new settings, as captured
+       one cycle after acceptance, never a mix.
    * - A multicast group write during traffic
      - As a table write. The group table is never read and written in one
        cycle.

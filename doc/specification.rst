@@ -176,10 +176,7 @@ Each command takes one cycle in which the slice accepts no header. The slice
 drops ``hdr_ready`` in the cycle after it samples the command, so no header is
 in the address stage when the command reaches the SRAMs, and the command uses
 that free SRAM cycle. Settings writes take the same bubble, so that every
-header is captured with a consistent set of settings: port settings change at
-the edge on which the bubble takes no header, because R1 captures them with
-the header, and partition and station settings change with the tables in the
-command's SRAM cycle, while no header is in cycle 1. A read-back word then
+header is captured with a consistent set of settings. A read-back word then
 follows the free slot down the pipeline and takes R5 ahead of the queue head
 for one cycle, with no credit.
 
@@ -197,15 +194,15 @@ top's output at edge 6.
      - Work
    * - 0
      - R1 input register
-     - Accept on ``hdr_valid`` and ``hdr_ready``. Pick the ingress port's
-       settings by the port code and capture them with the header.
+     - Accept on ``hdr_valid`` and ``hdr_ready``. Decode the ingress port
+       to a one-hot select.
    * - 1
      - SRAM address (inside the macros) and R2
      - Decode Fmt and Type. Pick the granule and hash the address to a set,
        select the bus table, check the multicast range and compute the
        group, form the permission row from the partition and class, and
-       drive every SRAM address. Carry the ingress port's settings on in
-       R2.
+       drive every SRAM address. Capture the ingress port's settings with
+       the header in R2.
    * - 2
      - R3 match
      - SRAM read. Four range compares with their domain checks on the
@@ -520,9 +517,11 @@ to the slice's west edge. The first budget of 550 ps, from the review's 540 to
 560 ps, did not hold at the top's first placement (R06): the southeast
 headers arrived at 652 to 713 ps. The header budget is therefore 700 ps for
 every slice, since one hardened slice serves all eight slots. It leaves the
-slice 270 ps before the 30 ps uncertainty, for an input buffer and the
-eight-way settings select in front of R1, and for ``hdr_valid`` the
-reservation count, which the placer keeps at the west edge. ``hdr_ready``
+slice 270 ps before the 30 ps uncertainty, for an input buffer and a
+3-to-8 decode in front of R1, and for ``hdr_valid`` the
+reservation count, which the placer keeps at the west edge. The port code
+goes into R1 one-hot as well, because the eight-way settings select fans out
+to every settings bit and takes about 300 ps from a pin at the west edge. ``hdr_ready``
 comes from that count's register and leaves by 300 ps, so that it reaches a
 west pin from a southeast slice within the top's 350 ps output budget.
 

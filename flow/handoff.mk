@@ -2,22 +2,32 @@
 
 SLICE_ABSTRACT_SOURCE ?= 3_place
 SLICE_ABSTRACT_FILE = $(CURDIR)/build/handoff/slice_abstract_ready
+SLICE_VIEWS = $(CURDIR)/build/slice_views/$(SLICE_ABSTRACT_SOURCE)
+SLICE_VIEWS_RESULTS = $(SLICE_VIEWS)/results/asap7/irt_slice/base
 
-# One corner per session, because with both loaded the fast view takes the
-# slow clock-to-output and hides hold at the top
+# The views are written from a copy of the stage, one corner per session,
+# because with several corners loaded the fast view takes the slow
+# clock-to-output and hides hold at the top
 .PHONY: slice-abstract top-early-synth
 slice-abstract:
+	rm -rf $(SLICE_VIEWS)
+	mkdir -p $(SLICE_VIEWS_RESULTS)
+	cp $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).sdc $(SLICE_VIEWS_RESULTS)/
+	if [ -f $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).spef ]; then cp $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).spef $(SLICE_VIEWS_RESULTS)/; fi
 	for corner in slow typical fast; do \
-	  $(SLICE_ORFS) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_VIEWS) \
+	    IRT_ROOT=$(SLICE_ROOT) NUM_CORES=8 ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner \
+	    RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 	mkdir -p $(dir $(SLICE_ABSTRACT_FILE))
 	printf 'lef = "%s"\nslow_lib = "%s"\nfast_lib = "%s"\ntypical_lib = "%s"\nsource = "%s"\n' \
-	  $(SLICE_RESULTS)/irt_slice.lef $(SLICE_RESULTS)/irt_slice_slow.lib $(SLICE_RESULTS)/irt_slice_fast.lib $(SLICE_RESULTS)/irt_slice_typical.lib \
-	  $(SLICE_ABSTRACT_SOURCE) > $(SLICE_ABSTRACT_FILE)
+	  $(SLICE_VIEWS_RESULTS)/irt_slice.lef $(SLICE_VIEWS_RESULTS)/irt_slice_slow.lib $(SLICE_VIEWS_RESULTS)/irt_slice_fast.lib \
+	  $(SLICE_VIEWS_RESULTS)/irt_slice_typical.lib $(SLICE_ABSTRACT_SOURCE) > $(SLICE_ABSTRACT_FILE)
 
 top-early-synth: slice-abstract
 	$(MAKE) --no-print-directory top-synth
-	signoff run signoff/irt_top.toml -j 4 --early build/top/results/asap7/irt_top/base/1_2_yosys.v --out build/top/early_synth
+	signoff run signoff/irt_top.toml -j 4 --early build/top/results/asap7/irt_top/base/1_2_yosys.v --out build/top/early_synth \
+	  -D slice_views=build/slice_views/$(SLICE_ABSTRACT_SOURCE)/results/asap7/irt_slice/base
 
 # Routed levels, sign-off and hand-off views
 .PHONY: slice-final slice-signoff top-final top-signoff signoff views

@@ -2,9 +2,7 @@
 // table clear after reset and the SRAM port selection.
 // A command sampled at edge c drops hdr_ready for the cycle after edge c+1, so
 // R1 is empty in the cycle after edge c+2 and the command owns the SRAMs then.
-// Table, partition and station writes take effect at edge c+3. Port settings
-// take effect at edge c+2, the edge on which no header is taken, because the
-// input stage selects them as it takes a header. A read-back
+// Table and settings writes take effect together at edge c+3. A read-back
 // word follows the empty slot through R3 and R4, and cfg_ready stays low until
 // it has left R5.
 module irt_slice_config
@@ -174,14 +172,13 @@ module irt_slice_config
   assign group_read_address = table_read ? index[5:0] : group_address;
 
   // Settings copies
-  // Each copy has its own clock gate, opened by its write and by the reset.
-  // Port settings are written a cycle ahead of the command slot, at the edge
-  // of the hdr_ready bubble; the others in the slot.
+  // Each copy has its own clock gate, opened by its write in the command slot
+  // and by the reset.
   for (genvar port = 0; port < 8; port++) begin : g_port
     logic enable;
     logic gated_clk;
 
-    assign enable = (write_stage[1] & table_code == TABLE_PORT & index[2:0] == port) | ~reset_n;
+    assign enable = (table_write & table_code == TABLE_PORT & index[2:0] == port) | ~reset_n;
 
     irt_clock_gate u_gate (
       .clk        (clk),

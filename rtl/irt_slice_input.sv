@@ -38,16 +38,13 @@ module irt_slice_input
   // The header fields are taken at every edge and used only with
   // header_valid. An enable would spread hdr_valid, which arrives late, over
   // every R1 flop.
-  // The ingress port's settings are picked from hdr_port_class as the header
-  // is taken, so that the eight-way select is off cycle 1, where it was the
-  // start of the slice's longest path. A settings write reaches the copies at
-  // the edge on which the command bubble takes no header (see
-  // irt_slice_config), so every header sees the settings of its acceptance.
-  logic           header_valid;
-  logic [127:0]   header;
-  logic [15:0]    tag;
-  logic [7:0]     port_class;
-  port_settings_t settings;
+  // The ingress port is also taken one-hot, so that cycle 1 picks its
+  // settings with one AND-OR level instead of a three-level select.
+  logic         header_valid;
+  logic [127:0] header;
+  logic [15:0]  tag;
+  logic [7:0]   port_class;
+  logic [7:0]   port_select;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -55,18 +52,27 @@ module irt_slice_input
       header <= '0;
       tag <= '0;
       port_class <= '0;
-      settings <= '0;
+      port_select <= '0;
     end else begin
       header_valid <= hdr_valid & hdr_ready;
       header <= hdr_header;
       tag <= hdr_tag;
       port_class <= hdr_port_class;
-      settings <= port_settings[hdr_port_class[6:4]];
+      port_select <= 8'd1 << hdr_port_class[6:4];
     end
   end
 
-  // Upstream port of the ingress port's partition
-  logic [5:0] upstream_port;
+  // Ingress port settings
+  port_settings_t settings;
+  logic [5:0]     upstream_port;
+
+  always_comb begin
+    settings = '0;
+    for (int port = 0; port < 8; port++) begin
+      if (port_select[port])
+        settings = settings | port_settings[port];
+    end
+  end
 
   assign upstream_port = partition_upstream[settings.partition];
 
