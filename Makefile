@@ -7,6 +7,7 @@ PYTHON_EXE ?= python3
 
 include flow/slice/slice.mk
 -include flow/top/top.mk
+-include flow/own.mk
 include flow/handoff.mk
 
 # Landing checks

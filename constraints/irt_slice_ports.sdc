@@ -40,7 +40,13 @@ set_input_delay {*}$outside -max 600 [get_ports res_credit]
 set_input_delay {*}$outside -min 0 [get_ports res_credit]
 
 # Configuration bus and reset, south edge
-set configuration_inputs [get_ports {cfg_write cfg_read cfg_select cfg_table[*] cfg_index[*] cfg_word[*] cfg_wdata[*] rst_n}]
+# The command strobes feed the capture clock gate, whose clock is about
+# 190 ps ahead of the registers' and whose setup is 66 ps, so they take an
+# earlier budget than the data, which goes to flops alone.
+set command_inputs [get_ports {cfg_write cfg_read cfg_select}]
+set_input_delay {*}$outside -max 450 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+set configuration_inputs [get_ports {cfg_table[*] cfg_index[*] cfg_word[*] cfg_wdata[*] rst_n}]
 set_input_delay {*}$outside -max 750 $configuration_inputs
 set_input_delay {*}$outside -min 0 $configuration_inputs
 set_output_delay {*}$outside -max 650 [get_ports cfg_ready]

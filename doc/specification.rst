@@ -492,7 +492,11 @@ Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
      - 600
      -
      - 370 to the credit counter
-   * - ``cfg_*`` inputs, ``rst_n``
+   * - ``cfg_write``, ``cfg_read``, ``cfg_select``
+     - 450
+     -
+     - 330 to the capture clock gate
+   * - Other ``cfg_*`` inputs, ``rst_n``
      - 750
      -
      - 220 to the edge registers
@@ -535,9 +539,13 @@ configuration bus and ``rst_n`` come from registers in the hub and travel the
 central channel and the paired row channels to the service edges, about
 330 um to the r4 and r5 channel, so they arrive at 750 ps (R06 measured up
 to 782 ps with the hub's registers spread over its slot). The slice registers
-every one of them at its edge, and its clock gate enables, which close about
-80 ps before the registers' edge, are fed from the edge registers' inputs with
-one gate of logic.
+every one of them at its edge. The three command strobes are the exception.
+They open the capture registers' clock gate, which sits near the root of the
+slice's tree and so sees the clock about 190 ps before the registers, and asks
+66 ps of setup. At 750 ps they missed by 154 ps after the slice's clock tree,
+so they have a budget of 450 ps. They are ten wires, which the top drives from
+registers at the hub's edge on fast repeaters, while the 269 data wires keep
+the late budget.
 
 In shift mode both clocks run at 100 MHz, and the scan ports take the top's
 scan budget of 4 ns. In functional mode the scan ports take the configuration

@@ -45,13 +45,58 @@ top-final: slice-final
 top-signoff: top-final
 	signoff run signoff/irt_top.toml -j 8
 
-signoff: slice-signoff top-signoff
+signoff: slice-signoff top-signoff flat-timing flat-timing-bad own-checks own-checks-bad
+
+# Flat timing: the top's and every slice's final netlist and parasitics in one
+# session, for each corner and mode. The slice's configuration gives the
+# cell lists, since the slice uses every Vt the top does.
+TOP_FINAL = build/top/results/asap7/irt_top/base
+FLAT_DIR = $(CURDIR)/build/flat
+FLAT_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) IRT_ROOT=$(SLICE_ROOT) NUM_CORES=4 \
+  FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+  FLAT_TOP_NETLIST=$(CURDIR)/$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef \
+  RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	@for corner in slow fast; do for mode in func shift; do \
+	  $(FLAT_RUN) WORK_HOME=$(FLAT_DIR) CORNERS=$$corner FLAT_MODE=$$mode FLAT_SDC=$(CURDIR)/constraints/irt_top_$$mode.sdc \
+	    RUN_LOG_NAME_STEM=flat_$${corner}_$$mode run > /dev/null 2>&1; \
+	  grep -h "^FLAT " $(FLAT_DIR)/logs/asap7/irt_slice/base/flat_$${corner}_$$mode.log || echo "FLAT $$corner $$mode no result"; \
+	done; done | tee $(FLAT_DIR).summary
+	@! grep -q "FAIL\|ERROR\|no result" $(FLAT_DIR).summary
+
+# The same session with the clock at 600 ps must fail
+flat-timing-bad:
+	mkdir -p $(FLAT_DIR)_bad
+	sed 's/-period 1000 /-period 600 /' constraints/irt_top_func.sdc > $(FLAT_DIR)_bad/irt_top_fast_clock.sdc
+	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_fast_clock.sdc \
+	    RUN_LOG_NAME_STEM=flat_bad run > /dev/null 2>&1; then \
+	  echo "flat timing passed a 600 ps clock"; exit 1; \
+	elif grep -q "^FLAT FAIL" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_bad.log; then \
+	  grep -h "^FLAT " $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_bad.log; echo "flat timing failed the 600 ps clock, as it must"; \
+	else \
+	  echo "flat timing did not run on the 600 ps clock"; exit 1; \
+	fi
+
+# ECO revision's targets on the routed slice, one corner per session
+ECO_DIR = $(CURDIR)/build/eco_count
+.PHONY: slice-eco-count
+slice-eco-count:
+	@for corner in slow fast; do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(ECO_DIR)/slice IRT_ROOT=$(SLICE_ROOT) \
+	    NUM_CORES=4 CORNERS=$$corner ECO_ODB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    ECO_SDC=$(CURDIR)/constraints/irt_slice_func.sdc RUN_SCRIPT=$(CURDIR)/scripts/eco_count.tcl \
+	    RUN_LOG_NAME_STEM=eco_$$corner run > /dev/null 2>&1 || exit 1; \
+	  grep -h "^ECO " $(ECO_DIR)/slice/logs/asap7/irt_slice/base/eco_$$corner.log || exit 1; \
+	done
 
 # Views for the station owner: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
 VIEWS = build/views
+FINAL_VIEWS = build/slice_views/6_final/results/asap7/irt_slice/base
 views: slice-final
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
 	mkdir -p $(VIEWS)
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc \
-	  $(SLICE_RESULTS)/irt_slice.lef $(SLICE_RESULTS)/irt_slice_slow.lib $(SLICE_RESULTS)/irt_slice_typical.lib \
-	  $(SLICE_RESULTS)/irt_slice_fast.lib $(VIEWS)/
+	  $(FINAL_VIEWS)/irt_slice.lef $(FINAL_VIEWS)/irt_slice_slow.lib $(FINAL_VIEWS)/irt_slice_typical.lib \
+	  $(FINAL_VIEWS)/irt_slice_fast.lib $(VIEWS)/

@@ -59,11 +59,51 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = "cfg_*"
+name = "cfg_write"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_read"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_select"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_table*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.750]
-output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_index*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_word*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.750]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_ready"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.650]
 load_ff = 4
 
 [[timing.port]]
