@@ -55,16 +55,20 @@ class Case:
     alternative: tuple[int, int] | None = None
     link: int = 0
     tag: int = 0
+    switch: int = 0
+    cleared: bool = False
 
     def line(self) -> str:
-        value = (self.link << 312
+        value = (int(self.cleared) << 316
+                 | self.link << 312
                  | self.header << 184
                  | self.tag << 168
                  | self.port_class << 160
                  | self.expected[0] << 96
                  | self.expected[1] << 88)
         if self.alternative is not None:
-            value |= 1 << 315 | self.alternative[0] << 24 | self.alternative[1] << 16
+            value |= (1 << 315 | self.alternative[0] << 24
+                      | self.alternative[1] << 16 | self.switch)
         return f"{value:080x}"
 
 
@@ -151,15 +155,25 @@ def replayed(writes: list[tuple[int, int]]) -> irt.Station:
     return irt.Station.from_writes(writes)
 
 
-def prefix_states(start: irt.Station,
-                  writes: list[tuple[int, int]]) -> list[irt.Station]:
-    """Every state a header can see while the writes are made."""
+def takes_bubble(address: int, data: int) -> bool:
+    """A settings or table write, which takes one hdr_ready cycle on every link."""
+    address &= 0xFFFC
+    if address == irt.REG_TABLE_CMD:
+        return not data & 1
+    return (irt.REG_PORT_A <= address < irt.REG_PORT_A + 64
+            or irt.REG_PART <= address < irt.REG_PART + 64
+            or irt.REG_MC_BASE <= address <= irt.REG_WIN_GRANULE)
+
+
+def write_states(start: irt.Station,
+                 writes: list[tuple[int, int]]) -> list[irt.Station]:
+    """The station before the writes and after each one that takes a bubble."""
     states = [start.copy()]
     current = start.copy()
     for address, data in writes:
         if current.write(address, data):
             raise ValueError(f"mid write {address:#06x} is refused")
-        if not current.same_lookup_state(states[-1]):
+        if takes_bubble(address, data):
             states.append(current.copy())
     return states
 
@@ -322,12 +336,21 @@ def kind_of(header: int) -> str:
 
 def evaluate(states: list[irt.Station], header: int,
              port_class: int) -> Case | None:
-    """A case for the states, or None when a state in between gives a third result."""
+    """A case for the states, or None when a state in between gives a third result.
+
+    Where the result changes once, at the n-th write, the case records n as
+    its switch. Zero leaves the result open between the first and last write.
+    """
     results = [irt.lookup(state, header, port_class) for state in states]
     first, last = results[0], results[-1]
     if any(result not in (first, last) for result in results):
         return None
-    return Case(header, port_class, first, last if last != first else None)
+    if first == last:
+        return Case(header, port_class, first)
+    switch = results.index(last)
+    if any(result != last for result in results[switch:]):
+        switch = 0
+    return Case(header, port_class, first, last, switch=switch)
 
 
 def place(cases: list[Case], rng: random.Random,
@@ -382,14 +405,18 @@ def routes_station() -> irt.Station:
         irt.port_a(21, partition=1, domain=1, rr=True, cr=True, uf=True,
                    ec=True),
         irt.port_a(22, partition=1, domain=1),
-        irt.port_a(23, partition=3, domain=0, sv=True, rr=True, ec=True),
+        irt.port_a(23, partition=13, domain=0, sv=True, rr=True, ec=True),
     ]
     bus_ranges = [(0x00, 0x3F), (0x10, 0x1F), (0x20, 0x2F), (0x80, 0x8F),
                   (0x40, 0xFF), (0x50, 0x5F), (0x60, 0x6F), (0xA0, 0xAF)]
+    # Port 7 is alone in partition 13, so that the upper partition bits pick
+    # its permission rows and upstream port. The multicast range lies below
+    # 4 GB, so that 3DW writes reach it, and its base sets address bit 26,
+    # the top bit of a 2 MB group number.
     station = new_station(
-        ports, bus_ranges, {0: 4, 1: 20, 2: 44, 3: 52, 7: 57, 11: 59, 15: 60},
+        ports, bus_ranges, {0: 4, 1: 20, 2: 44, 7: 57, 11: 59, 13: 52, 15: 60},
         boundary=0x1000, granule=irt.win_granule(2, 8),
-        mc_base=0x40000, mc_control=irt.mc_ctrl(True, 0, 1, 16))
+        mc_base=0xC40, mc_control=irt.mc_ctrl(True, 0, 1, 16))
 
     # Windows, attribute bits 3:1 set on some to show they do nothing
     install(station, [
@@ -401,12 +428,12 @@ def routes_station() -> irt.Station:
         Window(0, 0x838, 4, 7, 0),
         Window(0, 0x840, 16, 32, 0),
         Window(0, 0x848, 4, 33, 0),
-        Window(0, 0x850, 8, 34, 3),
-        Window(0, 0x858, 8, 23, 3),
+        Window(0, 0x850, 8, 34, 13),
+        Window(0, 0x858, 8, 23, 13),
         Window(0, 0x2000, 1024, 5, 0),
         Window(0, 0x3000, 512, 35, 0, 0b1001),
-        Window(0, 0x3400, 256, 23, 3),
-        Window(0, 0x3600, 256, 53, 3, 0b0001),
+        Window(0, 0x3400, 256, 23, 13),
+        Window(0, 0x3600, 256, 53, 13, 0b0001),
         Window(1, 0x800, 16, 21, 1),
         Window(1, 0x810, 16, 22, 1),
         Window(1, 0x820, 8, 20, 1),
@@ -423,8 +450,8 @@ def routes_station() -> irt.Station:
 
     # Bus tables, with stray bits in some rows
     bus0 = [(0x00, 0x03, 4, 0), (0x10, 0x13, 5, 0), (0x20, 0x23, 6, 0),
-            (0x30, 0x31, 30, 0), (0x38, 0x39, 7, 2), (0xA0, 0xA3, 23, 3),
-            (0xB0, 0xB1, 52, 3), (0xC0, 0xC1, 45, 0)]
+            (0x30, 0x31, 30, 0), (0x38, 0x39, 7, 2), (0xA0, 0xA3, 23, 13),
+            (0xB0, 0xB1, 52, 13), (0xC0, 0xC1, 45, 0)]
     bus1 = [(0x40, 0x43, 20, 1), (0x50, 0x53, 21, 1), (0x60, 0x63, 22, 1),
             (0x70, 0x71, 46, 1), (0x80, 0x83, 7, 2), (0x90, 0x91, 44, 2),
             (0x98, 0x99, 47, 2), (0xD0, 0xD1, 21, 0)]
@@ -435,8 +462,8 @@ def routes_station() -> irt.Station:
                 table[bus] = irt.bus_row(destination, partition) | stray
 
     # Permission rows, upstream bits clear for classes 6 and 7
-    members = {0: [4, 5, 6, 7], 1: [20, 21, 22], 2: [7], 3: [23]}
-    for partition in range(4):
+    members = {0: [4, 5, 6, 7], 1: [20, 21, 22], 2: [7], 13: [23]}
+    for partition in members:
         up = station.upstream_port(partition)
         for traffic_class in range(8):
             mask = rng.getrandbits(64) | rng.getrandbits(64)
@@ -535,6 +562,11 @@ HUGE_WINDOW = Window(1, 0x18200, 0x8000, 49, 1)
 STRADDLING = Window(1, 0xFF8, 16, 50, 1)
 OVERLAPPING = [Window(0, 0x600, 8, 27, 0), Window(0, 0x604, 8, 28, 0)]
 SPREAD = [Window(0, 0x480, 128, 29, 0), Window(1, 0x5000, 0x1000, 51, 1)]
+# One granule each, far above the boundary, so that every address bit from
+# 32 to 51 enters the 4DW hash of one of them
+FAR_WINDOWS = [Window(0, 0x55555000, 8, 52, 0), Window(1, 0xAAAAA000, 8, 53, 1)]
+
+CLEARED_HEADERS = 96
 
 
 def windows_station() -> irt.Station:
@@ -542,7 +574,7 @@ def windows_station() -> irt.Station:
     station = new_station(WINDOW_PORTS, bus_ranges, {0: 0, 1: 32},
                           boundary=0x1000, granule=irt.win_granule(2, 10))
     install(station, PACKED_WINDOWS + LARGE_WINDOWS + SHARED_RANGE
-            + [HUGE_WINDOW, STRADDLING] + OVERLAPPING + SPREAD)
+            + [HUGE_WINDOW, STRADDLING] + OVERLAPPING + SPREAD + FAR_WINDOWS)
     for partition in range(2):
         for traffic_class in range(8):
             station.permission[partition << 3 | traffic_class] = irt.MASK64
@@ -619,6 +651,18 @@ def windows_set() -> CaseSet:
         port_class = irt.port_class(port, rng.randrange(8))
         cases.append(Case(header, port_class,
                           irt.lookup(station, header, port_class)))
+
+    # Traffic for a station just out of a core reset, every setting and table
+    # zero, into the windows that the reset cleared
+    cleared = irt.Station()
+    for _ in range(CLEARED_HEADERS):
+        port = rng.randrange(8)
+        header = traffic.random_header(port, rng.choice(ALL_KINDS))
+        port_class = irt.port_class(port, rng.randrange(8))
+        if rng.random() < 0.05:
+            port_class = irt.port_class(rng.randrange(8, 16), rng.randrange(16))
+        cases.append(Case(header, port_class,
+                          irt.lookup(cleared, header, port_class), cleared=True))
     return CaseSet("windows", setup, place(cases, rng))
 
 
@@ -673,7 +717,7 @@ def multicast_set() -> CaseSet:
     mid = [(irt.REG_MC_CTRL, 0),
            (irt.REG_MC_BASE, MC_BASE_SECOND),
            (irt.REG_MC_CTRL, irt.mc_ctrl(True, 1, 4, 100))]
-    states = prefix_states(station, mid)
+    states = write_states(station, mid)
     traffic = Traffic(station, rng)
     domain_ports = {0: [0, 1, 2, 3], 1: [4, 5, 6, 7]}
     requests = []
@@ -754,10 +798,10 @@ def mixed_cases(states: list[irt.Station], rng: random.Random, total: int,
     return changed + unchanged[:total - len(changed)]
 
 
-# Domain 0 windows of partition 3 high above 4 GB, whose bases set every
+# Domain 0 windows of partition 13 high above 4 GB, whose bases set every
 # address bit from 32 up. They are stored for the granules after the settings
 # writes, when they lie below the new boundary.
-HIGH_WINDOWS = [Window(0, base, 8, 54 + index, 3)
+HIGH_WINDOWS = [Window(0, base, 8, 54 + index, 13)
                 for index, base in enumerate([0x55555000, 0xAAAAA000,
                                               0xBFFFF000])]
 SETTINGS_BOUNDARY = 0xC0000000
@@ -766,6 +810,7 @@ SETTINGS_GRANULE = irt.win_granule(5, 9)
 
 def settings_station() -> irt.Station:
     station = routes_station()
+    station.part[11] = station.part[0]
     boundary, granule = station.win_boundary, station.win_granule
     station.win_boundary, station.win_granule = SETTINGS_BOUNDARY, SETTINGS_GRANULE
     install(station, HIGH_WINDOWS)
@@ -781,7 +826,9 @@ def settings_probes(states: list[irt.Station],
     for link in range(LINKS):
         requests = []
         # Ports 2 and 4 move to partitions 11 and 7, so their misses and
-        # implicit messages go to the upstream port of the new partition
+        # implicit messages go to the upstream port of the new partition.
+        # PART[11] holds partition 0's port until its own write, which alone
+        # changes the results of port 2.
         for port in (2, 4):
             requests.append((port, "mrd", rng.randrange(0x100, 0x200) * MB))
             requests.append((port, "msg000", 0))
@@ -816,6 +863,7 @@ def settings_set() -> CaseSet:
     mid = [
         edit(2, uf=False, tb=True, partition=11),
         edit(4, upstream=False, partition=7),
+        (irt.part_addr(11), 59),
         edit(1, rr=False, ec=False),
         edit(5, partition=2),
         (irt.port_b_addr(3), irt.port_b(0x88, 0x9F)),
@@ -828,7 +876,7 @@ def settings_set() -> CaseSet:
         (irt.part_addr(2), 45),
         (irt.port_b_addr(7), irt.port_b(0xA8, 0xBF)),
     ]
-    states = prefix_states(station, mid)
+    states = write_states(station, mid)
     probes = settings_probes(states, rng)
     cases = mixed_cases(states, rng, 400 - len(probes), 15000)
     return CaseSet("settings", setup, place(cases, rng, probes), mid)
@@ -867,7 +915,7 @@ def tables_set() -> CaseSet:
         for row, value in enumerate(changed.table(code)):
             if value != old_rows[row]:
                 mid += irt.row_writes(code, row, value)
-    states = prefix_states(station, mid)
+    states = write_states(station, mid)
     if not states[-1].same_lookup_state(changed):
         raise ValueError("table writes do not give the changed station")
     cases = mixed_cases(states, rng, 400, 30000)

@@ -1,5 +1,6 @@
 """Tests of the reference model and the case generator."""
 
+import dataclasses
 import shutil
 import subprocess
 import sys
@@ -332,7 +333,8 @@ def hits(case_set, port_filter, megabyte, destination):
 
 
 def test_windows_set_contents(case_sets):
-    windows = case_sets["windows"]
+    windows = dataclasses.replace(case_sets["windows"], cases=[
+        case for case in case_sets["windows"].cases if not case.cleared])
     domain0 = lambda port: port < 4  # noqa: E731
     domain1 = lambda port: port >= 4  # noqa: E731
     for window in gen_cases.PACKED_WINDOWS + gen_cases.LARGE_WINDOWS:
@@ -348,6 +350,10 @@ def test_windows_set_contents(case_sets):
             if irt.decode(case.header).address >> 20 == huge.end]
     assert past and all(case.expected[1] in (irt.UPSTREAM_MISS, irt.UNROUTABLE)
                         for case in past)
+    for window in gen_cases.FAR_WINDOWS:
+        port_filter = domain1 if window.domain else domain0
+        assert hits(windows, port_filter, window.base, window.destination)
+        assert hits(windows, port_filter, window.end - 1, window.destination)
     high = [case for case in windows.cases
             if irt.decode(case.header).address >> 52]
     assert len(high) >= 12
@@ -394,3 +400,48 @@ def test_mid_writes_give_old_or_new(case_sets):
             assert results <= {case.expected, new}
             changed += case.alternative is not None
         assert changed >= len(case_set.cases) // 3, name
+
+
+def test_switch_is_the_write_that_changes_the_result(case_sets):
+    for name in ("multicast", "settings", "tables"):
+        case_set = case_sets[name]
+        station = irt.Station.from_writes(case_set.setup)
+        states = gen_cases.write_states(station, case_set.mid)
+        assert len(states) - 1 == sum(gen_cases.takes_bubble(address, data)
+                                      for address, data in case_set.mid)
+        for case in case_set.cases:
+            value = int(case.line(), 16)
+            assert value & 0xFFFF == case.switch
+            if case.alternative is None:
+                assert case.switch == 0
+                continue
+            assert 1 <= case.switch < len(states), name
+            for index, state in enumerate(states):
+                result = irt.lookup(state, case.header, case.port_class)
+                wanted = case.alternative if index >= case.switch else case.expected
+                assert result == wanted, (name, index)
+
+
+def test_bubble_writes():
+    assert gen_cases.takes_bubble(irt.port_b_addr(7), 0)
+    assert gen_cases.takes_bubble(irt.part_addr(15), 0)
+    assert gen_cases.takes_bubble(irt.REG_WIN_GRANULE, 0)
+    assert gen_cases.takes_bubble(irt.REG_TABLE_CMD, irt.table_cmd(3, 5))
+    assert not gen_cases.takes_bubble(irt.REG_TABLE_CMD, irt.table_cmd(3, 5, read=True))
+    assert not gen_cases.takes_bubble(irt.stage_addr(7), 0)
+    assert not gen_cases.takes_bubble(irt.REG_IRQ_ENABLE, 3)
+
+
+def test_cleared_station_records(case_sets):
+    cleared = irt.Station()
+    for name, case_set in case_sets.items():
+        marked = [case for case in case_set.cases if case.cleared]
+        for case in marked:
+            assert int(case.line(), 16) >> 316 & 1
+            assert case.alternative is None
+            assert case.expected == irt.lookup(cleared, case.header, case.port_class)
+        if name == "windows":
+            assert len(marked) == gen_cases.CLEARED_HEADERS
+            assert len({case.link for case in marked}) == 8
+        else:
+            assert not marked, name

@@ -73,6 +73,7 @@ module irt_tb;
   int all_pool [$];
   int violation_pool [$];
   int normal_pool [$];
+  int cleared_pool [$];
 
   // Shadows of what the design holds
   logic [31:0] register_shadow [logic [15:0]];
@@ -92,6 +93,7 @@ module irt_tb;
   int dropped [LINKS];
   bit link_was_up;
   longint link_up_edge;
+  int link_up_cycles;
 
   // Scheduler model
   int scheduler_entries [LINKS];
@@ -108,11 +110,17 @@ module irt_tb;
   bit traffic_stop;
   bit auto_hold;
   bit hold_after_reset;
+  bit cleared_after_reset;
   bit background_on;
   int background_pool [$];
   longint last_config_edge;
-  bit mid_started;
-  bit mid_done;
+
+  // Mid-traffic writes and their hdr_ready bubbles
+  int bubble_writes;
+  int writes_seen;
+  bit bubble_armed;
+  int focus_pool [$];
+  int focus_saved_gap;
 
   // Measurements
   int latency_max;
@@ -185,19 +193,27 @@ module irt_tb;
       if (mid_count == 0 || mid_count == MAX_WRITES)
         report_fatal($sformatf("%s holds no write list that ends", path));
     end
+    bubble_writes = 0;
+    for (int index = 0; index < mid_count; index++)
+      if (takes_bubble(mid_writes[index][47:32], mid_writes[index][31:0])) bubble_writes++;
 
     all_pool.delete();
     violation_pool.delete();
     normal_pool.delete();
+    cleared_pool.delete();
     for (int index = 0; index < record_count; index++) begin
+      if (record_cleared(records[index])) begin
+        cleared_pool.push_back(index);
+        continue;
+      end
       all_pool.push_back(index);
       if (!record_has_alternative(records[index])) begin
         if (record_status(records[index]) >= STATUS_VIOLATION) violation_pool.push_back(index);
         else normal_pool.push_back(index);
       end
     end
-    $display("%t case set %s: %0d headers, %0d setup writes, %0d mid-traffic writes",
-             $realtime, name, record_count, setup_count, mid_count);
+    $display("%t case set %s: %0d headers (%0d for a cleared station), %0d setup writes, %0d mid-traffic writes",
+             $realtime, name, record_count, cleared_pool.size(), setup_count, mid_count);
   endtask
 
   // Link service at the falling edge of clk
@@ -215,6 +231,7 @@ module irt_tb;
                              cycles, CLEAR_CYCLES));
     $display("%t vec_link_up rose %0d cycles after rst_n", $realtime, cycles);
     link_up_edge = upcoming - 1;
+    link_up_cycles = int'(cycles);
     for (int link = 0; link < LINKS; link++) begin
       credit_owed[link] = scheduler_entries[link];
       credit_held[link] = 0;
@@ -237,6 +254,15 @@ module irt_tb;
     end
     link_down_events++;
     if (auto_hold) hold_after_reset = 1'b1;
+
+    // Headers waiting to be sent were chosen for the state before the reset
+    if (auto_hold || cleared_after_reset) begin
+      for (int link = 0; link < LINKS; link++) begin
+        source[link].delete();
+        presenting[link] = 1'b0;
+      end
+      background_pool = cleared_after_reset ? cleared_pool : all_pool;
+    end
     $display("%t vec_link_up fell, %0d headers without a vector dropped", $realtime, lost);
   endfunction
 
@@ -255,7 +281,10 @@ module irt_tb;
     end
   endfunction
 
-  function automatic bit result_allowed(record_t record, logic [1:0] phase, logic [63:0] ports,
+  // A header sees the writes whose bubble came before it was taken. The
+  // record's switch names the write that changes its result, or is zero where
+  // the result is open between the first and last write.
+  function automatic bit result_allowed(record_t record, int writes_before, logic [63:0] ports,
                                         logic [7:0] status);
     bit expected_match;
     bit alternative_match;
@@ -264,11 +293,11 @@ module irt_tb;
                         && ports == record_alternative_ports(record)
                         && status == record_alternative_status(record);
     if (!record_has_alternative(record)) return expected_match;
-    case (phase)
-      2'd0: return expected_match;
-      2'd1: return expected_match || alternative_match;
-      default: return alternative_match;
-    endcase
+    if (record_switch(record) != 0)
+      return writes_before >= record_switch(record) ? alternative_match : expected_match;
+    if (writes_before == 0) return expected_match;
+    if (writes_before >= bubble_writes) return alternative_match;
+    return expected_match || alternative_match;
   endfunction
 
   function automatic void take_vector(int link, longint upcoming);
@@ -300,12 +329,13 @@ module irt_tb;
     if (tag != record_tag(record)) begin
       report_error($sformatf("link %0d vector tag %h where header %0d with tag %h is next",
                              link, tag, entry.index, record_tag(record)));
-    end else if (!result_allowed(record, entry.phase, ports, status)) begin
-      report_error($sformatf("link %0d header %0d tag %h port/class %h header %h: got ports %h status %h, expected %h %h, alternative %h %h (%s, phase %0d)",
+    end else if (!result_allowed(record, entry.writes_before, ports, status)) begin
+      report_error($sformatf("link %0d header %0d tag %h port/class %h header %h: got ports %h status %h, expected %h %h, alternative %h %h (%s from write %0d, taken after %0d)",
                              link, entry.index, tag, record_port_class(record), record_header(record),
                              ports, status, record_ports(record), record_status(record),
                              record_alternative_ports(record), record_alternative_status(record),
-                             record_has_alternative(record) ? "given" : "none", entry.phase));
+                             record_has_alternative(record) ? "given" : "none", record_switch(record),
+                             entry.writes_before));
     end
 
     latency = upcoming - entry.accept_edge;
@@ -357,8 +387,6 @@ module irt_tb;
   endfunction
 
   function automatic void accept_header(int link, longint upcoming);
-    logic [1:0] phase;
-
     // A header taken after vec_link_up fell has no vector before the fall, so it is dropped
     if (!vec_link_up) begin
       if (!reset_entry(upcoming))
@@ -370,8 +398,7 @@ module irt_tb;
     end
     if (scoreboard[link].size() >= SKID_DEPTH)
       report_error($sformatf("link %0d accepted a header with %0d outstanding", link, scoreboard[link].size()));
-    phase = mid_done ? 2'd2 : (mid_started ? 2'd1 : 2'd0);
-    scoreboard[link].push_back('{presented[link], upcoming, phase});
+    scoreboard[link].push_back('{presented[link], upcoming, writes_seen});
     accepted[link]++;
     presenting[link] = 1'b0;
     gap_left[link] = (int'($urandom_range(99, 0)) < gap_percent) ? int'($urandom_range(gap_max, 1)) : 0;
@@ -389,8 +416,9 @@ module irt_tb;
       end
     end
 
-    // While a reset holds traffic, the header stays valid through the reset and is withdrawn when
-    // the link comes up, because the tables must be set up again before it may be accepted.
+    // While a reset holds traffic, a header chosen for the state after the reset stays valid
+    // through the reset and is withdrawn when the link comes up, until the run has checked or set
+    // up that state.
     valid = presenting[link] && !traffic_stop && !(hold_after_reset && vec_link_up);
     if (valid) begin
       record = records[presented[link]];
@@ -404,6 +432,19 @@ module irt_tb;
     end
     hdr_valid[link] = valid;
     if (valid && hdr_ready[link]) accept_header(link, upcoming);
+  endfunction
+
+  // The bubble of a write shows as hdr_ready low at one edge on every link,
+  // also on links with room for more headers
+  function automatic void note_bubble();
+    for (int link = 0; link < LINKS; link++) begin
+      if (scoreboard[link].size() <= SKID_DEPTH - 2) begin
+        writes_seen++;
+        bubble_armed = 1'b0;
+        gap_percent = focus_saved_gap;
+        return;
+      end
+    end
   endfunction
 
   // hdr_ready may only be low for a reset, a full queue or a configuration access
@@ -428,6 +469,7 @@ module irt_tb;
       link_was_up = vec_link_up;
       check_reset_outputs(upcoming);
       check_ready(upcoming);
+      if (bubble_armed && vec_link_up && hdr_ready == '0) note_bubble();
 
       violations = '0;
       if (vec_link_up) begin
@@ -451,9 +493,14 @@ module irt_tb;
   // Background traffic keeps every link's source topped up from a pool of records
   always @(posedge clk) begin
     if (background_on && background_pool.size() != 0) begin
-      for (int link = 0; link < LINKS; link++)
-        if (source[link].size() < 2)
+      for (int link = 0; link < LINKS; link++) begin
+        if (source[link].size() >= 2)
+          continue;
+        if (bubble_armed && focus_pool.size() != 0)
+          source[link].push_back(focus_pool[$urandom_range(focus_pool.size() - 1, 0)]);
+        else
           source[link].push_back(background_pool[$urandom_range(background_pool.size() - 1, 0)]);
+      end
     end
   end
 
@@ -596,8 +643,8 @@ module irt_tb;
     log_drops = 0;
     log_overflow = 1'b0;
     log_last = LINKS - 1;
-    mid_started = 1'b0;
-    mid_done = 1'b0;
+    writes_seen = 0;
+    bubble_armed = 1'b0;
   endfunction
 
   // Table access helpers
@@ -782,6 +829,34 @@ module irt_tb;
 
   // Traffic helpers
 
+  // Arm the bubble check of the next mid-traffic write. Until its bubble, the
+  // links carry headers whose result that write changes, back to back, so
+  // that the headers on either side of the bubble show its exact edge.
+  function automatic void arm_bubble();
+    focus_pool.delete();
+    for (int index = 0; index < record_count; index++)
+      if (record_has_alternative(records[index]) && record_switch(records[index]) == writes_seen + 1)
+        focus_pool.push_back(index);
+    focus_saved_gap = gap_percent;
+    if (focus_pool.size() != 0) gap_percent = 0;
+    bubble_armed = 1'b1;
+  endfunction
+
+  task automatic wait_bubble(logic [15:0] address);
+    int cycles;
+    cycles = 0;
+    while (bubble_armed) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > 40) begin
+        report_error($sformatf("the write of %h left hdr_ready high on some link with room", address));
+        writes_seen++;
+        bubble_armed = 1'b0;
+        gap_percent = focus_saved_gap;
+      end
+    end
+  endtask
+
   function automatic void configure_scheduler(int entries_min, int entries_max, int delay_min, int delay_max);
     for (int link = 0; link < LINKS; link++)
       scheduler_entries[link] = int'($urandom_range(entries_max, entries_min));
@@ -791,7 +866,7 @@ module irt_tb;
 
   function automatic void send_on_own_links();
     for (int index = 0; index < record_count; index++)
-      source[record_link(records[index])].push_back(index);
+      if (!record_cleared(records[index])) source[record_link(records[index])].push_back(index);
   endfunction
 
   function automatic bit sources_empty();
@@ -942,14 +1017,15 @@ module irt_tb;
     background_pool = all_pool;
     gap_percent = 50;
     background_on = 1'b1;
-    mid_started = 1'b1;
     turn = 0;
     for (int index = 0; index < mid_count; index++) begin
       logic [15:0] address;
       logic [31:0] data;
       address = {mid_writes[index][47:34], 2'b00};
       data = mid_writes[index][31:0];
+      if (takes_bubble(address, data)) arm_bubble();
       apply_line(mid_writes[index]);
+      if (takes_bubble(address, data)) wait_bubble(address);
       if (test_name == "tables" && address == REG_TABLE_CMD && !data[0]) begin
         mid_written[int'(data[3:1])][int'(data[15:8])] = 1'b1;
         check_readback(turn % LINKS, int'(data[3:1]), int'(data[15:8]),
@@ -957,7 +1033,8 @@ module irt_tb;
         turn++;
       end
     end
-    mid_done = 1'b1;
+    if (writes_seen != bubble_writes)
+      report_error($sformatf("%0d write bubbles seen for %0d writes", writes_seen, bubble_writes));
     $display("%t mid-traffic writes done", $realtime);
     background_on = 1'b0;
 
@@ -1336,6 +1413,10 @@ module irt_tb;
     if (skip < 0) report_fatal("the windows setup writes no narrow table row");
 
     for (int event_index = 0; event_index < 3; event_index++) begin
+      // Traffic after the second reset waits for the setup, and after the
+      // others it is meant for the cleared station
+      cleared_after_reset = event_index != 1;
+
       // Mid-traffic reset released just after a falling edge of pclk
       release_time = next_pclk_fall($realtime + length + (200 + $urandom_range(200, 0)) * clk_period) + 1.3;
       wait_until(release_time - length);
@@ -1390,11 +1471,9 @@ module irt_tb;
         check_readback(6, code, row, 0);
         wait_link_up();
         check_registers();
-        apply_setup();
       end else begin
         wait_link_up();
         check_registers();
-        apply_setup();
       end
       hold_after_reset = 1'b0;
       wait_clk(300);
@@ -1543,6 +1622,82 @@ module irt_tb;
     check_registers();
     background_on = 1'b0;
     wait_drained(4000);
+
+    // Read-backs held by the clear after a core reset, abandoned near its end
+    for (int step = 0; step < 10; step++) abandoned_readback(step);
+    background_pool = cleared_pool;
+    background_on = 1'b1;
+    wait_clk(200);
+    background_on = 1'b0;
+    wait_drained(4000);
+  endtask
+
+  // A read-back issued while the slices clear their tables waits for the
+  // clear, and an APB reset abandons it. The reset reaches the APB side's
+  // registers at the third pclk edge, which each step places one clk cycle
+  // later against the end of the clear, from about eight cycles before
+  // vec_link_up rises to one after. Whether or not the read-back is done, no
+  // link but the one read may drop hdr_ready for it.
+  task automatic abandoned_readback(int step);
+    real length;
+    real release_time;
+    real up_time;
+    real apb_edge;
+    real presetn_fall;
+    int slice;
+    logic [LINKS-1:0] seen_high;
+    logic [31:0] unused;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    length = core_reset_length();
+    slice = (3 * step + 1) % LINKS;
+    release_time = next_pclk_fall($realtime + length + 2.0 * PCLK_PERIOD) + 0.7 + step * clk_period;
+    wait_until(release_time - length);
+    assert_core_reset();
+    wait_until(release_time);
+    release_core_reset();
+
+    // vec_link_up rises as long after rst_n as it did at power-on
+    up_time = (real'(rst_rise_edge + longint'(link_up_cycles)) - 0.5) * clk_period;
+    apb_edge = PCLK_PHASE + PCLK_PERIOD * $ceil((up_time - 8.6 * clk_period - PCLK_PHASE) / PCLK_PERIOD);
+    presetn_fall = apb_edge - 2.5 * PCLK_PERIOD;
+    fork
+      begin
+        wait_until(release_time + 6.0 * PCLK_PERIOD);
+        apb_transfer(1'b1, REG_TABLE_CMD, table_command(1'b1, TABLE_WINDOW, 0, 0, slice), 1'b0, unused,
+                     error, aborted);
+        if (!aborted) report_error("a read-back held by the clear completed before the APB reset");
+      end
+      begin
+        wait_until(presetn_fall);
+        assert_apb_reset();
+        wait_until(presetn_fall + APB_RESET_CYCLES * PCLK_PERIOD);
+        release_apb_reset();
+        apb_transfer(1'b0, REG_ID, '0, 1'b1, data, error, aborted);
+        if (error || data !== ID_VALUE)
+          report_error($sformatf("ID %h in the first cycle after an APB reset (error %b)", data, error));
+      end
+      begin
+        seen_high = '0;
+        wait_link_up();
+        repeat (40) begin
+          @(negedge clk);
+          for (int link = 0; link < LINKS; link++) begin
+            if (hdr_ready[link])
+              seen_high[link] = 1'b1;
+            else if (seen_high[link] && link != slice)
+              report_error($sformatf("link %0d dropped hdr_ready after a read-back of slice %0d was abandoned",
+                                     link, slice));
+          end
+        end
+        if (seen_high != '1) report_error($sformatf("hdr_ready %b 40 cycles after vec_link_up rose", seen_high));
+      end
+    join
+    $display("%t read-back of slice %0d abandoned %0.1f ns before vec_link_up", $realtime, slice,
+             up_time - apb_edge);
+    apb_read_check(REG_READBACK_LO, '0);
+    apb_read_check(REG_STATUS, 32'h1);
   endtask
 
   // Random APB activity that leaves the lookup state alone
@@ -1588,6 +1743,7 @@ module irt_tb;
     core_length = core_reset_length();
     apb_length = APB_RESET_CYCLES * PCLK_PERIOD;
     auto_hold = 1'b1;
+    cleared_after_reset = 1'b1;
     background_pool = all_pool;
 
     for (int order = 0; order < 3; order++) begin
@@ -1648,7 +1804,6 @@ module irt_tb;
       apb_read_check(REG_STATUS, 32'h1);
       check_registers();
       if (apb_irq !== 1'b0) report_error("apb_irq high after a joint reset");
-      apply_setup();
       hold_after_reset = 1'b0;
       gap_percent = 0;
       return_min = 1;
@@ -1756,6 +1911,7 @@ module irt_tb;
     end
     link_was_up = 1'b0;
     link_up_edge = 0;
+    link_up_cycles = 0;
     return_min = 1;
     return_max = 2;
     gap_percent = 0;
@@ -1763,8 +1919,11 @@ module irt_tb;
     traffic_stop = 1'b0;
     auto_hold = 1'b0;
     hold_after_reset = 1'b0;
+    cleared_after_reset = 1'b0;
     background_on = 1'b0;
     last_config_edge = 0;
+    bubble_writes = 0;
+    focus_saved_gap = 0;
     latency_max = 0;
     measuring = 1'b0;
     measured_vectors = 0;

@@ -58,7 +58,7 @@ package irt_tb_pkg;
   typedef struct packed {
     int index;
     longint accept_edge;
-    logic [1:0] phase;
+    int writes_before;
   } pending_t;
 
   function automatic int table_rows(int code);
@@ -114,9 +114,19 @@ package irt_tb_pkg;
         || (word_address >= REG_MC_BASE && word_address <= REG_WIN_GRANULE);
   endfunction
 
+  // Writes that take a hdr_ready cycle on every link
+  function automatic bit takes_bubble(logic [15:0] address, logic [31:0] data);
+    if ({address[15:2], 2'b00} == REG_TABLE_CMD) return !data[0];
+    return is_setting(address);
+  endfunction
+
   // Record fields
   function automatic bit record_end(record_t record);
     return &record;
+  endfunction
+
+  function automatic bit record_cleared(record_t record);
+    return record[316];
   endfunction
 
   function automatic bit record_has_alternative(record_t record);
@@ -153,6 +163,10 @@ package irt_tb_pkg;
 
   function automatic logic [7:0] record_alternative_status(record_t record);
     return record[23:16];
+  endfunction
+
+  function automatic int record_switch(record_t record);
+    return int'(record[15:0]);
   endfunction
 
 endpackage
