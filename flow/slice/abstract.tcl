@@ -19,6 +19,7 @@ load_design $stem.odb $stem.views.sdc
 if {[file exists $::env(RESULTS_DIR)/$stem.spef]} {
   read_spef $::env(RESULTS_DIR)/$stem.spef
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
