@@ -21,9 +21,10 @@ the data in bits 31:0. Table rows are written as ``STAGE0`` to ``STAGE7``
 followed by ``TABLE_CMD``. A line whose address is ``ffff`` ends the list.
 
 ``NAME.mid.hex`` has the same form and holds the writes that a case set makes
-during traffic. Headers accepted before the first of these writes starts must
-give the expected result, headers accepted after the last one has completed
-must give the alternative one, and headers in between may give either.
+during traffic. Each settings write and each table write among them drops
+``hdr_ready`` for one cycle on every link, and we call that cycle its bubble.
+As the interface document states under "Where requests meet", a header sees
+exactly the writes whose bubble came before the edge at which it was accepted.
 
 ``NAME.hdr.hex`` holds one header record per line, as 80 hex digits (320
 bits). A line of all ``f`` ends the list.
@@ -33,8 +34,10 @@ bits). A line of all ``f`` ends the list.
 
    * - Bits
      - Field
-   * - 319:316
+   * - 319:317
      - zero
+   * - 316
+     - the expected result is that of a station just out of a core reset
    * - 315
      - the alternative result is given
    * - 314:312
@@ -54,7 +57,14 @@ bits). A line of all ``f`` ends the list.
    * - 23:16
      - alternative ``vec_status``
    * - 15:0
-     - zero
+     - the write that changes the result, or zero
+
+Bits 15:0 count only the settings and table writes of the mid-traffic list,
+from 1, and leave out the staging writes. With a count of n, a header accepted
+before the bubble of write n must give the expected result, and one accepted
+after it the alternative. With zero and an alternative given, the expected
+result holds before the first bubble, the alternative after the last, and
+either one in between.
 
 Case sets
 ---------
@@ -77,24 +87,32 @@ spread evenly over the eight links, and tags are unique on each link.
    * - ``routes``
      - 415
      - none
-     - A station of four partitions (``PART`` 7 and 11 are also written), with upstream and downstream ports in
-       both domains and mixed ACS controls. Every status code occurs at least
+     - A station of partitions 0, 1, 2 and 13 (``PART`` 7, 11 and 15 are
+       also written), with upstream and downstream ports in both domains and
+       mixed ACS controls. The multicast range holds 16 groups of 2 MB from
+       0xC4000000, below 4 GB, so that 3DW writes reach it, and its base sets
+       address bit 26, the top bit of the group number. Every status code occurs at least
        eight times, and every status that a route kind can give occurs at
        least twice for that kind (memory read and write in 3DW and 4DW,
        locked read, atomics, configuration type 0 and 1, completions,
        messages of each routing code, I/O and prefix). Each bad port code and
        bad class code from 8 to 15 occurs.
    * - ``windows``
-     - 300
+     - 396
      - none
      - Granules of 4 MB below a 4 GB boundary and 1 GB above. Five packed
        1 MB windows below 4 GB and five 128 MB windows above, one 64 MB range
        in both domains with a different port in each, a 32 GB window, a window
        across the boundary, two overlapping windows (multi-hit) and windows
-       spread over 32 and 4 sets. Each window is addressed at its first,
+       spread over 32 and 4 sets. Two windows of 8 MB lie far above the
+       boundary, at 0x5_5555_0000_0000 and 0xA_AAAA_0000_0000, so that
+       every address bit from 32 to 51 enters the 4DW hash of one of them.
+       Each window is addressed at its first,
        middle and last MB, at its granule edges and at the MB on either side,
        mostly from its own domain. Addresses with each of bits 63:52 set
-       miss.
+       miss. Another 96 headers of every kind, mostly into these windows,
+       carry the result of a station just out of a core reset, with every
+       setting and table zero (bit 316), and are sent only then.
    * - ``multicast``
      - 268
      - 3
@@ -108,12 +126,15 @@ spread evenly over the eight links, and tags are unique on each link.
        messages in the ranges.
    * - ``settings``
      - 400
-     - 12
+     - 14
      - The routes station with three more domain 0 windows above 4 GB,
        with writes of ``PORT_A`` (ACS controls, partition, domain and
        upstream flag, with ports 2 and 4 moving to partitions 11 and 7),
        ``PORT_B``, ``PART``, ``MC_CTRL`` (multicast disabled),
-       ``WIN_BOUNDARY`` and ``WIN_GRANULE``. 4DW requests into the windows
+       ``WIN_BOUNDARY`` and ``WIN_GRANULE``. ``PART[11]`` starts with the
+       upstream port of partition 0, so port 2 keeps its upstream port when
+       it moves, and the later write of ``PART[11]`` alone changes where its
+       misses and implicit messages go. 4DW requests into the windows
        above 4 GB are sent from ports 0 and 7 on every link.
    * - ``tables``
      - 400
@@ -131,7 +152,10 @@ In the three sets with mid writes, bit 315 of a record is set only where the
 result after the writes differs from the one before, and the alternative
 fields are zero elsewhere. Every header gives one of its two results in every
 state that the writes pass through, so a header accepted while they are in
-progress can be checked against both.
+progress can be checked against both. In the current sets every changed
+result changes exactly once, so every record with an alternative names its
+write in bits 15:0 (multicast 200 records over 2 of its 3 writes, settings
+293 over 13 of 14, tables 266 over 19 of 24).
 
 Test plan
 ---------
@@ -140,8 +164,9 @@ The testbench drives the eight header links, stands in for the crossbar
 scheduler on the eight result links, and keeps a scoreboard of accepted headers
 for each link. Inputs change at the falling edge of their clock, and outputs
 are read there too, so that nothing races the rising edge in RTL or in a
-netlist. A header is held valid until it is accepted, and a link with no
-header to send drives random header fields with ``hdr_valid`` low.
+netlist. A header is held valid until it is accepted, or until a core reset
+makes it unfit for the state that follows, and a link with no header to send
+drives random header fields with ``hdr_valid`` low.
 
 Each vector is matched with the oldest header outstanding on its link. The tag
 must be that header's tag, so a lost, duplicated or reordered vector fails at
@@ -174,9 +199,9 @@ These checks hold in every run:
        ``clk`` edge after ``rst_n`` falls, and ``hdr_ready`` and
        ``vec_valid`` are low whenever ``vec_link_up`` is low
    * - Queue depth
-     - a link never takes a header while it holds 12 without a vector
+     - a link never takes a header while it holds 16 without a vector
    * - No spurious stall
-     - ``hdr_ready`` is high on a link that holds 10 headers or fewer, once
+     - ``hdr_ready`` is high on a link that holds 14 headers or fewer, once
        ``vec_link_up`` has been high for 3 cycles and no APB access or APB
        reset has been seen for 12 cycles
    * - Latency
@@ -205,8 +230,16 @@ state and cuts the setup time by about three quarters.
    * - ``multicast``, ``settings``, ``tables``
      - own
      - Every record before the mid-traffic writes (expected result), then
-       random records while the writes are made (either result), then every
-       record again (alternative result). In ``settings`` every link also
+       random records while the writes are made, then every record again
+       (alternative result). During the writes the bench finds the bubble of
+       each settings or table write, the first edge after the write starts at
+       which ``hdr_ready`` is low on every link while some link holds 14
+       headers or fewer. A write whose bubble has not come 40 cycles after
+       its APB access completes fails the run. Each header is checked against
+       the writes whose bubble came before it, by the rule of "Case files".
+       From the start of each write until its bubble, every link sends the
+       records whose result that write changes, back to back, so that the
+       headers on either side of the bubble test its edge. In ``settings`` every link also
        carries misses and implicit messages from the two ports that move to
        partitions 7 and 11, and 4DW requests to three domain 0 windows above
        4 GB whose bases set every address bit from 32 up. A
@@ -215,13 +248,13 @@ state and cuts the setup time by about three quarters.
        copy of ``PART`` and its own hash of the high address bits. In ``tables`` each written row is
        read back right after its write, the rows are read back again on
        rotating slices, and three read-backs are made at full rate right
-       after a credit pause, with 12 headers outstanding on the slice read.
+       after a credit pause, with 16 headers outstanding on the slice read.
    * - ``backpressure``
      - ``windows``
      - 31 credits granted before any header, then returns withheld: every
-       link gives exactly 31 vectors and stalls at exactly 12 outstanding.
+       link gives exactly 31 vectors and stalls at exactly 16 outstanding.
        Then credit pauses on random sets of links during traffic with gaps,
-       each stalling at 12, and a full drain.
+       each stalling at 16, and a full drain.
    * - ``log``
      - ``routes``
      - Violations on all eight links in the same cycles from reset on, the
@@ -245,10 +278,14 @@ state and cuts the setup time by about three quarters.
      - Three ``rst_n`` pulses of exactly the minimum length during traffic,
        with an APB access during each. Headers without a vector when
        ``vec_link_up`` fell are dropped and nothing stale follows. Accesses
-       start in the first ``pclk`` cycle after the reset. A table write, and
-       in another reset a read-back, are issued while the slices clear, and
-       are checked by read-back and by the lookups of the set, whose setup
-       leaves out that row. Then full rate on every link.
+       start in the first ``pclk`` cycle after the reset, and the settings
+       read zero once the link is up. After the first and third reset the
+       traffic goes on with the headers for a cleared station, so that every
+       lookup also checks the clear. In the second, a table write is issued
+       while the slices clear, and is checked by read-back and by the lookups
+       of the set, whose setup is applied again without that row. In the
+       third, a read-back issued while the slices clear returns the cleared
+       row. Then full rate on every link.
    * - ``reset_apb``
      - ``windows``
      - ``presetn`` of the minimum length asserted in each cycle of five kinds
@@ -257,12 +294,25 @@ state and cuts the setup time by about three quarters.
        the reset. ``apb_irq`` is low from the third ``pclk`` edge after
        ``presetn`` falls, because the reset passes two synchronizer flops and
        then clears the ``pclk`` registers at the next edge. It follows the log
-       again afterwards. Traffic runs throughout.
+       again afterwards. Traffic runs throughout. Then ten core resets of the
+       minimum length without traffic. In each, a ``TABLE_CMD`` read-back
+       of one slice is issued while the slices clear and waits for the clear,
+       and ``presetn`` abandons it. Step by step, the third ``pclk`` edge
+       after ``presetn`` falls moves one ``clk`` cycle later against the
+       edge at which ``vec_link_up`` rises, from 8.2 cycles before it to
+       0.8 after, so that the APB reset meets the read-back in every cycle
+       around the end of the clear. The read-back must not complete,
+       ``hdr_ready`` must not fall on any other link within 40 cycles of
+       ``vec_link_up`` rising, ``READBACK_LO`` must read zero, and an ID read
+       in the first ``pclk`` cycle after ``presetn`` rises must succeed.
+       Headers for the cleared station close the run.
    * - ``reset_both``
      - ``windows``
      - Both resets at their minimum lengths, together and overlapping in both
        orders, from random traffic and APB activity, with credits from the
-       first cycle at which ``vec_link_up`` is high, then full rate.
+       first cycle at which ``vec_link_up`` is high. After each, the log,
+       ``STATUS`` and the settings read their reset values, and then the
+       headers for a cleared station run at full rate.
    * - ``workload``
      - own
      - All eight links at full rate with 16 credits each, returned 1 or 2
@@ -270,6 +320,13 @@ state and cuts the setup time by about three quarters.
        over the cycles from 64 cycles after the first header until the first
        link runs out of headers, and ``FIGURE latency_cycles``, the longest
        accept-to-vector time in the run.
+
+The twelve runs simulate about 349,000 ``clk`` cycles. Sign-off measured
+them at 28.9 s and 33.6 s of simulation in all (``rtl_simulation_s``, top and
+slice configuration, on a shared machine), against its limit of 40 s. Most of
+the time goes into APB accesses, about 60 ``clk`` cycles each, so the reset
+runs send headers for a cleared station after most resets rather than apply
+the setup list again.
 
 .. list-table:: Design review findings and cases
    :header-rows: 1
@@ -312,6 +369,267 @@ checked for having no effect, whatever ``apb_pslverr`` they give. A vector or
 a header taken in the first five edges of a core reset, after ``vec_link_up``
 has fallen, counts as dropped.
 
-The bench does not check scan, the exact cycle of the ``hdr_ready`` bubble of
-a configuration access, or which of a ``LOG_DATA`` read and a new entry in the
-same cycle comes first (only the order and content of entries).
+The bench does not check scan, the cycle of a configuration access's bubble
+against its APB access (only that the bubble comes and which headers it
+separates), or which of a ``LOG_DATA`` read and a new entry in the same cycle
+comes first (only the order and content of entries).
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and the runs must catch 85% and 70% of them. The slice has no
+bench of its own, so its mutants are caught through the top's ports by the
+same twelve runs. The figures below come from
+``signoff run signoff/irt_top.toml --only mutants`` and
+``signoff run signoff/irt_slice.toml --only mutants`` on the RTL with
+``SKID_DEPTH`` 16, before and after the tests of this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+   * - ``irt_top``
+     - all
+     - 30 of 30
+     - 30 of 30
+   * - ``irt_top``
+     - control
+     - 18 of 20
+     - 20 of 20
+   * - ``irt_slice``
+     - all
+     - 24 of 30 (80%)
+     - 28 of 30 (93%)
+   * - ``irt_slice``
+     - control
+     - 20 of 20
+     - 20 of 20
+
+Each survivor was answered by a test written from the interface document, and
+the RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and number
+     - What the mutant does
+     - Test that catches it
+   * - top 102
+     - Slice 6 loads ``PART[11]`` two cycles before the command slot
+     - ``settings``: ``PART[11]`` is written while port 2 sits in partition
+       11, and the header taken just before the bubble must see the old
+       upstream port
+   * - top 110
+     - The register file keeps copying the APB side's address and data while
+       a command waits, so an APB reset turns a waiting read-back into a
+       settings write of zeros
+     - ``reset_apb``: read-backs held by the clear and abandoned in every
+       cycle around its end, where no other link may lose ``hdr_ready``
+   * - slice 1, slice 21
+     - Extra terms in the 4DW window hash above the boundary
+     - ``windows``: the two windows far above the boundary
+   * - slice 2
+     - The copy of ``PART[13]`` takes the data of every command
+     - ``routes``: port 7 in partition 13
+   * - slice 14
+     - Bit 5 of a 3DW multicast group is lost for ``MC_SHIFT`` 0 to 2
+     - ``routes``: 3DW multicast writes with a shift of 1 and a base that
+       sets the top group bit
+
+Two slice mutants survive, and no legal input can reach them, so the slice
+stands at 28 of 30.
+
+Survivor 0 clocks skid queue entry 6 on the falling edge of ``clk``. The
+entry's data and write enable come from registers (R4, the tail pointer, the
+occupancy and the credit count), so the falling edge stores the same value as
+the rising edge that follows. The entry is read only when it is the head of a
+queue that holds it from an earlier cycle. It would be read in the cycle in
+which it is written only if the queue held 16 results with another arriving,
+and that would be 17 reservations against the 16 that ``hdr_ready`` allows.
+
+Survivor 6 clocks the write port of the multicast group table on the falling
+edge. Its address, data and enable come from the command registers and the
+clear counter, so the row stored is the same. A read that ends on the rising
+edge after the write sees the new row, but the command bubble keeps every
+header read off that edge, and a read-back never follows a write that closely,
+because the top spaces commands by four cycles and the APB handshake alone
+takes several more.
+
+Project checks
+--------------
+
+The sign-off command does not shift the scan chains, run a four-state
+simulation, or judge the layout targets of utilization, channel width, SLVT
+share and hold buffers. Scripts of our own in ``scripts/own`` check these, with
+make targets in ``flow/own.mk``. ``make own-checks`` runs every check and
+prints one line for each, with PASS or FAIL and its figure, and fails if any
+check fails. ``own-scan-flush``, ``own-slvt`` and ``own-hold`` run their check
+at both levels. Every check also has a target ending in ``-bad`` that runs it on a
+deliberately broken input and passes only when the check fails, and ``make
+own-checks-bad`` runs all of those. Everything is written to ``build/own``, and
+each check's log to ``build/own/logs``.
+
+A check that cannot run fails. A missing database or netlist, a script that
+stops without its verdict line and a simulation that runs past its time-out
+are all reported as FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Bar
+     - Bad input (``-bad`` target)
+   * - ``own-scan-flush-slice``, ``own-scan-flush-top``
+     - final netlist of the level, else one written from its latest database
+     - every chain has its expected length and polarity
+     - the slice netlist with one link cut, and again with an inverter in
+       that link
+   * - ``own-reset-sim``
+     - RTL of ``irt_top``
+     - no control output is X or Z after the first reset
+     - ``irt_output_stage`` without the reset of ``vec_link_up``
+   * - ``own-utilization``
+     - latest slice database
+     - 60% (``OWN_UTILIZATION_MAX``)
+     - unplaced buffers worth a third of the core added
+   * - ``own-channels``
+     - latest top database
+     - 10 um (``OWN_CHANNEL_MAX``)
+     - the northernmost slice moved 6 um north
+   * - ``own-slvt-slice``, ``own-slvt-top``
+     - latest database of the level
+     - 25% of cells (``OWN_SLVT_MAX``)
+     - every second slice cell that has an SLVT twin swapped to it
+   * - ``own-hold-slice``, ``own-hold-top``
+     - latest database of the level
+     - under 10% of cell area (``OWN_HOLD_MAX``)
+     - unplaced ``hold*`` buffers worth a fifth of the slice's cell area
+       added
+
+The latest database of a level is the first of ``6_final.odb``,
+``5_route.odb``, ``4_cts.odb`` and ``3_place.odb`` found in its results
+folder. ``OWN_SLICE_ODB`` and ``OWN_TOP_ODB`` name another one.
+``OWN_SLICE_SCAN_ODB`` and ``OWN_TOP_SCAN_ODB`` name the database that a scan
+netlist is written from while the level has no final netlist.
+
+Scan flush
+~~~~~~~~~~
+
+The gate netlist is simulated in Icarus in shift mode. ``scan_en``, ``rst_n``
+and ``presetn`` are held high, the other inputs are zero, and ``clk`` and
+``pclk`` run together at 100 MHz. Yosys makes the cell models from the kit's
+typical Liberty with ``read_liberty``. It leaves out the integrated clock
+gates, so ``scripts/own/cell_models.py`` adds a model of each ICG cell, a latch
+that is open while ``CLK`` is low and holds ``ENA | SE``. The SRAMs take the
+behavioral models in ``models/``, and at the top every slice instance takes
+the slice netlist.
+
+The expected length of each chain comes from the stitching rule rather than
+from the chain itself. The slice's N scan flops are cut into four groups, so
+chain j holds floor((j+1)N/4) - floor(jN/4) flops (731, 731, 731 and 732 for
+N = 2,925). Top chain 4i+j is chain j of slice i. Top chains 32 to 35 carry
+the top's own scan flops, and each must hold at least one, with every scan flop
+of the top on one of them. SDFH has only a QN output, so a chain inverts
+exactly when its length is odd, and nothing else on a link may invert.
+
+``scripts/own/scan_trace.py`` first traces every chain through the netlist:
+from ``scan_in[c]`` through buffers and inverters to an SI pin, from that
+flop's QN to the next SI, and so on to ``scan_out[c]``, entering a slice
+instance by its ``scan_in`` pin. It reports a cut, a fork, a loop, a chain
+that ends on another port, a wrong length or parity, and any scan flop on no
+chain. It then writes the expected lengths for the testbench.
+
+The testbench, ``scripts/own/scan_tb.sv``, shifts a walking one in 32 zeros, a
+walking zero in 32 ones and then alternating bits into every chain. Each
+chain's stream starts three cycles later than the one before, so that two
+swapped chains show up as wrong lengths. The run lasts 2L + 3C + 256 cycles,
+where L is the longest expected chain and C the number of chains, so the
+pattern is longer than every chain. Inputs are driven and ``scan_out`` is read
+at the falling edge of ``clk``. At the end the bench looks, for each chain,
+for every delay and polarity that explains all the bits seen at ``scan_out``
+from that delay on. Exactly one must fit, and it must equal the expected
+length and its parity. A broken or stuck chain fits none, and a short, long or
+inverted one fits the wrong one. The check passes when both the trace and the
+simulation pass. The slice takes about a minute in Icarus, and the top with
+its eight slices about thirteen.
+
+For the bad input, the trace script writes two copies of the slice netlist.
+In one, the SI pin of the middle flop of the first chain is tied low, and in
+the other an inverter is placed between that pin and the QN that drives it.
+The simulation's own verdict must be FAIL on both.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/own/reset_tb.sv`` runs the RTL top in Icarus (``-g2012``), whose
+registers and memories start unknown. ``clk`` runs at 1 GHz and ``pclk`` at
+100 MHz throughout. The other inputs stay idle and legal, with no header, no
+credit, no APB select and ``scan_en`` low. The resets are applied at the
+minimum lengths given in the interface document (Resets), 64 ``clk`` cycles
+for ``rst_n`` and four ``pclk`` cycles for ``presetn``, in this order:
+
+#. both from the unknown start, released together
+#. ``rst_n`` alone
+#. ``presetn`` alone
+#. both together again
+
+Each release is followed by 400 ``clk`` cycles, or 100 after ``presetn``
+alone, so that ``vec_link_up`` rises in each core window. From the first
+rising edge of ``clk`` after the first release to the end of the run, the
+control outputs (``hdr_ready``, ``vec_valid``, ``vec_link_up``,
+``apb_pready``, ``apb_pslverr``, ``apb_irq`` and ``scan_out``) are read at
+every falling edge of ``clk`` and must be 0 or 1. Outputs are therefore also
+checked while the later resets are asserted. An assertion of the RTL that
+fires after that first edge fails the check as well.
+
+Note that assertions can fire before it. In the first three cycles the core
+reset is still unknown in its synchronizer, and four-state simulation takes
+an unknown ``rst_n`` as released in the slice's reset register, so the group
+table's collision assertion in ``irt_slice_config`` sees unknown enables. The
+check ignores assertion messages from before the first release for that
+reason.
+
+For the bad input, ``own-reset-sim-bad`` copies ``rtl/irt_output_stage.sv``
+into ``build/own/reset-bad`` without the line that resets ``vec_link_up`` and
+runs the same simulation on the copy. ``vec_link_up`` then stays unknown until
+the slices finish their clear, and the check must fail.
+
+Layout measures
+~~~~~~~~~~~~~~~
+
+Each measure is an OpenROAD Tcl script that reads one database and prints its
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - How it is counted
+   * - Slice utilization
+     - Area of standard cells, taps and SRAMs over the core area, without
+       fill and decap cells. The specification sizes the core for 52% at RTL
+       freeze. Until that bar is set from these runs, the check fails above
+       ``OWN_UTILIZATION_MAX``.
+   * - Channel width
+     - For each slice instance at the top, the gap to the nearest slice east
+       of it and to the nearest slice north of it that shares part of its
+       extent. Overlapping slices also fail.
+   * - SLVT share
+     - Cells on ``*_SL`` masters over all standard cells of the level, by
+       count. Taps, fill, decap and hardened blocks are left out, so the top
+       counts only its own cells.
+   * - Hold buffers
+     - Area of the instances that the hold repair inserted, over the
+       standard-cell area of the level without taps, fill and decap.
+       ``repair_timing`` names each hold buffer that it inserts ``hold``
+       followed by a number, and the script counts the instances whose names
+       start with ``hold``. Buffers from other repairs are not counted, even
+       where they are HB cells.
+
+The bad-input targets write a spoiled copy of the database with
+``scripts/own/spoil_layout.tcl``, and the measure must fail on it.

@@ -100,3 +100,13 @@ views: slice-final
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc \
 	  $(FINAL_VIEWS)/irt_slice.lef $(FINAL_VIEWS)/irt_slice_slow.lib $(FINAL_VIEWS)/irt_slice_typical.lib \
 	  $(FINAL_VIEWS)/irt_slice_fast.lib $(VIEWS)/
+
+# The same count on the routed top, with the final slice views
+.PHONY: top-eco-count
+top-eco-count:
+	@for corner in WC BC; do \
+	  $(TOP_ORFS) WORK_HOME=$(ECO_DIR)/top CORNERS=$$corner ECO_ODB=$(CURDIR)/$(TOP_FINAL)/6_final.odb \
+	    ECO_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef ECO_SDC=$(CURDIR)/constraints/irt_top_func.sdc \
+	    RUN_SCRIPT=$(CURDIR)/scripts/eco_count.tcl RUN_LOG_NAME_STEM=eco_$$corner run > /dev/null 2>&1 || exit 1; \
+	  grep -h "^ECO " $(ECO_DIR)/top/logs/asap7/irt_top/base/eco_$$corner.log || exit 1; \
+	done
