@@ -10,8 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] irt_slice_ports.sdc]
 
-# Scan ports, at the configuration bus's budget
-set_input_delay {*}$outside -max 750 [get_ports scan_in[*]]
+# Scan ports. The chains carry no data in functional mode, and the top
+# drives scan_in from its pins or the previous slice's chain within 300 ps.
+set_input_delay {*}$outside -max 300 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 650 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -46,8 +46,12 @@ set_input_delay {*}$outside -min 0 [get_ports res_credit]
 set command_inputs [get_ports {cfg_write cfg_read cfg_select}]
 set_input_delay {*}$outside -max 450 $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
+# The data's earliest arrival is 30 ps: the top launches it from hub
+# registers at least a clock-to-output and a channel's wire away, and the
+# capture registers' gated branch sees the clock up to 60 ps after the mean at
+# FF, which a 0 ps bound would turn into hold buffers on 270 inputs.
 set configuration_inputs [get_ports {cfg_table[*] cfg_index[*] cfg_word[*] cfg_wdata[*] rst_n}]
 set_input_delay {*}$outside -max 750 $configuration_inputs
-set_input_delay {*}$outside -min 0 $configuration_inputs
+set_input_delay {*}$outside -min 30 $configuration_inputs
 set_output_delay {*}$outside -max 650 [get_ports cfg_ready]
 set_output_delay {*}$outside -min 0 [get_ports cfg_ready]

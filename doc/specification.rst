@@ -465,7 +465,12 @@ Port budgets
 
 Port delays count from the mean clock arrival at the slice's registers, as the
 top's tree reaches each slice pin early by the slice's insertion delay. Every
-minimum delay is 0, so hold at the ports holds for any launch at the top.
+minimum delay is 0, so hold at the ports holds for any launch at the top,
+except on the configuration data and ``rst_n``, whose earliest arrival is
+30 ps. They come from hub registers at least a clock-to-output and a channel
+away, while the capture registers' gated branch sees the clock up to 60 ps
+after the mean at FF (R08), which a 0 ps bound turns into hold buffers on 270
+inputs.
 Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
 4 fF.
 
@@ -505,7 +510,7 @@ Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
      - 650
      - 320 from its register
    * - ``scan_in``, ``scan_out``, functional mode
-     - 750
+     - 300
      - 650
      -
    * - ``scan_in``, ``scan_out``, shift mode
@@ -548,9 +553,11 @@ registers at the hub's edge on fast repeaters, while the 269 data wires keep
 the late budget.
 
 In shift mode both clocks run at 100 MHz, and the scan ports take the top's
-scan budget of 4 ns. In functional mode the scan ports take the configuration
-bus's budget, so that no port is left unconstrained while ``scan_en`` is held
-low.
+scan budget of 4 ns. In functional mode the chains carry no data, but the
+scan data input still reaches each chain's first flop, so ``scan_in`` takes
+300 ps, which the top meets from its pins or the previous slice's chain. At
+the configuration bus's 750 ps it left no room for that flop's hold
+buffers (R08).
 
 Constraint files
 ~~~~~~~~~~~~~~~~
@@ -760,6 +767,34 @@ and M6. The south strip leads ``u_slice6``'s headers along r0 rather than a
 row channel, because it is free west of the southeast column and 70 um
 shorter than the way through the channel between r1 and r2.
 
+Hub
+~~~
+
+The hub slot holds the register file, the APB bridge, the violation log and
+both reset synchronizers. Left to the global placer, these cells spread over
+the channels between the southeast slices, the south strip and the hub slot,
+because the configuration bus pulls the staging and settings registers toward
+the slices and the APB pins pull the bridge south. On the first placement the
+APB read mux then crossed about 200 um of the L twice and missed setup by
+185 ps.
+
+We therefore draw the hub together after global placement. Every register and
+clock gate of those five modules belongs to the hub, and so does every cell
+whose loads all belong to it, which takes in the gates that synthesis names
+by number and the register file's state flops, which it recodes. These cells
+(1,650 registers and clock gates and about 5,500 gates, 1,160 um2 at the
+placed slice's size) move into a box at the west end of the hub slot, each
+keeping its rank in x and in y from global placement, so they spread evenly
+and keep their order. The box spans the slot's height less one row at each
+end, and its width gives the cells a third of its area, so that the
+repeaters, clock buffers and hold buffers that come later still fit. For the
+slice of 178.038 by 57.24 um the box is 61.3 by 56.7 um, and no path inside
+it is longer than about 120 um.
+
+The global placer's own fence regions cannot do this in an L-shaped core. It
+counts the notch as blocked area inside every region, which drives the
+region's target density below zero, and the region never converges.
+
 Power grid
 ~~~~~~~~~~
 
@@ -775,6 +810,46 @@ M7 arrays use a 78 nm cut pitch, because V6 cuts at the default pitch stand
 Signals route on M2 to M7, with M1 for cell pins only. Only M7 crosses the
 slices, and it runs vertically, so every horizontal route between the columns
 uses a channel, a strip or the hub slot.
+
+Scan
+~~~~
+
+After floorplanning, every DFFHQN of the top becomes the SDFH of the same
+drive and Vt, with SE on ``scan_en``, except the first stage of each
+synchronizer. Those are the four one-bit synchronizers (``irt_sync``) and
+stage 0 of both reset synchronizers, and they stay plain flops, so that no
+chain passes through a flop that samples a foreign signal. The top's 62 clock
+gates have their test enable on ``scan_en`` from the RTL. After global
+placement the top's scan flops are split by clock. The ``clk`` flops are cut
+by x into three groups of equal length, and the ``pclk`` flops form a fourth
+chain, so that no chain crosses between the clocks. Inside a group the chain
+climbs and descends vertical stripes of about 6 um in turn, as in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flops
+   * - 0 to 31
+     - ``clk``
+     - ``scan_in[4i+j]`` to chain ``j`` of ``u_slice``\ *i* to
+       ``scan_out[4i+j]``
+     - 731 or 732 each
+   * - 32, 33, 34
+     - ``clk``
+     - ``scan_in[k]`` through the top's ``clk`` flops, west to east, to
+       ``scan_out[k]``
+     - 742, 743, 743
+   * - 35
+     - ``pclk``
+     - ``scan_in[35]`` through the APB bridge's registers and the last
+       stages of its synchronizers to ``scan_out[35]``
+     - 87
+
+The top has 2,321 flops, of which 2,315 are scan flops. Every chain inverts
+at each flop, because SDFH has only a QN output.
 
 Clock tree
 ~~~~~~~~~~

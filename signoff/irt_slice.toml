@@ -79,25 +79,25 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "cfg_table*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.750]
+input_ns = [0.030, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_index*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.750]
+input_ns = [0.030, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_word*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.750]
+input_ns = [0.030, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_wdata*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.750]
+input_ns = [0.030, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -117,7 +117,7 @@ load_ff = 4
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.750]
+input_ns = [0.030, 0.750]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -131,7 +131,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.750]
+input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
