@@ -2,9 +2,12 @@
 # 75 ps transition, one corner per session, and what would need changing
 # against the 3% ceiling on instances
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 read_spef $::env(ECO_SPEF)
+# Port budgets count from the propagated clock, as at sign-off
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
@@ -31,8 +34,11 @@ set slew_nets [dict create]
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin eq ""} continue
+  if {$pin eq ""} {
+    # A port's net carries the port's name
+    dict set slew_nets $name 1
+    continue
+  }
   set net [get_nets -quiet -of_objects $pin]
   if {$net ne ""} { dict set slew_nets [get_full_name $net] 1 }
 }

@@ -1,5 +1,6 @@
 # Flat timing of irt_top with each slice's final netlist and parasitics
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_verilog $::env(FLAT_SLICE_NETLIST)
@@ -17,6 +18,8 @@ foreach slice $slices {
 }
 read_spef $::env(FLAT_TOP_SPEF)
 
+# Port budgets count from the propagated clock, as at sign-off
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
