@@ -55,6 +55,12 @@ foreach entry $::sram_clock_pins {
     if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
   }
   set parent [[$leaf_buffer findITerm A] getNet]
+  # The group table's read clock is fed from the leaf net itself, a buffer
+  # later than the registers. Its read address is the slice's longest cycle-1
+  # path (-91 ps in R08), while its data has some 500 ps to spare into R3.
+  if {[[$pin getInst] getName] eq "u_group/u_macro" && [[$pin getMTerm] getName] eq "rclk"} {
+    set parent $best
+  }
   set master [$leaf_buffer getMaster]
   set buffer [odb::dbInst_create $block $master "clkbuf_sram_$count"]
   set net [odb::dbNet_create $block "clknet_sram_$count"]
