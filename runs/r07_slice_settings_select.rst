@@ -27,11 +27,14 @@ The select went back to cycle 1, where it has the whole cycle, and R1 now
 holds the port as a one-hot code beside the binary one, so that the select is
 one AND-OR level and the decode sits in front of R1 with three bits of
 fanout. The run was stopped after placement, and its successor (R08) was
-also restarted once: with ``scan_en`` at the configuration bus's 750 ps, the
+restarted twice. With ``scan_en`` at the configuration bus's 750 ps, the
 flow's timing-driven repair built its 2,937-pin scan enable tree against a
 1 ns setup target (-249 ps on the queue's SE pins). ``scan_en`` is static in
 both modes, so the flow's constraints now give it no setup budget and keep
-its hold repair.
+its hold repair. Then, after the clock tree, the command strobes missed the
+capture registers' clock gate by 154 ps at 750 ps: the gate sits near the
+root of the tree, sees the clock about 190 ps before the registers and asks
+66 ps of setup. The three strobes now have a budget of 450 ps.
 
 .. list-table::
    :header-rows: 1
