@@ -79,3 +79,23 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - not run
      - 19,904 cells, 2,581 um2
      - `R06 <r06_top_first_place.rst>`_
+   * - R07
+     - slice
+     - detailed placement, stopped
+     - -238 (header pin to R1)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `R07 <r07_slice_settings_select.rst>`_
+   * - R08
+     - slice
+     - GDS and sign-off
+     - -137 (sign-off, scan_in), -91 (group address)
+     - -610 (9 endpoints)
+     - -22 (FF, sign-off)
+     - 0
+     - 0 router, drc PASS
+     - 2,949 um2 cells, 20,133 placed, 60.5%
+     - `R08 <r08_slice_second_route.rst>`_
