@@ -330,6 +330,48 @@ access, so the slice is 178.038 by 57.24 um, close to the plan's first guess
 of 180 by 60 um. The placed slice measures 55%, with the port buffers and
 the repair buffers in.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline above came from synthesis. Routing adds the port buffers, the
+repair and hold buffers and the clock tree, and the routed slice of R08
+holds 2,949 um2 of standard cells with the SRAMs' 2,854 um2, 60% of the core.
+At RTL freeze we size the next pass from that placed area, at the plan's 52%.
+The height stays at 55.08 um of core, since it follows from the window
+table, so only the width grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+     - Value (um)
+   * - Placed area
+     - Cells, taps and SRAMs of R08
+     - 5,803 um2
+   * - Core at 52%
+     - Placed area / 0.52
+     - 11,159 um2
+   * - Core width
+     - 11,159 / 55.08, rounded up to whole sites of 0.054 um
+     - 202.608
+   * - Slice die
+     - Core and 1.08 um on each side
+     - 204.768 by 57.24
+   * - Top half width, W/2
+     - m + w + 9.72 with m = 5.376, rounded up to the site grid
+     - 219.888
+   * - Top bounding box
+     - 2 (W/2) by 6P, with P = 66.69
+     - 439.776 by 400.14
+   * - Notch
+     - Northeast quarter, W/2 by H/2
+     - 219.888 by 200.07
+
+The current pass keeps the 178.038 um slice of the flow settings, which routes
+without violations at 60%. The outline in this table is the one that the next
+pass starts from.
+
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
 
