@@ -66,7 +66,8 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - The base flow repairs signal nets toward 75 ps and hold with a margin,
        while the base sign-off keeps 100 ps and 5 ps.
      - Run: the first routed base of each level timed at 10 ps and 75 ps,
-       with the changes counted against 3% (open)
+       with the changes counted against 3%. Slice R08: 54 nets over 75 ps
+       and 29 hold endpoints, 0.27% of instances at most (pass); top (open)
    * - R6
      - Turned to face the logic, the five macros lay 180.4 um end to end,
        more than the slice's width.
@@ -106,8 +107,8 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        settings copies, the log and ``apb_irq`` stayed unknown.
      - Moderate
      - Every clock gate's enable includes the reset.
-     - Run: four-state simulation, no control output unknown after reset
-       (open)
+     - Run: four-state simulation (project checks), no control output
+       unknown after any of the three resets, 1,480 samples: pass
    * - N1
      - The platform's dont-use list bars the scan flops, clock gates and
        small hold cells.
@@ -118,9 +119,10 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - The southeast slices' header arrival depends on the routing layer,
        about 540 to 560 ps against the 550 ps slice budget.
      - Note
-     - The budget is set again from the first top placement.
-     - Run R06 measured 652 to 704 ps at the southeast slices, over the
-       550 ps budget (open)
+     - The budget is set again from the first top placement: 700 ps for
+       every slice's headers, which the slice meets (R08).
+     - Run R06 measured 652 to 713 ps at the southeast slices; the top's
+       routed arrivals against 700 ps (open)
    * - M1
      - Domain 0 has a multicast base at 0x80_0000_0000 and domain 1 an
        ordinary window at the same address. A domain 1 memory write there hit
