@@ -66,9 +66,6 @@ export SLEW_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
-# Buffers every 50 um on the tree's trunks: with the builder's own spacing the
-# nets into two leaf buffers reached 124 ps of slew after routing (R08).
-export CTS_BUF_DISTANCE = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
