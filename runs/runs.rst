@@ -99,3 +99,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS
      - 2,949 um2 cells, 20,133 placed, 60.5%
      - `R08 <r08_slice_second_route.rst>`_
+   * - R09
+     - slice
+     - GDS and sign-off
+     - -122 (sign-off, group address)
+     - -703 (19 endpoints)
+     - -26 (FF, sign-off)
+     - 0
+     - 0 router, drc PASS
+     - 2,947 um2 cells, 20,065 placed, 60.4%
+     - `R09 <r09_slice_budgets_and_tree.rst>`_
