@@ -820,18 +820,20 @@ the slices and the APB pins pull the bridge south. On the first placement the
 APB read mux then crossed about 200 um of the L twice and missed setup by
 185 ps.
 
-We therefore draw the hub together after global placement. Every register and
-clock gate of those five modules belongs to the hub, and so does every cell
-whose loads all belong to it, which takes in the gates that synthesis names
-by number and the register file's state flops, which it recodes. These cells
-(1,650 registers and clock gates and about 5,500 gates, 1,160 um2 at the
-placed slice's size) move into a box at the west end of the hub slot, each
-keeping its rank in x and in y from global placement, so they spread evenly
-and keep their order. The box spans the slot's height less one row at each
-end, and its width gives the cells a third of its area, so that the
-repeaters, clock buffers and hold buffers that come later still fit. For the
-slice of 178.038 by 57.24 um the box is 61.3 by 56.7 um, and no path inside
-it is longer than about 120 um.
+We therefore draw the hub together after global placement, into one box at
+the west end of the hub slot, next to the central channel. The box takes the
+registers and clock gates of the five modules, and every cell whose loads
+all lie in the box, which takes in the gates that synthesis names by number
+and the register file's state flops, which it recodes. The cells move into
+the box keeping their rank in x and in y from global placement, so they
+spread evenly and keep their order. The box spans the slot's height less one
+row at each end, and its width gives its cells a third of its area, so that
+the repeaters, clock buffers and hold buffers that come later still fit. For
+the slice of 178.038 by 57.24 um the box is about 55 by 56.7 um (1,650
+registers and clock gates, about 5,500 cells in all, 1,040 to 1,170 um2).
+A second box for the violation log, at the east end of the slot beside the
+output registers that feed it, was tried and left the log's worst path
+18 ps worse.
 
 The global placer's own fence regions cannot do this in an L-shaped core. It
 counts the notch as blocked area inside every region, which drives the
@@ -908,13 +910,21 @@ not take them for its own and skip those nets. After the tree, the
 constraints are read again, because the port delays count from the
 registers' mean clock arrival, and setup and then hold are repaired.
 
-The trunk and the tree below it were built once on the placed top, as a
-trial. The top's registers then saw 430 to 615 ps of clock latency at the
-slow corner (mean 485 ps). The slice pins could not be judged, because the
-abstract of the placed slice has an unbuffered clock pin of 520 fF and clock
-tree arcs of 0.5 to 1.8 ns. Matching the hub's latency to the slice pins plus
-the slice's own insertion delay waits for an abstract of the slice with its
-tree built.
+The tree builder builds each clock gate's branch apart from the hub tap's,
+so gated and ungated registers come out a few tens of picoseconds apart, and
+the hub tap's subtree is not as deep as the slice's own tree. Before timing
+repair, ``flow/top/clock_balance.tcl`` therefore measures the tree at the
+slow corner and adds BUFx4f stages until both differences are under 10 ps:
+first one stage on every leaf net of whichever kind of register is earlier,
+then stages ahead of the hub tap, or ahead of the slice branches, until the
+top's registers and the slices' registers (clock pin plus the slice's mean
+insertion delay from its abstract) see one clock. On the slice of
+178.038 um with its tree, whose abstract gives 232 to 323 ps of insertion
+at the slow corner, two stages ahead of the hub tap took the boundary from
+63 ps to 6 ps. ``flow/top/clock_report.tcl`` (``make top-clock-report``)
+gives the arrival at every level at each corner and fails where the
+boundary skew passes 30 ps, and ``make top-clock-report-wrong`` shows it
+failing on a slice view without its tree.
 
 Modes and clocks
 ~~~~~~~~~~~~~~~~
@@ -1020,6 +1030,15 @@ above M3, where the platform's average suits short nets. Repair follows the
 ECO revision's needs. Slew is repaired to 75 ps (a 25% margin) and hold with
 a 15 ps margin, while the constraints keep 100 ps and 5 ps.
 
+Before the tree, the timer sees an ideal clock, and the slice abstract's
+arcs start at its clock pin, so every slice output would look late and every
+slice input early by the slice's insertion delay. From global placement to
+the end of placement the slices' clock pins are therefore given the clock
+early by the mean insertion delay, as the trunk will give it to them, and
+placement ends with one setup repair against that clock, because the top's
+long buses, its core reset and its configuration bus are otherwise buffered
+for slew alone.
+
 Slice port budgets seen from the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1088,3 +1107,64 @@ logic in the slice is an AND, a select and a 5-bit count. The budgets were
 therefore moved to the top's measured routes rather than the abstract: 700 ps
 for the headers and ``hdr_ready``, 750 ps for the configuration bus and
 ``rst_n`` (Port budgets above), and the slice is closed against them.
+
+The slice's constraints now also give the command strobes (``cfg_write``,
+``cfg_read``, ``cfg_select``) an earlier budget of 450 ps, because they feed
+its capture clock gate. An output budget below is the period less the
+slice's output delay and its own 30 ps of uncertainty, which is the latest
+time at which the slice checks that it presents the output. The placement
+on the abstract of the slice with its tree measures the budgets as below, at
+the slow corner, with the slices' clock pins early by the slice's mean
+insertion delay and after the placement's setup repair
+(``make top-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget (ps)
+     - West slices (ps)
+     - Southeast slices (ps)
+   * - Header data, arrives by
+     - 700
+     - 386 to 387
+     - 652 to 658
+   * - ``hdr_valid``, arrives by
+     - 700
+     - 437 to 530
+     - 524 to 598
+   * - Command strobes, arrive by
+     - 450
+     - 345 to 432
+     - 202 to 227
+   * - Configuration data, arrives by
+     - 750
+     - 518 to 712
+     - 553
+   * - ``rst_n``, arrives by
+     - 750
+     - 395 to 507
+     - 504 to 505
+   * - ``res_credit``, arrives by
+     - 600
+     - 202 to 430
+     - 90 to 148
+   * - Results, presented by
+     - 320
+     - 387 to 692
+     - 876 to 882
+   * - ``cfg_ready``, presented by
+     - 320
+     - 297 to 692
+     - 360 to 361
+   * - ``hdr_ready``, presented by
+     - 270
+     - 540 to 550
+     - 341 to 366
+
+Every budget holds but ``u_slice4``'s ``cfg_ready`` (297 ps against 320),
+which the register that gathers all eight reaches late. The abstract itself
+asks for inputs earlier than the budgets: 605 to 611 ps for configuration
+data, 555 to 576 ps for southeast headers and 345 ps for the strobes, so the
+slack through its arcs is -101 ps while the budgets hold. These figures rest
+on a pre-route abstract and wire estimates, so they are estimates.

@@ -114,13 +114,21 @@ module irt_violation_log
 
   // Drop counter and overflow
   // The drops of a cycle are added one cycle later, to keep the population
-  // count and the saturating add out of one path.
+  // count and the saturating add out of one path. The added value has four
+  // bits, so the sum carries out of bit 15 exactly when the low four bits
+  // carry and the twelve above them are all ones. The saturation is decided
+  // that way, in a few gates, rather than from the end of the adder's carry
+  // chain.
   logic [3:0] dropped;
   logic [3:0] dropped_last;
-  logic [16:0] drop_sum;
+  logic [15:0] drop_sum;
+  logic [4:0] low_sum;
+  logic saturate;
 
   assign dropped = violation_count - {3'd0, write};
-  assign drop_sum = {1'b0, drops} + {13'd0, dropped_last};
+  assign drop_sum = drops + {12'd0, dropped_last};
+  assign low_sum = {1'b0, drops[3:0]} + {1'b0, dropped_last};
+  assign saturate = &drops[15:4] && low_sum[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,10 +138,10 @@ module irt_violation_log
       dropped_last <= dropped;
       if (clear_drops)
         drops <= {12'd0, dropped_last};
-      else if (drop_sum[16])
+      else if (saturate)
         drops <= 16'hFFFF;
       else
-        drops <= drop_sum[15:0];
+        drops <= drop_sum;
     end
   end
 

@@ -192,5 +192,102 @@ for net in block.getNets():
 check(not above, "nothing above M7 %s" % sorted(above)[:4])
 check("M7" in supply_layers, "supply straps on M7")
 
+# Hub
+# The hub's registers lie in the hub slot or in the channels around it, into
+# which legalization may push a cell by a fraction of a micron.
+hub_modules = ("u_register_file.", "u_apb_slave.", "u_violation_log.", "u_core_reset_sync.", "u_apb_reset_sync.")
+hub_low = boxes[east[-1]].yMax()
+hub_west = west_right * dbu
+outside = [inst.getName() for inst in block.getInsts()
+           if inst.getName().startswith(hub_modules)
+           and not (hub_west <= inst.getBBox().xMin() and inst.getBBox().xMax() <= width
+                    and hub_low <= inst.getBBox().yMin() and inst.getBBox().yMax() <= half_height)]
+check(not outside, "hub registers in the hub slot and its channels, %d outside %s" % (len(outside), outside[:3]))
+
+# Scan
+# Every flop but the first stages of the synchronizers is a scan flop. Chains
+# 0 to 31 pass through the slices, and 32 to 35 run through the top's own
+# flops, each on one clock, from scan_in to scan_out.
+first_stage = re.compile(r"(\.first_stage|_reset_sync\.stage\\?\[0\\?\])")
+flops = [inst for inst in block.getInsts() if re.match(r"(DFF|SDF)", inst.getMaster().getName())]
+plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
+check(len(plain) == 6 and all(first_stage.search(name) for name in plain),
+      "%d scan flops, plain flops only the six synchronizer first stages %s" % (len(flops) - len(plain), plain[:6]))
+
+
+def is_buffer(inst):
+    return re.match(r"(BUF|HB)", inst.getMaster().getName()) is not None
+
+
+def reached(net):
+    """Input pins and ports that a net reaches through buffers"""
+    pins, ports, nets = [], [], [net]
+    while nets:
+        current = nets.pop()
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_buffer(inst):
+                nets.append(inst.findITerm("Y").getNet())
+            else:
+                pins.append(iterm)
+    return pins, ports
+
+
+def clock_source(iterm):
+    net = iterm.getNet()
+    while net is not None:
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [pin.getInst() for pin in net.getITerms() if pin.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0]
+        source = driver.findITerm("CLK") if driver.getMaster().getName().startswith("ICG") else driver.findITerm("A")
+        if source is None:
+            return None
+        net = source.getNet()
+    return None
+
+
+chained = set()
+for chain in range(36):
+    net = block.findBTerm("scan_in[%d]" % chain).getNet()
+    if chain < 32:
+        slice_name, pin = "u_slice%d" % (chain // 4), "scan_in[%d]" % (chain % 4)
+        pins, ports = reached(net)
+        into = ["%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in pins]
+        out_net = slices[slice_name].findITerm("scan_out[%d]" % (chain % 4)).getNet()
+        check(into == ["%s/%s" % (slice_name, pin)] and reached(out_net)[1] == ["scan_out[%d]" % chain],
+              "scan chain %d through %s" % (chain, slice_name))
+        continue
+    length, clocks, fault = 0, set(), None
+    while True:
+        pins, ports = reached(net)
+        scan_pins = [iterm for iterm in pins if iterm.getMTerm().getName() == "SI"]
+        scan_ports = [port for port in ports if port.startswith("scan_out")]
+        if len(scan_pins) + len(scan_ports) != 1:
+            fault = "%d scan inputs after %d flops" % (len(scan_pins) + len(scan_ports), length)
+            break
+        if scan_ports:
+            if scan_ports[0] != "scan_out[%d]" % chain:
+                fault = "ends on %s" % scan_ports[0]
+            break
+        flop = scan_pins[0].getInst()
+        if flop.getName() in chained:
+            fault = "meets %s twice" % flop.getName()
+            break
+        chained.add(flop.getName())
+        clocks.add(clock_source(flop.findITerm("CLK")))
+        length += 1
+        net = flop.findITerm("QN").getNet()
+    wanted = {"pclk"} if chain == 35 else {"clk"}
+    check(fault is None and clocks == wanted and length > 0,
+          "scan chain %d: %d flops on %s%s" % (chain, length, sorted(clocks, key=str), ", " + fault if fault else ""))
+scan_flops = {inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDFH")}
+check(chained == scan_flops, "every scan flop on a top chain, %d left out" % len(scan_flops - chained))
+
 print("%d passed, %d failed" % (results.count(True), results.count(False)))
 sys.exit(0 if all(results) else 1)

@@ -43,7 +43,7 @@ export ADDER_MAP_FILE =
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/slices.tcl
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -53,7 +53,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# The hub's cells are drawn into their box and the chains stitched once
+# global placement has given the flops their places.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl

@@ -1,4 +1,6 @@
-# Port budgets and repair once the tree is built
+# Clock balance, port budgets and repair once the tree is built
+
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The port delays count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again.

@@ -28,7 +28,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS = $(TOP_WORK)/results/asap7/irt_top/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-early check-top-floorplan
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-report top-image top-early \
+  check-top-floorplan check-top-floorplan-wrong top-clock-report top-clock-report-wrong
 
 top-views:
 	@test -f "$(SLICE_LEF)" || { echo "irt_top: no slice LEF ($(SLICE_READY))"; exit 1; }
@@ -45,17 +46,73 @@ top-place: top-views
 	$(TOP_ORFS) place
 	$(MAKE) -f $(TOP_DIR)/top.mk top-report top-image
 
-# Slow-corner timing and slice port arrivals of the placed top
+# Each stage starts from the database that the one before it saved
+top-cts: top-views
+	$(TOP_ORFS) cts
+	$(MAKE) -f $(TOP_DIR)/top.mk top-report TOP_STAGE=4_cts
+
+top-grt: top-views
+	$(TOP_ORFS) do-5_1_grt
+	$(MAKE) -f $(TOP_DIR)/top.mk top-report TOP_STAGE=5_1_grt
+
+top-route: top-views
+	$(TOP_ORFS) route
+	$(MAKE) -f $(TOP_DIR)/top.mk top-report TOP_STAGE=5_route
+
+top-gds: top-views
+	$(TOP_ORFS) finish
+	$(MAKE) -f $(TOP_DIR)/top.mk top-report top-image TOP_STAGE=6_final
+
+# Slow-corner timing and slice port budgets of one stage's database
+TOP_STAGE ?= 3_place
 top-report: top-views
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/report.tcl RUN_LOG_NAME_STEM=3_report run
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/report.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_report REPORT_STAGE=$(TOP_STAGE) run
 
 top-image:
-	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(TOP_WORK)/irt_top_placed.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb IMAGE_PNG=$(TOP_WORK)/irt_top_$(TOP_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(TOP_DIR)/image.tcl
 
 top-early:
 	cd $(TOP_REPO) && signoff run signoff/irt_top.toml -j $(TOP_THREADS) --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
 
+TOP_CHECKED ?= $(TOP_RESULTS)/3_place.odb
 check-top-floorplan:
-	openroad -python -exit $(TOP_REPO)/scripts/check_top_floorplan.py \
-	  $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/config.mk
+	openroad -python -exit $(TOP_REPO)/scripts/check_top_floorplan.py $(TOP_CHECKED) $(TOP_DIR)/config.mk
+
+# The same check on a copy of the placement with one top chain cut and a copy
+# of the settings that route on M8; it passes only when the check fails on
+# both
+TOP_WRONG = $(TOP_WORK)/check
+check-top-floorplan-wrong:
+	mkdir -p $(TOP_WRONG)
+	sed -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' $(TOP_DIR)/config.mk > $(TOP_WRONG)/config.mk
+	openroad -no_init -exit -python $(TOP_DIR)/cut_chain.py $(TOP_CHECKED) $(TOP_WRONG)/cut_chain.odb
+	@if openroad -python -exit $(TOP_REPO)/scripts/check_top_floorplan.py $(TOP_WRONG)/cut_chain.odb \
+	    $(TOP_WRONG)/config.mk > $(TOP_WRONG)/check.log 2>&1; then \
+	  cat $(TOP_WRONG)/check.log; echo "check_top_floorplan passed a cut chain and M8"; exit 1; \
+	fi
+	@grep "^FAIL" $(TOP_WRONG)/check.log
+	@grep -q "^FAIL: scan chain 33" $(TOP_WRONG)/check.log && grep -q "^FAIL: flow routes" $(TOP_WRONG)/check.log
+	@echo "check_top_floorplan failed on the cut chain and on M8, as it must"
+
+# Clock arrival per level of the tree and skew across the slice boundary, one
+# corner a session
+TOP_CLOCK_STAGE ?= 4_cts
+top-clock-report: top-views
+	for corner in WC BC; do \
+	  $(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=$(TOP_CLOCK_STAGE)_clock_$$corner \
+	    REPORT_STAGE=$(TOP_CLOCK_STAGE) CLOCK_CORNER=$$corner run || exit 1; \
+	done
+
+# The same report with a slice view whose clock tree paths are zero, as an
+# abstract of the slice before its tree would have; it passes only when the
+# report fails on the boundary skew
+top-clock-report-wrong: top-views
+	mkdir -p $(TOP_WRONG)
+	sed -E '/clock_tree_path/,/\}/ s/values\("[0-9.]+"\)/values("0.0")/' $(SLICE_SLOW_LIB) > $(TOP_WRONG)/slice_no_tree.lib
+	@if $(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=clock_wrong REPORT_STAGE=$(TOP_CLOCK_STAGE) \
+	    CLOCK_CORNER=WC SLICE_SLOW_LIB=$(TOP_WRONG)/slice_no_tree.lib run > $(TOP_WRONG)/clock.log 2>&1; then \
+	  echo "clock_report passed a slice without its tree"; exit 1; \
+	fi
+	@grep "FLW-7152" $(TOP_WRONG)/clock.log
+	@echo "clock_report failed on a slice without its tree, as it must"
