@@ -109,3 +109,53 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS
      - 2,947 um2 cells, 20,065 placed, 60.4%
      - `R09 <r09_slice_budgets_and_tree.rst>`_
+   * - R10
+     - top
+     - detailed placement
+     - -61 (own paths)
+     - not read
+     - not read
+     - not run
+     - not run
+     - hub box, 2,315 scan flops
+     - `R10 <r10_top_hub_scan.rst>`_
+   * - R11
+     - top
+     - detailed placement
+     - -61 (own paths), -101 (slice arcs, 4_cts views)
+     - -29,534
+     - not read
+     - not run
+     - not run
+     - 386.316 by 400.14 um die
+     - `R11 <r11_top_place_cts_abstract.rst>`_
+   * - R12
+     - top
+     - clock tree, global route failed
+     - -24
+     - -212
+     - +8
+     - 28,007 (20,545 vertical on M3)
+     - not run
+     - 2,072 hold buffers
+     - `R12 <r12_top_cts_first_grt.rst>`_
+   * - R13
+     - top
+     - detailed placement, rejected
+     - -79 (own paths), -115
+     - -14,974
+     - not read
+     - not run
+     - not run
+     - log in a box of its own
+     - `R13 <r13_top_log_box.rst>`_
+   * - R14
+     - slice
+     - GDS and sign-off (recorded)
+     - -96 (sign-off, group address)
+     - -374 (13 endpoints)
+     - +5.7 (FF, sign-off)
+     - 0
+     - 0 router, drc PASS
+     - 2,925 um2 cells, 19,813 placed, 60.2%
+     - `R14 <r14_slice_third_route.rst>`_

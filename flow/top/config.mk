@@ -71,3 +71,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # revision's 75 ps and 10 ps fit in its 3% of instances.
 export SLEW_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
