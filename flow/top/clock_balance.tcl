@@ -68,7 +68,14 @@ proc behind_gate { pin } {
 # One buffer between a net's driver and the given loads (all of them if
 # none are given), placed at the driver
 proc delay_net { net_name name { loads {} } } {
-  set net [[ord::get_db_block] findNet $net_name]
+  # The timer's names of nets inside the flattened modules escape their
+  # brackets differently from the database's, so the net is found through
+  # the timer
+  set net [sta::sta_to_db_net [get_nets $net_name]]
+  if { $net eq "NULL" } {
+    utl::warn FLW 7164 "No database net for $net_name, left as it is."
+    return $net_name
+  }
   set driver NULL
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -77,13 +84,17 @@ proc delay_net { net_name name { loads {} } } {
       lappend loads [get_pins [$iterm getName]]
     }
   }
+  if { $driver eq "NULL" } {
+    utl::warn FLW 7165 "No driving cell on $net_name, left as it is."
+    return $net_name
+  }
   set box [[$driver getInst] getBBox]
   set location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
   set inst [insert_buffer -buffer_cell $::top_delay_cell -net [get_nets $net_name] -load_pins $loads \
     -location $location -buffer_name $name -net_name $name]
-  set new_net [[[[ord::get_db_block] findInst [get_full_name $inst]] findITerm Y] getNet]
-  $new_net setSigType CLOCK
-  return [$new_net getName]
+  set output_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  [sta::sta_to_db_net $output_net] setSigType CLOCK
+  return [get_full_name $output_net]
 }
 
 set ungated {}

@@ -1,6 +1,9 @@
 # Clock balance, port budgets and repair once the tree is built
 
-source [file join [file dirname [info script]] clock_balance.tcl]
+if { [catch { source [file join [file dirname [info script]] clock_balance.tcl] } message] } {
+  puts $::errorInfo
+  error $message
+}
 
 # The port delays count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again.
