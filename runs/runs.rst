@@ -159,3 +159,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS
      - 2,925 um2 cells, 19,813 placed, 60.2%
      - `R14 <r14_slice_third_route.rst>`_
+   * - R15
+     - top
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not reached 0 after 25 minutes
+     - not run
+     - 1,926 hold buffers
+     - `R15 <r15_top_grt_layers.rst>`_
