@@ -633,3 +633,21 @@ figure.
 
 The bad-input targets write a spoiled copy of the database with
 ``scripts/own/spoil_layout.tcl``, and the measure must fail on it.
+
+Flat timing and the ECO count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` reads the top's final netlist and parasitics with the
+slice's final netlist and parasitics in each of the eight instances, in one
+timing session a corner, and times both modes at the slow and the fast
+corner with the top's sign-off constraints. It fails on a negative setup or
+hold slack, or when any of the four sessions gives no result line.
+``make flat-timing-bad`` runs the same session with the clock cut to 600 ps
+and passes only when the timing fails and its result line says so. Neither
+has run in this pass, because the top has no routed database yet.
+
+``make slice-eco-count`` and ``make top-eco-count`` time a routed base with
+the ECO revision's targets, 10 ps of hold uncertainty and 75 ps of
+transition, one corner a session, and print the nets over 75 ps, the failing
+hold endpoints and their sum as a share of the instances, against the
+revision's 3% ceiling.
