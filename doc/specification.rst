@@ -333,6 +333,12 @@ the repair buffers in.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
+The RTL is frozen as of the routed slice R14. Any later change needs a
+reason from a timing or layout report, the design review or a failing test.
+The first such change is already known: the group table's read address
+misses setup by 96 ps in R14, and the next pass registers it in R2 and reads
+the table a cycle later.
+
 The outline above came from synthesis. Routing adds the port buffers, the
 repair and hold buffers and the clock tree, and the routed slice of R08
 holds 2,949 um2 of standard cells with the SRAMs' 2,854 um2, 60% of the core.
