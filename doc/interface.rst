@@ -680,14 +680,33 @@ synchronized to ``pclk``, so it follows the core domain by up to three
 Violation log
 -------------
 
-The log holds 16 entries in order of arrival. In each cycle the top looks at
-the eight result links. Of the links that carry a violation, one is taken in
-rotating priority, starting after the link taken last (link 0 first after
-reset), and is written into the log unless the log is full. Every other
-violation of that cycle, and the taken one when the log is full, is dropped
-and counted, and sets the overflow bit. A read of ``LOG_DATA`` returns the
-oldest entry and removes it. An empty log reads as zero. A read and a new
-entry in the same cycle are both done.
+The log holds 16 entries in order of arrival. It registers the eight result
+links as they leave the top and works one cycle behind them. Of the links
+that carry a violation at one edge, one is taken in rotating priority,
+starting after the link taken last (link 0 first after reset), and is written
+into the log unless the log is full. Every other violation of that edge, and
+the taken one when the log is full, is dropped and counted, and sets the
+overflow bit. A read of ``LOG_DATA`` returns the oldest entry and removes it.
+An empty log reads as zero.
+
+A violation sampled with ``vec_valid`` at edge ``k`` reaches the registers at
+the edges below, and ``apb_irq`` follows ``IRQ_STATUS`` as given under
+Registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Effect
+     - Edge
+   * - Entry held in the log and counted in ``LOG_COUNT`` bits 4:0, and
+       ``IRQ_STATUS`` bit 0 set
+     - ``k+1``
+   * - Drop counted in ``LOG_COUNT`` bits 31:16, and ``IRQ_STATUS`` bit 1 set
+     - ``k+2``
+
+For example, if links 2 and 5 both carry a violation at edge 100 and link 2
+was taken last, link 5 is held in the log from edge 101, and link 2 adds one
+to the drops and sets the overflow bit at edge 102.
 
 Where requests meet
 -------------------
@@ -718,8 +737,14 @@ Where requests meet
      - One is logged, in rotating priority, the other is dropped and counted.
    * - A credit pulse and a send in one cycle
      - Both count. The new credit can be used from the next cycle.
-   * - A log read and a new entry in one cycle
-     - Both are done.
+   * - A ``LOG_DATA`` read and a new entry at one edge
+     - Both are done, and in a full log the read frees the place for the
+       entry. The entry's edge is the one after its violation appears on
+       ``vec_valid``.
+   * - A violation on ``vec_valid`` just before a core reset
+     - It is never logged or counted. The reset clears the log, together with
+       the violations in its input register, at the edge from which
+       ``vec_valid`` is low, so the log is empty when the reset ends.
    * - An APB access during a core reset
      - Completes with ``apb_pslverr`` and no effect.
    * - A table command right after a core reset

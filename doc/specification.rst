@@ -845,6 +845,19 @@ The global placer's own fence regions cannot do this in an L-shaped core. It
 counts the notch as blocked area inside every region, which drives the
 region's target density below zero, and the region never converges.
 
+With one box, the top's own worst setup path at placement (R11) missed by
+61 ps at the log's entries (``u_violation_log.g_entry[4].u_entry.q[7]``). It
+started at the output registers in the east strip, crossed about 330 ps of
+wire to the box, and then ran through the log's violation detection, rotating
+priority, entry mux and write select in the same cycle. The log therefore
+registers the result links on entry, and the rest of the log works from that
+copy a cycle later. The copy holds the eight violation bits, the tags and
+status bits 6:0 (192 flops), since bit 7 is set in every logged status. Its
+registers are named under ``u_violation_log``, so the box takes them in and
+the long wire has a cycle of its own. A violation now enters the log one cycle
+after its vector leaves the top, at edge 7 for a header accepted at edge 0.
+The top has not been placed again since this change.
+
 Power grid
 ~~~~~~~~~~
 

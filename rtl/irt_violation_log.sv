@@ -1,8 +1,9 @@
-// Violation log. Each cycle one violating result link is taken in rotating
-// priority, starting after the link taken last, and its slice, tag and status
-// go into a 16-entry FIFO. Every other violation of the cycle, and the taken
-// one when the FIFO is full and not read in the same cycle, is counted as a
-// drop and sets the overflow flag.
+// Violation log. The result links are registered on entry, and the log works
+// on that copy a cycle behind the links. Each cycle one violating link is
+// taken in rotating priority, starting after the link taken last, and its
+// slice, tag and status go into a 16-entry FIFO. Every other violation of the
+// cycle, and the taken one when the FIFO is full and not read in the same
+// cycle, is counted as a drop and sets the overflow flag.
 module irt_violation_log
   import irt_pkg::*;
 (
@@ -25,14 +26,35 @@ module irt_violation_log
 
   localparam int ENTRY_BITS = 27;
 
-  // Violations of this cycle
+  // Link capture
+  // The links come from the output registers at the east edge, about 330 ps
+  // of wire from the hub, so they get a cycle of their own. Only status bits
+  // 6:0 are kept, because bit 7 is set in every violation.
+  logic [7:0] link_violation;
   logic [7:0] violation;
+  logic [127:0] tag;
+  logic [55:0] status_code;
+
+  for (genvar i = 0; i < SLICES; i++) begin : g_link
+    assign link_violation[i] = link_valid[i] & link_status[8*i+7];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      violation <= '0;
+      tag <= '0;
+      status_code <= '0;
+    end else begin
+      violation <= link_violation;
+      tag <= link_tag;
+      for (int i = 0; i < SLICES; i++)
+        status_code[7*i +: 7] <= link_status[8*i +: 7];
+    end
+  end
+
+  // Violations of this cycle
   logic any_violation;
   logic [3:0] violation_count;
-
-  for (genvar i = 0; i < SLICES; i++) begin : g_violation
-    assign violation[i] = link_valid[i] & link_status[8*i+7];
-  end
 
   assign any_violation = |violation;
 
@@ -81,7 +103,7 @@ module irt_violation_log
   assign read = pop && count != 5'd0;
   assign write = any_violation && (count != 5'd16 || read);
   assign write_select = 16'b1 << write_pointer;
-  assign new_entry = {chosen_link, link_tag[16*chosen_link +: 16], link_status[8*chosen_link +: 8]};
+  assign new_entry = {chosen_link, tag[16*chosen_link +: 16], 1'b1, status_code[7*chosen_link +: 7]};
 
   for (genvar i = 0; i < 16; i++) begin : g_entry
     irt_gated_register #(
