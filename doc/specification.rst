@@ -199,19 +199,26 @@ top's output at edge 6.
    * - 1
      - SRAM address (inside the macros) and R2
      - Decode Fmt and Type. Pick the granule and hash the address to a set,
-       select the bus table, check the multicast range and compute the
-       group, form the permission row from the partition and class, and
-       drive every SRAM address. Capture the ingress port's settings with
-       the header in R2.
+       select the bus table, check the multicast range, shift the address
+       down to the group bits and compare the bits shifted out with those of
+       MC_BASE for the borrow, form the permission row from the partition
+       and class, and drive the window, bus and permission addresses. Capture the shifted
+       group, the borrow and the group read request in R2, with the ingress
+       port's settings.
    * - 2
-     - R3 match
+     - R3 match, and the group address (inside the macro)
      - SRAM read. Four range compares with their domain checks on the
-       256-bit row. Capture the bus, permission and group rows.
+       256-bit row. Capture the bus and permission rows and the multicast
+       mask, which is the permission row under egress control without the
+       ingress port. Subtract the base group and the borrow from the
+       shifted group in R2 and drive the result as the group table's
+       address.
    * - 3
      - R4 route
-     - Way select and multi-hit. Destination picks the permission bit and
-       any redirect. ACS checks, upstream forwarding and the merge with ID
-       routing and multicast. Status.
+     - Group table read. Way select and multi-hit. Destination picks the
+       permission bit and any redirect. ACS checks, upstream forwarding and
+       the merge with ID routing and multicast, whose vector is the group
+       row under the mask from R3. Status.
    * - 4
      - R5 output
      - Skid queue head, sent when a credit is held
@@ -335,9 +342,25 @@ Outline at RTL freeze
 
 The RTL is frozen as of the routed slice R14. Any later change needs a
 reason from a timing or layout report, the design review or a failing test.
-The first such change is already known: the group table's read address
-misses setup by 96 ps in R14, and the next pass registers it in R2 and reads
-the table a cycle later.
+Two changes have been made since, one in the slice and one in the top's
+violation log (see Hub). In R14 the group table's read address missed
+setup by 96 ps at the slow corner on 13 endpoints, at the end of about
+1,010 ps of multicast range check, group subtraction and wire in cycle 1. The
+table now samples the address at the end of cycle 2, and the multicast vector
+is formed from its row in cycle 3 (see Slice pipeline). Group table writes and
+read-backs use the table a cycle later as well, so the write boundary and the
+timing at every port are unchanged.
+
+Registering the finished group in R2 was not enough. The placer put those
+flops beside the group table, about 62 um east of the group logic, and the
+wire with its buffers stayed in cycle 1 (8.5 ps short at placement). Cycle 1
+therefore stops at the shifted group and the borrow compare, and R2 holds
+those seven bits. The 6-bit subtraction of the base group and the borrow is
+made in cycle 2, where the path to the table had 583 ps of slack. A
+multicast header thus reads the station settings in two cycles, which is safe
+because a station write lands at the edge that ends the command's empty R1
+slot. Placed on the new outline, the group paths keep 119 ps of slack in
+cycle 1 (the borrow compare) and 250 ps in cycle 2.
 
 The outline above came from synthesis. Routing adds the port buffers, the
 repair and hold buffers and the clock tree, and the routed slice of R08

@@ -3,19 +3,22 @@
 // route, becomes the unicast candidate. Upstream forwarding and redirects
 // then move it to the upstream port, whose permission bit was read in cycle 2
 // beside the candidates', so egress control is a pick between two bits. The
-// result is merged with the multicast or broadcast vector and given its status.
+// result is merged with the broadcast vector, or with the multicast vector,
+// which is the group row read in this cycle under the mask from R3, and given
+// its status.
 module irt_route
   import irt_pkg::*;
   import irt_slice_pkg::*;
 (
-  input  logic    clk,
-  input  logic    reset_n,
+  input  logic        clk,
+  input  logic        reset_n,
 
-  input  match_t  match,
+  input  match_t      match,
+  input  logic [63:0] group_row,
 
-  output logic    result_valid,
-  output logic    result_readback,
-  output result_t result
+  output logic        result_valid,
+  output logic        result_readback,
+  output result_t     result
 );
 
   // Way select
@@ -115,11 +118,14 @@ module irt_route
   end
 
   // Ports
+  logic [63:0] vector;
   logic [63:0] ports;
+
+  assign vector = match.use_group ? group_row & match.vector : match.vector;
 
   always_comb begin
     if (match.readback | send_vector)
-      ports = match.vector;
+      ports = vector;
     else if (send_unicast)
       ports = 64'd1 << destination;
     else

@@ -218,7 +218,6 @@ module irt_slice #(
     .bus_row0      (bus_row0),
     .bus_row1      (bus_row1),
     .permission_row(permission_row),
-    .group_row     (group_row),
     .readback      (readback),
     .readback_table(readback_table),
     .readback_word (readback_word),
@@ -234,6 +233,7 @@ module irt_slice #(
     .clk            (clk),
     .reset_n        (reset_n),
     .match          (match),
+    .group_row      (group_row),
     .result_valid   (result_valid),
     .result_readback(result_readback),
     .result         (result)

@@ -2,9 +2,10 @@
 // table clear after reset and the SRAM port selection.
 // A command sampled at edge c drops hdr_ready for the cycle after edge c+1, so
 // R1 is empty in the cycle after edge c+2 and the command owns the SRAMs then.
-// Table and settings writes take effect together at edge c+3. A read-back
-// word follows the empty slot through R3 and R4, and cfg_ready stays low until
-// it has left R5.
+// Settings and single-port table writes take effect at edge c+3, and group
+// table commands use that table at edge c+4, when R2 holds the empty slot. A
+// read-back word follows the empty slot through R3 and R4, and cfg_ready stays
+// low until it has left R5.
 module irt_slice_config
   import irt_pkg::*;
   import irt_slice_pkg::*;
@@ -115,9 +116,9 @@ module irt_slice_config
   end
 
   // Command stages
-  // Stage 2 owns the SRAMs. Stages 3 to 5 track a read-back word on the SRAM
-  // outputs, in R3 and in R4.
-  logic [2:1] write_stage;
+  // Stage 2 owns the single-port SRAMs and stage 3 the group table. Stages 3
+  // to 5 track a read-back word on the SRAM outputs, in R3 and in R4.
+  logic [3:1] write_stage;
   logic [5:1] read_stage;
 
   always_ff @(posedge clk) begin
@@ -130,7 +131,7 @@ module irt_slice_config
     end else begin
       command_write <= cfg_write & cfg_select & clear_done;
       command_read <= cfg_read & cfg_select & clear_done;
-      write_stage <= {write_stage[1], command_write};
+      write_stage <= {write_stage[2:1], command_write};
       read_stage <= {read_stage[4:1], command_read};
       cfg_ready <= clear_done & ~write_stage[1] & ~(|read_stage);
     end
@@ -165,11 +166,20 @@ module irt_slice_config
   assign permission_sram_address = own_address ? (clearing ? clear_row[6:0] : index[6:0]) : permission_address;
 
   // The group table has its own write port, used only in the clear and in
-  // the command slot, where no lookup reads it.
-  assign group_write_enable = clearing | (table_write & table_code == TABLE_GROUP);
+  // the command slot, where no lookup reads it. A command uses the table in
+  // stage 3, because at edge c+3 the last header before the bubble still reads
+  // it. A group read-back row comes out while its word is in R3, and the route
+  // unit puts it into R4, so the word leaves the slice in the usual cycle.
+  logic group_write;
+  logic group_read_command;
+
+  assign group_write = write_stage[3];
+  assign group_read_command = read_stage[3];
+
+  assign group_write_enable = clearing | (group_write & table_code == TABLE_GROUP);
   assign group_write_address = clearing ? clear_row[5:0] : index[5:0];
-  assign group_read_enable = (table_read & table_code == TABLE_GROUP) | group_read;
-  assign group_read_address = table_read ? index[5:0] : group_address;
+  assign group_read_enable = (group_read_command & table_code == TABLE_GROUP) | group_read;
+  assign group_read_address = group_read_command ? index[5:0] : group_address;
 
   // Settings copies
   // Each copy has its own clock gate, opened by its write in the command slot

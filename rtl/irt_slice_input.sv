@@ -3,7 +3,9 @@
 // Everything that does not need table data is settled here: the route kind,
 // the checks that give a violation before any table is read, the multicast
 // range and group, and the window set. The SRAM addresses leave this module
-// without a register, because the macros sample them at the end of cycle 1.
+// without a register, because the macros sample them at the end of cycle 1,
+// except the group table's, which is formed in cycle 2 from R2 and read a
+// cycle later.
 module irt_slice_input
   import irt_pkg::*;
   import irt_slice_pkg::*;
@@ -154,8 +156,10 @@ module irt_slice_input
   // Multicast range and group
   // The range end is precomputed, so the range test is two compares. The
   // group is (address - MC_BASE) >> MC_SHIFT, formed as the difference of the
-  // shifted values less a borrow from the bits shifted out, so that the shift,
-  // the subtraction and the borrow compare run side by side.
+  // shifted values less a borrow from the bits shifted out. The shift and the
+  // borrow compare are made here and held in R2, and the subtraction is left
+  // to cycle 2, because the group table sits too far from this logic for both
+  // to fit in one cycle with the wire.
   function automatic logic in_group_range(input logic [31:0] value, input logic [31:0] base, input logic [37:0] limit);
     in_group_range = value >= base && {6'd0, value} < limit;
   endfunction
@@ -169,28 +173,24 @@ module irt_slice_input
     end
   endfunction
 
-  function automatic logic [5:0] group_of(input logic [31:0] value, input logic [31:0] shift,
-                                          input logic [31:0] low_mask, input logic [31:0] base_low,
-                                          input logic [5:0] base_group);
-    logic       borrow;
-    logic [5:0] difference;
-    borrow = (value & low_mask) < base_low;
-    difference = shifted_group(value, shift) - base_group;
-    group_of = borrow ? difference - 6'd1 : difference;
-  endfunction
-
   logic       in_range;
   logic       multicast;
-  logic [5:0] group_long;
-  logic [5:0] group_short;
-  logic [5:0] group;
+  logic [5:0] shifted_long;
+  logic [5:0] shifted_short;
+  logic [5:0] shifted;
+  logic       borrow_long;
+  logic       borrow_short;
+  logic       borrow;
 
   assign in_range = (in_group_range(megabyte_long, station.mc_base, station.mc_limit) & fmt[0])
                   | (in_group_range(megabyte_short, station.mc_base, station.mc_limit) & ~fmt[0]);
   assign multicast = posted_write & ~above_limit & station.mc_enable & (station.mc_domain == settings.domain) & in_range;
-  assign group_long = group_of(megabyte_long, station.mc_shift, station.mc_low_mask, station.mc_base_low, station.mc_base_group);
-  assign group_short = group_of(megabyte_short, station.mc_shift, station.mc_low_mask, station.mc_base_low, station.mc_base_group);
-  assign group = (group_long & {6{fmt[0]}}) | (group_short & {6{~fmt[0]}});
+  assign shifted_long = shifted_group(megabyte_long, station.mc_shift);
+  assign shifted_short = shifted_group(megabyte_short, station.mc_shift);
+  assign shifted = (shifted_long & {6{fmt[0]}}) | (shifted_short & {6{~fmt[0]}});
+  assign borrow_long = (megabyte_long & station.mc_low_mask) < station.mc_base_low;
+  assign borrow_short = (megabyte_short & station.mc_low_mask) < station.mc_base_low;
+  assign borrow = (borrow_long & fmt[0]) | (borrow_short & ~fmt[0]);
 
   // Window set
   // The set is hashed for both granules and both header sizes, and the
@@ -235,8 +235,6 @@ module irt_slice_input
   assign bus_address = header[63:56];
   assign permission_read = header_valid;
   assign permission_address = {settings.partition, port_class[2:0]};
-  assign group_read = header_valid & posted_write;
-  assign group_address = group;
 
   // Header fields that no route reads
   logic unused_header;
@@ -244,10 +242,19 @@ module irt_slice_input
   assign unused_header = ^{header[119:108], header[105:96], header[87:64], header[19:0]};
 
   // R2
+  logic [5:0] group_shifted;
+  logic       group_borrow;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup <= '0;
+      group_read <= 1'b0;
+      group_shifted <= '0;
+      group_borrow <= 1'b0;
     end else begin
+      group_read <= header_valid & posted_write;
+      group_shifted <= shifted;
+      group_borrow <= borrow;
       lookup.valid <= header_valid;
       lookup.tag <= tag;
       lookup.violation <= violation;
@@ -271,5 +278,11 @@ module irt_slice_input
       lookup.upstream_port <= upstream_port;
     end
   end
+
+  // Group address
+  // The base group is taken from the station settings in cycle 2. A station
+  // write changes them only at the edge that ends the command's empty R1
+  // slot, so the header in R2 sees the value it saw in cycle 1.
+  assign group_address = group_shifted - station.mc_base_group - {5'd0, group_borrow};
 
 endmodule

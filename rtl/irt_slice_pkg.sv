@@ -63,7 +63,8 @@ package irt_slice_pkg;
   } lookup_t;
 
   // R3: match results, one candidate per way
-  // For an ID route the bus row takes the place of way 0.
+  // For an ID route the bus row takes the place of way 0. With use_group set,
+  // vector is a mask for the group row, which is read in cycle 3.
   typedef struct packed {
     logic             valid;
     logic             readback;
@@ -89,6 +90,7 @@ package irt_slice_pkg;
     logic [3:0]       to_upstream;
     logic [3:0]       partition_ok;
     logic [3:0]       protected_write;
+    logic             use_group;
     logic [63:0]      vector;
   } match_t;
 

@@ -2,8 +2,9 @@
 // The four ways of the window row are range-checked in parallel, and each
 // way's destination is compared with the ingress port, the partition's upstream
 // port and the permission row, so that cycle 3 only has to pick one candidate.
-// An ID route puts the bus row in way 0's place. The multicast or broadcast
-// vector, or a read-back word in a command bubble, is formed here as well.
+// An ID route puts the bus row in way 0's place. The broadcast vector, the
+// mask for the multicast vector and the read-back word of a command bubble are
+// formed here as well.
 module irt_window_match
   import irt_slice_pkg::*;
 (
@@ -15,7 +16,6 @@ module irt_window_match
   input  logic [31:0]  bus_row0,
   input  logic [31:0]  bus_row1,
   input  logic [63:0]  permission_row,
-  input  logic [63:0]  group_row,
 
   input  logic         readback,
   input  logic [2:0]   readback_table,
@@ -105,14 +105,18 @@ module irt_window_match
   end
 
   // Vectors
+  // The group row is read a cycle after the other tables, so a multicast
+  // lookup carries only its mask into R3, and a group read-back an all-ones
+  // mask. Cycle 3 ANDs in the row.
   logic [63:0] own_port;
-  logic [63:0] group_vector;
+  logic [63:0] group_mask;
   logic [63:0] broadcast_vector;
   logic [63:0] readback_data;
   logic [63:0] vector;
+  logic        use_group;
 
   assign own_port = 64'd1 << lookup.fabric_port;
-  assign group_vector = group_row & ~own_port & (lookup.ec ? permission_row : '1);
+  assign group_mask = ~own_port & (lookup.ec ? permission_row : '1);
   assign broadcast_vector = permission_row & ~own_port;
 
   always_comb begin
@@ -126,7 +130,7 @@ module irt_window_match
       3'd3:
         readback_data = permission_row;
       3'd4:
-        readback_data = group_row;
+        readback_data = '1;
       default:
         readback_data = '0;
     endcase
@@ -136,10 +140,12 @@ module irt_window_match
     if (readback)
       vector = readback_data;
     else if (lookup.multicast)
-      vector = group_vector;
+      vector = group_mask;
     else
       vector = broadcast_vector;
   end
+
+  assign use_group = readback ? readback_table == 3'd4 : lookup.multicast;
 
   // R3
   always_ff @(posedge clk) begin
@@ -170,6 +176,7 @@ module irt_window_match
       match.to_upstream <= to_upstream;
       match.partition_ok <= partition_ok;
       match.protected_write <= candidate_protect;
+      match.use_group <= use_group;
       match.vector <= vector;
     end
   end

@@ -20,7 +20,6 @@ proc um {value} {
 # Targets
 set utilization_target 0.52
 set utilization_tolerance 0.02
-set placed_utilization_limit 0.60
 set halo_um 2.0
 set top_layer M6
 set chains 4
@@ -44,9 +43,9 @@ verdict [expr {$core_setting eq [list [$core xMin] [$core yMin] [$core xMax] [$c
   "core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um"
 verdict [expr {$die_setting eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]}] die "DIE_AREA $::env(DIE_AREA)"
 
-# Utilization: cells, taps and macros over the core. The target holds for
-# the floorplan, before port buffers and repair; the placed slice keeps room
-# for the tree and hold repair.
+# Utilization: cells, taps and macros over the core. Since RTL freeze the
+# outline is sized for the target on the routed slice, so the floorplan and
+# the placement must stay within it.
 proc utilization_of {block} {
   set area 0.0
   foreach inst [$block getInsts] {
@@ -60,12 +59,12 @@ proc utilization_of {block} {
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
 set utilization [utilization_of [[$floorplan_db getChip] getBlock]]
-verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% at the floorplan, against %.0f%% +- %.0f" [expr {100 * $utilization}] \
-    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+verdict [expr {$utilization <= $utilization_target}] utilization \
+  [format "%.1f%% at the floorplan, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 set utilization [utilization_of $block]
-verdict [expr {$utilization <= $placed_utilization_limit}] placed_utilization \
-  [format "%.1f%% placed, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $placed_utilization_limit}]]
+set placed_limit [expr {$utilization_target + $utilization_tolerance}]
+verdict [expr {$utilization <= $placed_limit}] placed_utilization \
+  [format "%.1f%% placed, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $placed_limit}]]
 
 set macros {}
 foreach inst [$block getInsts] {

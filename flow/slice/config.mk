@@ -38,8 +38,8 @@ export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 1
 
 # Floorplan: 52% utilization from the synthesized area, see the specification
-export DIE_AREA = 0 0 178.038 57.24
-export CORE_AREA = 1.08 1.08 176.958 56.16
+export DIE_AREA = 0 0 204.768 57.24
+export CORE_AREA = 1.08 1.08 203.688 56.16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
