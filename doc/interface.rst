@@ -686,8 +686,10 @@ that carry a violation at one edge, one is taken in rotating priority,
 starting after the link taken last (link 0 first after reset), and is written
 into the log unless the log is full. Every other violation of that edge, and
 the taken one when the log is full, is dropped and counted, and sets the
-overflow bit. A read of ``LOG_DATA`` returns the oldest entry and removes it.
-An empty log reads as zero.
+overflow bit. A read of ``LOG_DATA`` returns the oldest entry as the log
+stood before the read's clk edge ``d``, and removes it at ``d+1``. An entry due
+at ``d`` in a full log is therefore dropped, and one due at ``d+1`` or later
+takes the freed place. An empty log reads as zero.
 
 A violation sampled with ``vec_valid`` at edge ``k`` reaches the registers at
 the edges below, and ``apb_irq`` follows ``IRQ_STATUS`` as given under

@@ -259,12 +259,16 @@ state and cuts the setup time by about three quarters.
      - ``routes``
      - Violations on all eight links in the same cycles from reset on, the
        log filling and overflowing, reads of ``LOG_DATA`` while single
-       violations arrive, a read with a violation arriving in each of its
-       cycles, and 65,535 drops to saturate the counter. The bench
-       models the log from the vectors it sees (rotating priority, depth 16,
-       drops and overflow) and compares every entry, ``LOG_COUNT``,
-       ``IRQ_STATUS`` and ``apb_irq`` under each ``IRQ_ENABLE`` value, the
-       W1C bit and the clearing of drops.
+       violations arrive, reads against one violation placed at each edge
+       around them (see "Log reads"), 65,535 drops to saturate the counter,
+       and a core reset with violations on every link up to the edge at
+       which ``vec_valid`` falls, after which the log must read empty. The
+       bench models the log edge by edge from the vectors it sees (rotating
+       priority, depth 16, the entry one edge and the drops two edges after
+       the violation) and compares every read of ``LOG_DATA``,
+       ``LOG_COUNT`` and ``IRQ_STATUS`` with the model at the edge at which
+       the read is performed, and ``apb_irq`` under each ``IRQ_ENABLE``
+       value, the W1C bit and the clearing of drops.
    * - ``apb``
      - ``windows``
      - Reset value of every register and the ID, read and write of every RW
@@ -364,15 +368,62 @@ An access whose setup phase falls in the first ``pclk`` cycle after ``rst_n``
 rises may complete with or without ``apb_pslverr``, but a read without an
 error must return the register. ``READBACK_LO`` and ``READBACK_HI`` read zero
 after a core reset. The rotating priority moves to the link taken even when
-the log is full and its entry is dropped. Writes to read-only registers are
-checked for having no effect, whatever ``apb_pslverr`` they give. A vector or
-a header taken in the first five edges of a core reset, after ``vec_link_up``
-has fallen, counts as dropped.
+the log is full and its entry is dropped. A ``LOG_DATA`` read returns the
+log as it stood before the edge at which the read is performed, and the
+interface does not say at which edge the read then removes that entry. The
+bench takes the next edge, which is the read's edge for the rule on a read and
+a new entry. Writes to read-only registers are checked for having no effect,
+whatever ``apb_pslverr`` they give. A vector or a header taken in the first
+five edges of a core reset, after ``vec_link_up`` has fallen, counts as
+dropped.
 
-The bench does not check scan, the cycle of a configuration access's bubble
-against its APB access (only that the bubble comes and which headers it
-separates), or which of a ``LOG_DATA`` read and a new entry in the same cycle
-comes first (only the order and content of entries).
+The bench does not check scan, or the cycle of a configuration access's
+bubble against its APB access (only that the bubble comes and which headers it
+separates).
+
+Log reads
+~~~~~~~~~
+
+The ``log`` run first measures the edge at which the core domain performs an
+APB read. ``STATUS`` bit 0 is ``vec_link_up``, so a ``STATUS`` read placed
+against the rise of ``vec_link_up`` after a core reset shows whether the read
+came at or after that edge. Six core resets, each released so that the rise
+comes a chosen number of edges after the read's setup edge on ``pclk``, find
+the offset by binary search, and it is 4 ``clk`` edges in this design. Every
+later log read starts after at least three idle ``pclk`` cycles, so that it is
+performed at that offset, and we call its edge ``d``. The bench then places one
+header so that its violation is sampled with ``vec_valid`` at an edge ``k``
+around ``d``, and the read sees it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Log before the read
+     - Registers read
+     - ``k``
+     - Outcome
+   * - empty
+     - ``LOG_DATA``, ``LOG_COUNT``, ``IRQ_STATUS``
+     - ``d-3`` to ``d``
+     - The entry is seen for ``k`` up to ``d-2``, since it is held from
+       ``k+1``. A ``LOG_DATA`` read that sees it also removes it.
+   * - full
+     - ``LOG_DATA``, then ``LOG_COUNT``
+     - ``d-2`` to ``d+1``
+     - The entry is kept for ``k`` from ``d`` on, since the read frees its
+       place at ``d+1``, and dropped for ``k`` up to ``d-1``.
+   * - full
+     - ``LOG_COUNT``, ``IRQ_STATUS``
+     - ``d-4`` to ``d-1``
+     - The drop and the overflow bit are seen for ``k`` up to ``d-3``.
+
+The case at ``k = d-1`` against a full log checks the removal edge that the
+interface document gives (``d+1``). A read that removed its entry at ``d``
+would keep the entry due at ``d`` (``LOG_COUNT`` would read ``00010010``
+instead of ``0002000f``). The empty-log cases at ``k = d-1``, the full-log case at
+``k = d`` and the drop at ``k = d-2`` catch the log as it was before it
+registered the result links, and ``tb/bench_bad_log.sh`` passes only when the
+``log`` run fails on the empty-log cases.
 
 Mutants
 -------

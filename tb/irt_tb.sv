@@ -133,6 +133,25 @@ module irt_tb;
   int log_drops;
   bit log_overflow;
   int log_last;
+  logic [LINKS-1:0] log_input;
+  logic [31:0] log_input_entry [LINKS];
+  int log_drops_next;
+  longint log_violation_edge;
+
+  // Log reads at a known edge
+  bit read_edge_known;
+  int read_edge_offset;
+  longint log_sample_edge;
+  longint log_read_edge;
+  longint log_removal_edge;
+  logic [15:0] log_sample_address;
+  logic [31:0] log_sample_value;
+  bit log_sample_done;
+
+  // Header placed at a chosen edge
+  longint place_edge;
+  int place_link;
+  int place_record;
 
   // APB master state
   real apb_idle_time;
@@ -346,25 +365,49 @@ module irt_tb;
     if (measuring) measured_vectors++;
   endfunction
 
-  function automatic void log_violations(logic [LINKS-1:0] violations);
+  function automatic logic [31:0] log_register(logic [15:0] address);
+    if (address == REG_LOG_DATA) return log_model.size() != 0 ? log_model[0] : 32'h0;
+    if (address == REG_LOG_COUNT) return {16'(log_drops), 11'h0, 5'(log_model.size())};
+    return {30'h0, log_overflow, log_model.size() != 0};
+  endfunction
+
+  // The log at one edge. A read performed at this edge returns the state
+  // before it, and a LOG_DATA read removes that entry at the next edge, ahead
+  // of any entry written there. Violations sampled at the edge before are
+  // written now, and their drops are counted at the next edge.
+  function automatic void log_edge(longint upcoming, logic [LINKS-1:0] violations);
     int taken;
-    int count;
-    taken = -1;
-    count = $countones(violations);
-    for (int step = 1; step <= LINKS && taken < 0; step++) begin
-      int link;
-      link = (log_last + step) % LINKS;
-      if (violations[link]) taken = link;
+    if (upcoming == log_sample_edge) begin
+      log_sample_value = log_register(log_sample_address);
+      log_sample_done = 1'b1;
     end
-    log_last = taken;
-    if (log_model.size() < LOG_DEPTH) begin
-      log_model.push_back({1'b1, 4'b0000, 3'(taken), vec_tag[taken*16 +: 16], vec_status[taken*8 +: 8]});
-      count--;
+    if (log_removal_edge == upcoming) begin
+      if (log_model.size() != 0) void'(log_model.pop_front());
+      log_removal_edge = -1;
     end
-    if (count > 0) begin
-      log_drops = (log_drops + count > 65535) ? 65535 : log_drops + count;
+    if (upcoming == log_sample_edge && log_sample_address == REG_LOG_DATA && log_model.size() != 0)
+      log_removal_edge = upcoming + 1;
+
+    if (log_drops_next != 0) begin
+      log_drops = (log_drops + log_drops_next > 65535) ? 65535 : log_drops + log_drops_next;
       log_overflow = 1'b1;
     end
+    log_drops_next = 0;
+
+    if (log_input != '0) begin
+      taken = -1;
+      for (int step = 1; step <= LINKS && taken < 0; step++)
+        if (log_input[(log_last + step) % LINKS]) taken = (log_last + step) % LINKS;
+      log_last = taken;
+      log_drops_next = $countones(log_input) - 1;
+      if (log_model.size() < LOG_DEPTH) log_model.push_back(log_input_entry[taken]);
+      else log_drops_next++;
+    end
+
+    log_input = violations;
+    for (int link = 0; link < LINKS; link++)
+      if (violations[link])
+        log_input_entry[link] = {1'b1, 4'b0000, 3'(link), vec_tag[link*16 +: 16], vec_status[link*8 +: 8]};
   endfunction
 
   function automatic void drive_credit(int link);
@@ -480,9 +523,11 @@ module irt_tb;
           end
         end
       end
-      if (log_model_on && violations != '0) log_violations(violations);
+      if (violations != '0) log_violation_edge = upcoming;
+      if (log_model_on && rst_n) log_edge(upcoming, violations);
     end
 
+    if (upcoming == place_edge) source[place_link].push_front(place_record);
     for (int link = 0; link < LINKS; link++) begin
       drive_credit(link);
       drive_header(link, upcoming);
@@ -643,6 +688,11 @@ module irt_tb;
     log_drops = 0;
     log_overflow = 1'b0;
     log_last = LINKS - 1;
+    log_input = '0;
+    log_drops_next = 0;
+    log_sample_edge = -1;
+    log_removal_edge = -1;
+    place_edge = -1;
     writes_seen = 0;
     bubble_armed = 1'b0;
   endfunction
@@ -805,6 +855,11 @@ module irt_tb;
     return first + PCLK_PERIOD * $ceil((after - first) / PCLK_PERIOD);
   endfunction
 
+  // Number of rising edges of clk before a given time
+  function automatic longint edges_before(real when);
+    return longint'($floor((when - clk_period / 2.0) / clk_period)) + 1;
+  endfunction
+
   task automatic wait_until(real when);
     if (when > $realtime) #(when - $realtime);
   endtask
@@ -962,10 +1017,10 @@ module irt_tb;
   task automatic check_irq_state();
     logic [1:0] status;
     logic expected;
-    wait_pclk(5);
+    logic [31:0] data;
+    log_read(REG_IRQ_STATUS, data, "");
     status = {log_overflow, log_model.size() != 0};
     expected = |(status & shadow_value(REG_IRQ_ENABLE)[1:0]);
-    apb_read_check(REG_IRQ_STATUS, {30'b0, status});
     wait_pclk(5);
     if (apb_irq !== expected)
       report_error($sformatf("apb_irq %b with IRQ_STATUS %b and IRQ_ENABLE %b", apb_irq, status,
@@ -1127,43 +1182,172 @@ module irt_tb;
     wait_drained(4000);
   endtask
 
-  // Match a LOG_DATA read taken while entries may arrive. A zero read may race an
-  // arrival, so it is taken as it comes. A read that skips entries reports them lost.
-  function automatic void match_log_read(logic [31:0] data, string context_text);
-    int found;
-    if (data == '0) return;
-    found = -1;
-    for (int index = 0; index < log_model.size() && found < 0; index++)
-      if (log_model[index] == data) found = index;
-    if (found < 0) begin
-      report_error($sformatf("LOG_DATA %h %s, expected %h", data, context_text,
-                             log_model.size() != 0 ? log_model[0] : 32'h0));
-      return;
-    end
-    for (int index = 0; index < found; index++)
-      report_error($sformatf("log entry %h lost, LOG_DATA gave the next one %s", log_model[index], context_text));
-    for (int index = 0; index <= found; index++) void'(log_model.pop_front());
+  function automatic string log_register_name(logic [15:0] address);
+    if (address == REG_LOG_DATA) return "LOG_DATA";
+    if (address == REG_LOG_COUNT) return "LOG_COUNT";
+    return "IRQ_STATUS";
   endfunction
+
+  // Read a log register at a known edge and compare it with the model. The
+  // read starts after the bus has been idle, so that the core domain performs
+  // it read_edge_offset edges after its setup edge, as measured. A header can
+  // be placed so that its vector leaves a given number of edges after the read.
+  task automatic log_read(logic [15:0] address, output logic [31:0] data, input string context_text,
+                          input int link = -1, input int record = 0, input int vector_offset = 0);
+    longint sample_edge;
+    string text;
+    bit error;
+    bit aborted;
+    if (!read_edge_known) report_fatal("log read before the APB read edge was measured");
+    wait_pclk(LOG_READ_IDLE);
+    @(negedge pclk);
+    sample_edge = edges_before($realtime + 1.5 * PCLK_PERIOD) + longint'(read_edge_offset);
+    if (link >= 0) begin
+      place_edge = sample_edge + longint'(vector_offset - PIPELINE_LATENCY);
+      place_link = link;
+      place_record = record;
+      if (place_edge <= clk_edges + 1) report_fatal($sformatf("header for edge %0d placed too late", place_edge));
+    end
+    log_sample_edge = sample_edge;
+    log_sample_address = address;
+    log_sample_done = 1'b0;
+    @(negedge pclk);
+    apb_transfer(1'b0, address, '0, 1'b1, data, error, aborted);
+    if (error || aborted || !log_sample_done) begin
+      report_error($sformatf("%s read planned for edge %0d failed (error %b, sampled %b)",
+                             log_register_name(address), sample_edge, error, log_sample_done));
+    end else if (data !== log_sample_value) begin
+      text = $sformatf("%s read at edge %0d gave %h, expected %h", log_register_name(address), sample_edge, data,
+                       log_sample_value);
+      if (context_text.len() != 0) text = {text, ", ", context_text};
+      report_error(text);
+    end
+    if (link >= 0 && log_violation_edge != sample_edge + longint'(vector_offset))
+      report_error($sformatf("violation placed for edge %0d came at edge %0d", sample_edge + longint'(vector_offset),
+                             log_violation_edge));
+    log_read_edge = sample_edge;
+    log_sample_edge = -1;
+  endtask
+
+  // APB read edge
+  //
+  // STATUS bit 0 is vec_link_up, so a STATUS read placed against the edge at
+  // which vec_link_up rises shows whether the core domain performs the read at
+  // or after that edge. Each probe takes one core reset, released so that the
+  // rise comes a chosen number of edges after the read's setup edge, and a
+  // binary search finds the offset. The tables are empty afterwards.
+  task automatic measure_read_edge();
+    int low;
+    int high;
+    if (PCLK_PERIOD / clk_period != $floor(PCLK_PERIOD / clk_period))
+      report_fatal("the log run needs a pclk period of whole clk periods");
+    low = 0;
+    high = READ_EDGE_LIMIT;
+    while (high - low > 1) begin
+      int probe;
+      real fall_time;
+      real setup_time;
+      real release_time;
+      longint setup_edge;
+      longint rise_edge;
+      longint release_edge;
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      probe = (low + high) / 2;
+      @(negedge pclk);
+      fall_time = $realtime;
+      assert_core_reset();
+      setup_time = fall_time + PCLK_PERIOD / 2.0
+                   + PCLK_PERIOD * $ceil((core_reset_length() + (link_up_cycles + READ_EDGE_LIMIT + 16) * clk_period)
+                                         / PCLK_PERIOD);
+      setup_edge = edges_before(setup_time);
+      rise_edge = setup_edge + longint'(probe);
+      release_edge = rise_edge - 1 - longint'(link_up_cycles);
+      // Released a tenth of a period after the edge, as at power-on
+      release_time = (real'(release_edge) - 0.4) * clk_period;
+      wait_until(release_time);
+      release_core_reset();
+      if (rst_rise_edge != release_edge)
+        report_fatal($sformatf("rst_n released after edge %0d, planned after %0d", rst_rise_edge, release_edge));
+      wait_until(setup_time - PCLK_PERIOD / 2.0);
+      apb_transfer(1'b0, REG_STATUS, '0, 1'b1, data, error, aborted);
+      if (error || aborted) report_fatal("STATUS read during the clear failed");
+      wait_link_up();
+      if (link_up_edge + 1 != rise_edge)
+        report_fatal($sformatf("vec_link_up rose at edge %0d, planned at %0d", link_up_edge + 1, rise_edge));
+      if (data[0]) low = probe;
+      else high = probe;
+    end
+    if (low == 0 || high == READ_EDGE_LIMIT)
+      report_fatal($sformatf("APB read edge not found within %0d edges of the setup edge", READ_EDGE_LIMIT));
+    read_edge_offset = low;
+    read_edge_known = 1'b1;
+    $display("%t APB reads are performed %0d clk edges after their setup edge", $realtime, read_edge_offset);
+  endtask
 
   // Read the whole log and compare it with the model
   task automatic check_log();
     logic [31:0] data;
     int held;
-    apb_read(REG_LOG_COUNT, data);
-    if (int'(data[4:0]) != log_model.size() || int'(data[31:16]) != log_drops || data[15:5] != '0)
-      report_error($sformatf("LOG_COUNT %h: %0d held and %0d dropped, expected %0d and %0d", data,
-                             data[4:0], data[31:16], log_model.size(), log_drops));
+    log_read(REG_LOG_COUNT, data, "");
     check_irq_state();
     held = log_model.size();
-    for (int entry = 0; entry < held; entry++) begin
-      apb_read(REG_LOG_DATA, data);
-      if (data !== log_model[0])
-        report_error($sformatf("LOG_DATA entry %0d is %h, expected %h", entry, data, log_model[0]));
-      void'(log_model.pop_front());
+    for (int entry = 0; entry < held; entry++) log_read(REG_LOG_DATA, data, $sformatf("entry %0d", entry));
+    log_read(REG_LOG_DATA, data, "after the log was read out");
+    log_read(REG_LOG_COUNT, data, "after the log was read out");
+  endtask
+
+  // Bring the log to a number of entries with single violations on one link
+  task automatic fill_log(int held);
+    logic [31:0] data;
+    int cycles;
+    while (log_model.size() > held) log_read(REG_LOG_DATA, data, "");
+    for (int count = log_model.size(); count < held; count++)
+      source[0].push_back(violation_pool[count % violation_pool.size()]);
+    wait_drained(200);
+    cycles = 0;
+    while (log_input != '0 || log_drops_next != 0) begin
+      @(posedge clk);
+      cycles++;
+      if (cycles > 4) report_fatal("the log model did not settle");
     end
-    apb_read_check(REG_LOG_DATA, '0);
-    apb_read(REG_LOG_COUNT, data);
-    if (data[4:0] != 5'd0) report_error($sformatf("LOG_COUNT %h after the log was read out", data));
+    if (log_model.size() != held)
+      report_error($sformatf("log holds %0d entries after filling to %0d", log_model.size(), held));
+  endtask
+
+  function automatic string offset_text(int offset);
+    if (offset == 0) return "at the read's edge";
+    if (offset == -1) return "1 edge before the read";
+    if (offset == 1) return "1 edge after the read";
+    if (offset < 0) return $sformatf("%0d edges before the read", -offset);
+    return $sformatf("%0d edges after the read", offset);
+  endfunction
+
+  // One read of a log register against a violation at each edge from
+  // first_offset to last_offset after it, each from a log of the given size
+  // with the overflow bit clear. With a full log, LOG_COUNT is read again once
+  // the violation has settled, and the model then takes the design's count,
+  // so that one miss gives one error.
+  task automatic log_read_around(logic [15:0] address, int held, int first_offset, int last_offset);
+    logic [31:0] data;
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      int link;
+      link = (offset + LINKS) % LINKS;
+      fill_log(held);
+      if (log_overflow) apb_write(REG_IRQ_STATUS, 32'h2);
+      log_read(address, data, $sformatf("%0d entries held and a violation %s", held, offset_text(offset)), link,
+               violation_pool[(offset + LINKS) % violation_pool.size()], offset);
+      if (held == LOG_DEPTH) begin
+        log_read(REG_LOG_COUNT, data, $sformatf("after a %s read at edge %0d, full log, violation at edge %0d",
+                                                log_register_name(address), log_read_edge, log_violation_edge));
+        while (log_model.size() > int'(data[4:0])) void'(log_model.pop_back());
+        if (int'(data[31:16]) > log_drops) begin
+          log_drops = int'(data[31:16]);
+          log_overflow = 1'b1;
+        end
+      end
+    end
   endtask
 
   // Load queued headers on every link at once, so that their vectors leave together
@@ -1178,14 +1362,16 @@ module irt_tb;
 
   task automatic run_log();
     logic [31:0] data;
-    bit error;
-    bit aborted;
+    real length;
     configure_scheduler(CREDIT_LIMIT, CREDIT_LIMIT, 1, 2);
     gap_percent = 0;
     for (int link = 0; link < LINKS; link++) credit_pause[link] = 1'b1;
-    power_on("routes", 1'b0, 1'b1);
+    power_on("routes", 1'b0, 1'b0);
     if (violation_pool.size() == 0 || normal_pool.size() == 0)
       report_fatal("routes holds no violation or no routed header");
+    measure_read_edge();
+    apply_setup();
+    $display("%t setup list applied", $realtime);
     log_model_on = 1'b1;
     apb_write(REG_IRQ_ENABLE, 32'h3);
 
@@ -1218,7 +1404,7 @@ module irt_tb;
     check_irq_state();
     check_log();
     apb_write(REG_LOG_COUNT, 32'hFFFF_FFFF);
-    apb_read_check(REG_LOG_COUNT, '0);
+    log_read(REG_LOG_COUNT, data, "after the drops were cleared");
     check_irq_state();
 
     // Reads while entries arrive, one violation at a time
@@ -1235,10 +1421,7 @@ module irt_tb;
         end
       end
       begin
-        for (int count = 0; count < 40; count++) begin
-          apb_read(REG_LOG_DATA, data);
-          match_log_read(data, "during traffic");
-        end
+        for (int count = 0; count < 40; count++) log_read(REG_LOG_DATA, data, "during traffic");
       end
     join
     background_on = 1'b0;
@@ -1246,37 +1429,26 @@ module irt_tb;
     if (log_drops != 0) report_error("the model dropped entries while single violations were read");
     check_log();
 
-    // A read against an arriving entry, with the arrival swept over every cycle of the read
+    // Reads against a violation at each edge around them. An entry is held
+    // from the edge after its violation and a drop counted one edge later, so
+    // each run of offsets crosses the edge at which the read first sees it.
+    // Against a full log, a LOG_DATA read frees the place for an entry due one
+    // edge after the read or later.
     gap_percent = 0;
-    for (int offset = 0; offset < 48; offset++) begin
-      real start;
-      @(negedge pclk);
-      start = $realtime;
-      fork
-        begin
-          apb_transfer(1'b0, REG_LOG_DATA, '0, 1'b1, data, error, aborted);
-          match_log_read(data, $sformatf("against an entry %0d cycles after the read", offset));
-        end
-        begin
-          wait_until(start + offset * clk_period);
-          source[offset % LINKS].push_back(violation_pool[offset % violation_pool.size()]);
-        end
-      join
-      wait_drained(100);
-      wait_clk(10);
-      if (log_model.size() != 0) begin
-        apb_read(REG_LOG_DATA, data);
-        if (data !== log_model[0])
-          report_error($sformatf("LOG_DATA %h after an entry %0d cycles into a read, expected %h", data, offset,
-                                 log_model[0]));
-        void'(log_model.pop_front());
-      end
-    end
+    log_read_around(REG_LOG_DATA, 0, -3, 0);
+    log_read_around(REG_LOG_COUNT, 0, -3, 0);
+    log_read_around(REG_IRQ_STATUS, 0, -3, 0);
+    log_read_around(REG_LOG_DATA, LOG_DEPTH, -2, 1);
+    log_read_around(REG_LOG_COUNT, LOG_DEPTH, -4, -1);
+    log_read_around(REG_IRQ_STATUS, LOG_DEPTH, -4, -1);
+    $display("%t reads around single violations: %0d entries held, %0d dropped", $realtime, log_model.size(),
+             log_drops);
     check_log();
+    apb_write(REG_LOG_COUNT, 32'h0);
+    apb_write(REG_IRQ_STATUS, 32'h2);
 
     // Drop counter saturates
     background_pool = violation_pool;
-    gap_percent = 0;
     background_on = 1'b1;
     wait_clk(65536 / LINKS + 400);
     background_on = 1'b0;
@@ -1286,6 +1458,33 @@ module irt_tb;
     check_log();
     apb_write(REG_IRQ_STATUS, 32'h2);
     check_irq_state();
+
+    // Violations on every link and edge into a core reset, with entries and
+    // drops on their way, leave nothing in the log
+    length = core_reset_length();
+    auto_hold = 1'b1;
+    cleared_after_reset = 1'b1;
+    background_on = 1'b1;
+    while (log_model.size() < 4) @(posedge clk);
+    @(negedge clk);
+    #(clk_period / 4.0);
+    assert_core_reset();
+    background_on = 1'b0;
+    wait_until($realtime + length);
+    release_core_reset();
+    if (log_violation_edge < rst_fall_edge)
+      report_error($sformatf("no violation at edge %0d, the last before rst_n fell (last at edge %0d)",
+                             rst_fall_edge, log_violation_edge));
+    wait_pclk(2);
+    apb_read_check(REG_LOG_COUNT, '0);
+    apb_read_check(REG_IRQ_STATUS, '0);
+    apb_read_check(REG_LOG_DATA, '0);
+    $display("%t violations up to edge %0d, rst_n low after edge %0d: log empty after the reset", $realtime,
+             log_violation_edge, rst_fall_edge);
+    wait_link_up();
+    apb_read_check(REG_LOG_COUNT, '0);
+    apb_read_check(REG_IRQ_STATUS, '0);
+    if (apb_irq !== 1'b0) report_error("apb_irq high after a core reset");
   endtask
 
   task automatic run_apb();
@@ -1928,6 +2127,9 @@ module irt_tb;
     measuring = 1'b0;
     measured_vectors = 0;
     log_model_on = 1'b0;
+    log_violation_edge = -1;
+    read_edge_known = 1'b0;
+    read_edge_offset = 0;
     clear_core_shadows();
   endtask
 

@@ -18,6 +18,8 @@ package irt_tb_pkg;
   localparam int CLEAR_CYCLES = 256;
   localparam int LINK_UP_BOUND = 270;
   localparam int READBACK_BOUND = 12;
+  localparam int LOG_READ_IDLE = 3;
+  localparam int READ_EDGE_LIMIT = 64;
   localparam real PCLK_PERIOD = 10.0;
 
   // Register map
