@@ -34,8 +34,11 @@ bits). A line of all ``f`` ends the list.
 
    * - Bits
      - Field
-   * - 319:317
+   * - 319:318
      - zero
+   * - 317
+     - the record holds only after write n of the mid-traffic list (n in
+       bits 15:0) and before the next, and is sent only then
    * - 316
      - the expected result is that of a station just out of a core reset
    * - 315
@@ -64,7 +67,9 @@ from 1, and leave out the staging writes. With a count of n, a header accepted
 before the bubble of write n must give the expected result, and one accepted
 after it the alternative. With zero and an alternative given, the expected
 result holds before the first bubble, the alternative after the last, and
-either one in between.
+either one in between. A record with bit 317 set counts its write n in the
+same way, and must be taken after the bubble of write n and before that of
+write n+1.
 
 Case sets
 ---------
@@ -124,6 +129,23 @@ spread evenly over the eight links, and tags are unique on each link.
        100, which acts as 64. The last group and the first address past it
        are sent in both states, and so are reads, locked reads, atomics and
        messages in the ranges.
+   * - ``shifts``
+     - 1,248
+     - 32
+     - Continues from the station that ``multicast`` leaves, with
+       ``MC_BASE`` at 0x2D3. The writes set ``MC_SHIFT`` to 0, 1 and so on
+       up to 31, for domain 0 with a count of 64 at even shifts and of 64
+       plus the shift (which acts as 64) at odd ones. After each write every
+       link sends two 3DW and two 4DW posted writes into the range. In each
+       pair the group bits of ``A`` (bits ``MC_SHIFT`` up to
+       ``MC_SHIFT`` + 5, as far as bit 11 for 3DW and bit 31 for 4DW)
+       alternate, one header starting with 0 and the other with 1, so that
+       every such bit is seen set and clear on every link at every shift.
+       From a shift of 12 up, a 3DW write can reach group 0 alone. Rotating
+       links also send the MB below the base, the first and last MB in reach
+       of the header, and the MB past the range where the header can carry
+       it. Each multicast record uses a port whose vector would change if any
+       one group bit were wrong.
    * - ``settings``
      - 400
      - 14
@@ -148,14 +170,14 @@ spread evenly over the eight links, and tags are unique on each link.
      - A random station of two partitions and 2,500 headers per link of mixed
        kinds, 2.8% of them violations.
 
-In the three sets with mid writes, bit 315 of a record is set only where the
-result after the writes differs from the one before, and the alternative
-fields are zero elsewhere. Every header gives one of its two results in every
-state that the writes pass through, so a header accepted while they are in
-progress can be checked against both. In the current sets every changed
-result changes exactly once, so every record with an alternative names its
-write in bits 15:0 (multicast 200 records over 2 of its 3 writes, settings
-293 over 13 of 14, tables 266 over 19 of 24).
+In ``multicast``, ``settings`` and ``tables``, bit 315 of a record is set
+only where the result after the writes differs from the one before, and the
+alternative fields are zero elsewhere. Every header gives one of its two
+results in every state that the writes pass through, so a header accepted
+while they are in progress can be checked against both. In the current sets
+every changed result changes exactly once, so every record with an
+alternative names its write in bits 15:0 (multicast 200 records over 2 of its
+3 writes, settings 293 over 13 of 14, tables 266 over 19 of 24).
 
 Test plan
 ---------
@@ -249,6 +271,13 @@ state and cuts the setup time by about three quarters.
        read back right after its write, the rows are read back again on
        rotating slices, and three read-backs are made at full rate right
        after a credit pause, with 16 headers outstanding on the slice read.
+   * - ``multicast``
+     - ``shifts``
+     - Once its own set has drained, the run applies the ``shifts`` setup
+       and makes the 32 ``MC_CTRL`` writes one at a time. After the bubble of
+       each write it sends that write's records on their own links and waits
+       until all are taken before the next write starts, so that each record
+       is checked under its own ``MC_SHIFT``.
    * - ``backpressure``
      - ``windows``
      - 31 credits granted before any header, then returns withheld: every
@@ -325,8 +354,8 @@ state and cuts the setup time by about three quarters.
        link runs out of headers, and ``FIGURE latency_cycles``, the longest
        accept-to-vector time in the run.
 
-The twelve runs simulate about 349,000 ``clk`` cycles. Sign-off measured
-them at 28.9 s and 33.6 s of simulation in all (``rtl_simulation_s``, top and
+The twelve runs simulate about 357,000 ``clk`` cycles. Sign-off measured
+them at 23.9 s and 21.7 s of simulation in all (``rtl_simulation_s``, top and
 slice configuration, on a shared machine), against its limit of 40 s. Most of
 the time goes into APB accesses, about 60 ``clk`` cycles each, so the reset
 runs send headers for a cleared station after most resets rather than apply
@@ -445,7 +474,7 @@ same twelve runs. The figures below come from
      - After
    * - ``irt_top``
      - all
-     - 30 of 30
+     - 29 of 30
      - 30 of 30
    * - ``irt_top``
      - control
@@ -480,6 +509,11 @@ the RTL was not changed.
        settings write of zeros
      - ``reset_apb``: read-backs held by the clear and abandoned in every
        cycle around its end, where no other link may lose ``hdr_ready``
+   * - top 23
+     - Slice 5 loses one term of the 4DW group select under ``MC_SHIFT``
+       22, so one group bit reads 0 for a 4DW write on link 5
+     - ``multicast``: the ``shifts`` writes, with each group bit set and
+       clear on every link under every shift
    * - slice 1, slice 21
      - Extra terms in the 4DW window hash above the boundary
      - ``windows``: the two windows far above the boundary

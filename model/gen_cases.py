@@ -57,9 +57,11 @@ class Case:
     tag: int = 0
     switch: int = 0
     cleared: bool = False
+    phase: bool = False
 
     def line(self) -> str:
-        value = (int(self.cleared) << 316
+        value = (int(self.phase) << 317
+                 | int(self.cleared) << 316
                  | self.link << 312
                  | self.header << 184
                  | self.tag << 168
@@ -69,6 +71,8 @@ class Case:
         if self.alternative is not None:
             value |= (1 << 315 | self.alternative[0] << 24
                       | self.alternative[1] << 16 | self.switch)
+        if self.phase:
+            value |= self.switch
         return f"{value:080x}"
 
 
@@ -670,6 +674,9 @@ def windows_set() -> CaseSet:
 
 MC_BASE_FIRST = 0x80000
 MC_BASE_SECOND = 0x800
+MULTICAST_MID = [(irt.REG_MC_CTRL, 0),
+                 (irt.REG_MC_BASE, MC_BASE_SECOND),
+                 (irt.REG_MC_CTRL, irt.mc_ctrl(True, 1, 4, 100))]
 
 
 def multicast_station() -> irt.Station:
@@ -714,9 +721,7 @@ def multicast_set() -> CaseSet:
     rng = random.Random(4002)
     setup = multicast_station().apb_writes()
     station = replayed(setup)
-    mid = [(irt.REG_MC_CTRL, 0),
-           (irt.REG_MC_BASE, MC_BASE_SECOND),
-           (irt.REG_MC_CTRL, irt.mc_ctrl(True, 1, 4, 100))]
+    mid = MULTICAST_MID
     states = write_states(station, mid)
     traffic = Traffic(station, rng)
     domain_ports = {0: [0, 1, 2, 3], 1: [4, 5, 6, 7]}
@@ -771,6 +776,131 @@ def multicast_set() -> CaseSet:
             raise ValueError(f"multicast case at {address:#x} is ambiguous")
         cases.append(case)
     return CaseSet("multicast", setup, place(cases, rng), mid)
+
+
+# Every MC_SHIFT value, one phase each
+
+SHIFT_BASE = 0x2D3
+SHIFT_PORTS = [0, 1, 2, 3]
+
+
+def shift_control(shift: int) -> int:
+    """MC_CTRL of one phase, with a count above 64 on odd shifts."""
+    return irt.mc_ctrl(True, 0, shift, 64 if shift % 2 == 0 else 64 + shift)
+
+
+def shifted_positions(shift: int, four_dw: bool) -> list[int]:
+    """Bits of A that form the group number, within what the header carries."""
+    width = 32 if four_dw else 12
+    return [shift + bit for bit in range(6) if shift + bit < width]
+
+
+def top_megabyte(four_dw: bool) -> int:
+    return irt.MASK32 if four_dw else 0xFFF
+
+
+def multicast_span(station: irt.Station, four_dw: bool) -> tuple[int, int]:
+    """First and last MB of the multicast range that the header size reaches."""
+    end = station.mc_base + (station.mc_count << station.mc_shift)
+    return station.mc_base, min(end - 1, top_megabyte(four_dw))
+
+
+def pattern_megabyte(station: irt.Station, four_dw: bool, pattern: int,
+                     rng: random.Random) -> int:
+    """An MB in the range whose shifted bits alternate, starting with pattern."""
+    first, last = multicast_span(station, four_dw)
+    positions = shifted_positions(station.mc_shift, four_dw)
+    for _ in range(200):
+        megabyte = rng.randint(first, last)
+        for index, position in enumerate(positions):
+            megabyte &= ~(1 << position)
+            megabyte |= (pattern + index) % 2 << position
+        if first <= megabyte <= last:
+            return megabyte
+    raise ValueError(f"no MB for shift {station.mc_shift} pattern {pattern}")
+
+
+def group_faults_seen(station: irt.Station, case: Case, four_dw: bool) -> bool:
+    """Whether the vector changes when any one group bit is wrong."""
+    megabyte = irt.decode(case.header).address >> 20 & irt.MASK32
+    shift = station.mc_shift
+    group = (megabyte - station.mc_base) >> shift
+    for position in shifted_positions(shift, four_dw):
+        step = 1 << (position - shift)
+        wrong = (group - step if megabyte >> position & 1 else group + step) & 63
+        faulty = station.copy()
+        faulty.group[group] = station.group[wrong]
+        if irt.lookup(faulty, case.header, case.port_class) == case.expected:
+            return False
+    return True
+
+
+def shifts_set() -> CaseSet:
+    rng = random.Random(4003)
+    start = replayed(multicast_station().apb_writes() + MULTICAST_MID)
+    setup = [(irt.REG_MC_BASE, SHIFT_BASE)]
+    start.apply(setup)
+    mid = [(irt.REG_MC_CTRL, shift_control(shift)) for shift in range(32)]
+    states = write_states(start, mid)
+    traffic = Traffic(states[0], rng)
+    cases = []
+
+    def add(phase, link, megabyte, four_dw):
+        state = states[phase]
+        for port in rng.sample(SHIFT_PORTS, len(SHIFT_PORTS)):
+            header = traffic.build("mwr", traffic.requester(port),
+                                   address=traffic.address_in(megabyte),
+                                   four_dw=four_dw)
+            port_class = irt.port_class(port, rng.randrange(8))
+            case = Case(header, port_class,
+                        irt.lookup(state, header, port_class), link=link,
+                        switch=phase, phase=True)
+            if (case.expected[1] != irt.MULTICAST
+                    or group_faults_seen(state, case, four_dw)):
+                cases.append(case)
+                return
+        raise ValueError(f"group of MB {megabyte:#x} not seen in phase {phase}")
+
+    # Both patterns of the shifted bits in both header sizes on every link,
+    # then the range edges on rotating links
+    for phase in range(1, len(states)):
+        state = states[phase]
+        for four_dw in (False, True):
+            for link in range(LINKS):
+                for pattern in (0, 1):
+                    add(phase, link,
+                        pattern_megabyte(state, four_dw, pattern, rng),
+                        four_dw)
+            first, last = multicast_span(state, four_dw)
+            edges = [first - 1, first, last]
+            if last < top_megabyte(four_dw):
+                edges.append(last + 1)
+            for index, megabyte in enumerate(edges):
+                add(phase, (phase + index) % LINKS, megabyte, four_dw)
+
+    # Every group bit set and clear on every link, at every shift and size
+    seen = set()
+    for case in cases:
+        state = states[case.switch]
+        tlp = irt.decode(case.header)
+        if case.expected[1] != irt.MULTICAST:
+            continue
+        seen.add((case.link, state.mc_shift, tlp.four_dw, None, None))
+        for position in shifted_positions(state.mc_shift, tlp.four_dw):
+            seen.add((case.link, state.mc_shift, tlp.four_dw, position,
+                      tlp.address >> (20 + position) & 1))
+    for link in range(LINKS):
+        for shift in range(32):
+            for four_dw in (False, True):
+                wanted = [(None, None)] + [
+                    (position, bit)
+                    for position in shifted_positions(shift, four_dw)
+                    for bit in (0, 1)]
+                for position, bit in wanted:
+                    if (link, shift, four_dw, position, bit) not in seen:
+                        raise ValueError(f"link {link} shift {shift} misses "
+                                         f"bit {position} at {bit}")
+    return CaseSet("shifts", setup, place([], rng, cases), mid)
 
 
 # Settings and tables during traffic
@@ -1036,8 +1166,8 @@ def workload_set() -> CaseSet:
 
 # Output
 
-BUILDERS = [routes_set, windows_set, multicast_set, settings_set, tables_set,
-            workload_set]
+BUILDERS = [routes_set, windows_set, multicast_set, shifts_set, settings_set,
+            tables_set, workload_set]
 
 
 def generate() -> list[CaseSet]:

@@ -221,6 +221,7 @@ module irt_tb;
     normal_pool.delete();
     cleared_pool.delete();
     for (int index = 0; index < record_count; index++) begin
+      if (record_in_phase(records[index])) continue;
       if (record_cleared(records[index])) begin
         cleared_pool.push_back(index);
         continue;
@@ -302,12 +303,14 @@ module irt_tb;
 
   // A header sees the writes whose bubble came before it was taken. The
   // record's switch names the write that changes its result, or is zero where
-  // the result is open between the first and last write.
+  // the result is open between the first and last write. A phase record holds
+  // only between its own write and the next.
   function automatic bit result_allowed(record_t record, int writes_before, logic [63:0] ports,
                                         logic [7:0] status);
     bit expected_match;
     bit alternative_match;
     expected_match = ports == record_ports(record) && status == record_status(record);
+    if (record_in_phase(record)) return expected_match && writes_before == record_switch(record);
     alternative_match = record_has_alternative(record)
                         && ports == record_alternative_ports(record)
                         && status == record_alternative_status(record);
@@ -921,7 +924,14 @@ module irt_tb;
 
   function automatic void send_on_own_links();
     for (int index = 0; index < record_count; index++)
-      if (!record_cleared(records[index])) source[record_link(records[index])].push_back(index);
+      if (!record_cleared(records[index]) && !record_in_phase(records[index]))
+        source[record_link(records[index])].push_back(index);
+  endfunction
+
+  function automatic void send_phase(int phase);
+    for (int index = 0; index < record_count; index++)
+      if (record_in_phase(records[index]) && record_switch(records[index]) == phase)
+        source[record_link(records[index])].push_back(index);
   endfunction
 
   function automatic bit sources_empty();
@@ -1141,6 +1151,31 @@ module irt_tb;
       background_on = 1'b0;
     end
     wait_drained(record_count * 16 + 4000);
+  endtask
+
+  // shifts, after multicast
+  // A phase's headers are sent after the bubble of its write and are all taken
+  // before the next write starts, so each is checked under one MC_SHIFT.
+  task automatic run_phases(string set_name);
+    load_case_set(set_name, 1'b1);
+    apply_setup();
+    writes_seen = 0;
+    gap_percent = 20;
+    for (int index = 0; index < mid_count; index++) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      address = {mid_writes[index][47:34], 2'b00};
+      data = mid_writes[index][31:0];
+      if (takes_bubble(address, data)) arm_bubble();
+      apply_line(mid_writes[index]);
+      if (takes_bubble(address, data)) wait_bubble(address);
+      send_phase(writes_seen);
+      wait_sent(record_count * 16 + 4000);
+    end
+    if (writes_seen != bubble_writes)
+      report_error($sformatf("%0d write bubbles seen for %0d writes", writes_seen, bubble_writes));
+    wait_drained(record_count * 16 + 4000);
+    $display("%t %s phases done", $realtime, set_name);
   endtask
 
   task automatic run_backpressure();
@@ -2160,7 +2195,11 @@ module irt_tb;
 
     case (test_name)
       "routes", "windows": run_case_set(test_name);
-      "multicast", "settings", "tables": run_mid_traffic(test_name);
+      "multicast": begin
+        run_mid_traffic(test_name);
+        run_phases("shifts");
+      end
+      "settings", "tables": run_mid_traffic(test_name);
       "backpressure": run_backpressure();
       "log": run_log();
       "apb": run_apb();

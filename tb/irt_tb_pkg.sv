@@ -127,6 +127,10 @@ package irt_tb_pkg;
     return &record;
   endfunction
 
+  function automatic bit record_in_phase(record_t record);
+    return record[317];
+  endfunction
+
   function automatic bit record_cleared(record_t record);
     return record[316];
   endfunction
