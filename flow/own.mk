@@ -17,7 +17,9 @@ OWN_SLICE_ODB ?= $(call own_latest,$(OWN_SLICE_BASE))
 OWN_TOP_ODB ?= $(call own_latest,$(OWN_TOP_BASE))
 
 # Bars
-OWN_UTILIZATION_MAX ?= 60
+# Utilization: the 52% that the outline of RTL freeze is sized for, with the
+# floorplan check's 2 points of tolerance
+OWN_UTILIZATION_MAX ?= 54
 OWN_CHANNEL_MAX ?= 10
 OWN_SLVT_MAX ?= 25
 OWN_HOLD_MAX ?= 10

@@ -3,12 +3,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# Cell and SRAM abstracts, which OpenROAD needs before it reads a netlist
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design irt_top
+link_design -hier irt_top
 
 # Parasitics, one copy of the slice's for each instance
-set slices [get_cells -filter "ref_name == irt_slice" *]
+set slices [get_cells u_slice?]
 if {[llength $slices] != 8} {
   puts "FLAT ERROR: [llength $slices] slice instances, 8 expected"
   exit 1

@@ -16,9 +16,12 @@ export VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
 export SDC_FILE = $(TOP_ROOT)/constraints/irt_top_func.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
 
-# Slice abstract, given by top.mk
+# Slice abstract and layout, given by top.mk
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+# The slice's layout carries the SRAM views, which have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
 
 # Corners
 export CORNER = WC
@@ -73,4 +76,13 @@ export SLEW_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
 
 # Global routing
+# Only M7 crosses a slice, and FastRoute's layer assignment put those
+# crossings on M3, which the slices block (R12, R15), so CUGR routes the top.
+# Repair on its routes stops with RSZ-0074 (a route that misses pins), so the
+# repairs end after the tree, and the last ones are left to the ECO stage.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

@@ -11,11 +11,22 @@ set dbu [dict get $geometry dbu]
 # Registers and clock gates of the hub's modules
 # The log shares the box. A box of its own beside the output registers, which
 # feed it, left its worst path 18 ps worse and the southeast cfg_ready late.
+# The log's input registers stay free, so that the placer can put them along
+# the wire from the output registers. Drawn into the box, they pulled the
+# output registers away from their pins (R19).
 set hub_modules {u_register_file.* u_apb_slave.* u_violation_log.* u_core_reset_sync.* u_apb_reset_sync.*}
+set hub_free {u_violation_log.violation* u_violation_log.tag* u_violation_log.status_code*}
 set members {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set free 0
+  foreach pattern $hub_free {
+    if { [string match $pattern $name] } {
+      set free 1
+    }
+  }
   foreach pattern $hub_modules {
-    if { [string match $pattern [$inst getName]] } {
+    if { !$free && [string match $pattern $name] } {
       dict set members $inst 1
     }
   }

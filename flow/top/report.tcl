@@ -12,7 +12,13 @@ if { [string match 3_* $stage] } {
   source $::env(TOP_SDC_FILE)
   set_propagated_clock [all_clocks]
   if { [string match 6_* $stage] || [string match 5_2* $stage] || [string match 5_3* $stage] } {
-    extract_parasitics
+    set spef $::env(RESULTS_DIR)/$stage.spef
+    if { [file exists $spef] } {
+      read_spef $spef
+    } else {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+    }
     set clocks "propagated clocks, extracted parasitics"
   } elseif { [string match 5_* $stage] } {
     estimate_parasitics -global_routing

@@ -16,6 +16,7 @@ SLICE_LEF ?= $(firstword $(call slice_named,\.lef))
 SLICE_LIBS ?= $(call slice_named,\.lib)
 SLICE_SLOW_LIB ?= $(firstword $(filter %slow.lib %WC.lib %SS.lib %ss.lib,$(SLICE_LIBS)) $(SLICE_LIBS))
 SLICE_FAST_LIB ?= $(firstword $(filter %fast.lib %BC.lib %FF.lib %ff.lib,$(SLICE_LIBS)) $(SLICE_SLOW_LIB))
+SLICE_GDS ?= $(TOP_REPO)/build/slice/results/asap7/irt_slice/base/6_final.gds
 
 # The platform's list bars the scan flops and clock gates, and it overrides
 # a design's own list, so ours goes on the command line. DFFHQx4 has no scan
@@ -24,7 +25,7 @@ TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+  SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) SLICE_GDS=$(SLICE_GDS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS = $(TOP_WORK)/results/asap7/irt_top/base
 
