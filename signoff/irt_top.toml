@@ -2,7 +2,14 @@ include = "signoff/irt_top.limits.toml"
 design = "designs/irt_top.json"
 
 [vars]
-slice_views = "build/slice/results/asap7/irt_slice/base"
+work = "build/top"
+slice_work = "build/slice/results/asap7/irt_slice/base"
+slice_views = "build/slice_views/6_final/results/asap7/irt_slice/base"
+
+[files]
+synth = "$work/results/asap7/irt_top/base/1_2_yosys.v"
+odb = "$work/results/asap7/irt_top/base/6_final.odb"
+gds = "$work/results/asap7/irt_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +23,7 @@ sdc = ["constraints/irt_top_shift.sdc"]
 [[macro]]
 name = "irt_slice"
 lef = "$slice_views/irt_slice.lef"
+gds = "$slice_work/6_final.gds"
 lib = { slow = "$slice_views/irt_slice_slow.lib", typical = "$slice_views/irt_slice_typical.lib", fast = "$slice_views/irt_slice_fast.lib" }
 
 [[macro]]
@@ -88,3 +96,48 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "presetn"
 driver = "BUFx2_ASAP7_75t_R"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB slave starts an access on psel alone, so that an access phase held through an APB reset is still answered, and every register is a 32-bit word, so address bits 1:0 select nothing"
+
+# Crossings between pclk and clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_register_file.acknowledge", "u_register_file.irq_level"]
+reason = "the APB request and the core's acknowledge are the two levels of a four-phase handshake, and the interrupt is a level; each crosses through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the core's three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage"]
+modes = ["func"]
+reason = "presetn is asserted asynchronously and released through the APB side's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[2]"]
+modes = ["func"]
+reason = "the synchronized core reset tells the APB side, through its own synchronizer, whether the core is running, so that accesses during a core reset end with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_slave.request_address"]
+to = ["u_register_file.command_write", "u_register_file.command_wdata", "u_register_file.command_address"]
+gated_by = ["u_apb_slave.request"]
+reason = "the access is held in pclk registers while the request is high, and the core takes it only after it has seen the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.response_error", "u_register_file.response_rdata"]
+to = ["u_apb_slave.apb_pslverr", "u_apb_slave.apb_prdata"]
+gated_by = ["u_register_file.acknowledge"]
+reason = "the response is held in clk registers from before the acknowledge rises until the next request, and the APB side takes it only after it has seen the synchronized acknowledge"
