@@ -67,7 +67,9 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        while the base sign-off keeps 100 ps and 5 ps.
      - Run: the first routed base of each level timed at 10 ps and 75 ps,
        with the changes counted against 3%. Slice R08: 54 nets over 75 ps
-       and 29 hold endpoints, 0.27% of instances at most (pass); top (open)
+       and 29 hold endpoints, 0.27% of instances at most (pass); top R17:
+       1,847 nets over 75 ps at SS, 6.7% of instances, because the top had
+       no repair after its tree (open)
    * - R6
      - Turned to face the logic, the five macros lay 180.4 um end to end,
        more than the slice's width.
@@ -121,8 +123,9 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
      - Note
      - The budget is set again from the first top placement: 700 ps for
        every slice's headers, which the slice meets (R08).
-     - Run R06 measured 652 to 713 ps at the southeast slices; the top's
-       routed arrivals against 700 ps (open)
+     - Run R06 measured 652 to 713 ps at the southeast slices, R19c 648 to
+       689 ps at placement; routed (R17, no repair after the tree) 973 to
+       1,022 ps against 700 ps (open)
    * - M1
      - Domain 0 has a multicast base at 0x80_0000_0000 and domain 1 an
        ordinary window at the same address. A domain 1 memory write there hit
@@ -141,7 +144,8 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        write. The register file model gives unknown data on a collision, and
        the slice asserts after reset that its two ports never meet on a row.
      - Bench ``tables`` (group writes during traffic, old or new vector):
-       pass (R05)
+       pass (R05), and again with the group table read a cycle later and its
+       writes at the fifth edge of a command (R18's RTL)
    * - M3
      - A wide port spreads its headers over several slices, so a flag write
        in one slice could reach the scheduler before the data write it

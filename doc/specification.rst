@@ -286,7 +286,7 @@ gated registers see a clock edge while they are held in reset.
 Slice floorplan and constraints
 -------------------------------
 
-The slice is a rectangle of 178.0 by 57.24 um, routed on M2 to M6, with its
+The slice is a rectangle of 204.768 by 57.24 um, routed on M2 to M6, with its
 supply pins on M6. Its five SRAMs stand upright along the north edge of the
 core, and the logic fills the channels between their pin edges and a strip
 along the south edge. Headers enter on the west edge, results and the credit
@@ -334,8 +334,9 @@ configuration bus that comes up from the south edge. That gives a core height
 of 55.08 um (204 rows of 0.27 um). The core width is then 175.8 um, which is
 175.878 um in whole sites (3,257). The die adds 1.08 um on every side for pin
 access, so the slice is 178.038 by 57.24 um, close to the plan's first guess
-of 180 by 60 um. The placed slice measures 55%, with the port buffers and
-the repair buffers in.
+of 180 by 60 um. The placed slice measured 55%, with the port buffers and
+the repair buffers in. That first outline served until RTL freeze, and the
+wider one below replaced it.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -397,9 +398,9 @@ table, so only the width grows.
      - Northeast quarter, W/2 by H/2
      - 219.888 by 200.07
 
-The current pass keeps the 178.038 um slice of the flow settings, which routes
-without violations at 60%. The outline in this table is the one that the next
-pass starts from.
+The slice flow uses this outline from R18 on, whose routed slice measures
+52.1%. The top was last routed (R17) on the 178.038 um slice of R14, and takes
+the outline in this table when it is next placed on R18's views.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -862,7 +863,10 @@ the slice of 178.038 by 57.24 um the box is about 55 by 56.7 um (1,650
 registers and clock gates, about 5,500 cells in all, 1,040 to 1,170 um2).
 A second box for the violation log, at the east end of the slot beside the
 output registers that feed it, was tried and left the log's worst path
-18 ps worse.
+18 ps worse. Moving the one box 36 um east, to clear the corner where the
+west results and the configuration bus turn into the hub, lengthened the
+configuration bus and the command strobes by 30 to 50 ps (R16), so the box
+stays at the west end.
 
 The global placer's own fence regions cannot do this in an L-shaped core. It
 counts the notch as blocked area inside every region, which drives the
@@ -1080,6 +1084,16 @@ early by the mean insertion delay, as the trunk will give it to them, and
 placement ends with one setup repair against that clock, because the top's
 long buses, its core reset and its configuration bus are otherwise buffered
 for slew alone.
+
+Only M7 crosses a slice. The configuration bus reaches each pair channel by
+M7 spines over the rows, one at the x of each bit's slice pins, and the APB
+and the southeast copy of the bus cross the southeast slices the same way.
+FastRoute's layer assignment put these crossings on M3, which the slices
+block, and its overflow never cleared (R12, R15). CUGR routes them on M7, so
+the top is routed globally with CUGR (R17). The resizer cannot build its
+trees from CUGR's routes, so the repairs end after the tree for now. The
+final report keeps the notch's obstructions, which the database reserves for
+the L-shaped die.
 
 Slice port budgets seen from the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -562,6 +562,30 @@ A check that cannot run fails. A missing database or netlist, a script that
 stops without its verdict line and a simulation that runs past its time-out
 are all reported as FAIL.
 
+On the routed top of R17 and the slice of R14 that it is built on, every check
+passes but utilization: the slice's 60.2% is over the bar of 54%. The slice
+of R18 measures 52.1% and passes. The figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan flush, slice (R14)
+     - 4 of 4 chains, 2,930 scan flops, 732 to 733 flops a chain
+   * - Scan flush, top (R17)
+     - 36 of 36 chains, 2,315 of the top's own scan flops, 87 to 743 a chain
+   * - Four-state reset simulation
+     - 1,480 samples, no unknown output bit
+   * - Utilization
+     - 60.2% (R14, fail), 52.1% (R18)
+   * - Channels (R17)
+     - widest 9.74 um of 8
+   * - SLVT share
+     - slice 0.1%, top 0.0%
+   * - Hold-buffer share
+     - slice 8.4%, top 5.3% (1,926 buffers)
+
 .. list-table::
    :header-rows: 1
 
@@ -580,7 +604,7 @@ are all reported as FAIL.
      - ``irt_output_stage`` without the reset of ``vec_link_up``
    * - ``own-utilization``
      - latest slice database
-     - 60% (``OWN_UTILIZATION_MAX``)
+     - 54% (``OWN_UTILIZATION_MAX``)
      - unplaced buffers worth a third of the core added
    * - ``own-channels``
      - latest top database
@@ -698,8 +722,8 @@ figure.
    * - Slice utilization
      - Area of standard cells, taps and SRAMs over the core area, without
        fill and decap cells. The specification sizes the core for 52% at RTL
-       freeze. Until that bar is set from these runs, the check fails above
-       ``OWN_UTILIZATION_MAX``.
+       freeze, and the check fails above ``OWN_UTILIZATION_MAX``, 54% (the
+       target with the floorplan check's 2 points of tolerance).
    * - Channel width
      - For each slice instance at the top, the gap to the nearest slice east
        of it and to the nearest slice north of it that shares part of its
@@ -728,8 +752,36 @@ timing session a corner, and times both modes at the slow and the fast
 corner with the top's sign-off constraints. It fails on a negative setup or
 hold slack, or when any of the four sessions gives no result line.
 ``make flat-timing-bad`` runs the same session with the clock cut to 600 ps
-and passes only when the timing fails and its result line says so. Neither
-has run in this pass, because the top has no routed database yet.
+and passes only when the timing fails and its result line says so.
+
+On the routed top of R17 with the slice of R14, flat timing gives the top's
+own misses, since the top had no repair after its tree, and the bad run
+fails as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - slow, func
+     - -1,155.2
+     - -54.6
+   * - slow, shift
+     - +259.1
+     - -54.6
+   * - fast, func
+     - -777.7
+     - -82.3
+   * - fast, shift
+     - +477.9
+     - -82.3
+
+The session reports 2,931 drivers without parasitics and 1,871 with only
+part of them, so the flat figures are not complete. Which nets they are
+(slice nets whose names differ between the slice's netlist and its SPEF, or
+the top's) was not examined. The hold misses are 13 to 40 ps worse than in the
+top's own timing (-42 ps), and where they lie was not examined.
 
 ``make slice-eco-count`` and ``make top-eco-count`` time a routed base with
 the ECO revision's targets, 10 ps of hold uncertainty and 75 ps of

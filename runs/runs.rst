@@ -169,3 +169,33 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - not run
      - 1,926 hold buffers
      - `R15 <r15_top_grt_layers.rst>`_
+   * - R16
+     - top
+     - detailed placement, rejected
+     - -51 (own paths), -138
+     - -29,712
+     - not read
+     - not run
+     - not run
+     - hub box 36 um east
+     - `R16 <r16_top_box_east.rst>`_
+   * - R17
+     - top
+     - GDS and sign-off
+     - -1,155 (extracted, no repair after the tree)
+     - -498,406
+     - -42
+     - 8,563 (CUGR)
+     - 16 router, LVS 5 shorts
+     - 386.316 by 400.14 um die
+     - `R17 <r17_top_first_route.rst>`_
+   * - R18
+     - slice
+     - GDS and sign-off
+     - -108 (sign-off, header decode)
+     - -406 (20 endpoints)
+     - +12.5 (FF, sign-off)
+     - 0
+     - 0 router, drc PASS
+     - 2,908 um2 cells, 19,529 placed, 52.1%
+     - `R18 <r18_slice_freeze_outline.rst>`_
