@@ -45,6 +45,6 @@ budgets that R11 had met were missed::
 
 The box went back to the west end. The routed top (R17) keeps R11's
 placement, and the log's own path is shortened in the RTL instead, by a
-register on the log's inputs. The detailed router later cleared the
-overflow at the hub's west end on R11's placement (R17), so the box did not
-have to move.
+register on the log's inputs. The detailed router later routed R11's
+placement down to 16 violations (R17), though CUGR's detours around the
+hub's west end cost that layout its timing.

@@ -83,12 +83,38 @@ against its 750 ps budget.
      - not run
      - 16
 
+Sign-off
+--------
+
+``signoff run signoff/irt_top.toml -j 8 --record``, with the pending list::
+
+  SIGNOFF OPEN irt_top (not signed off): 18 passed; open: gatesim, rtl, macros, routing, ir, drc, lvs,
+    slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The structure and crossing checks passed once the APB's unread inputs and
+the crossings between ``pclk`` and ``clk`` were listed with their reasons;
+the first run had failed both. Equivalence, the bench, coverage, mutants (30
+of 30), power (280 mW), corners, SDC and constraints pass. The open items,
+each a row of the pending list:
+
+* slack, electrical and clocks: the missing repair above, ``pclk`` with no
+  tree at its 91 registers, and 101 ps of port skew;
+* lvs, 5 shorts between top nets, and macros, 12 differences between the
+  slice LEF of the layout and the routed slice's: the top was placed on the
+  abstract written after the slice's tree, whose obstructions end 0.8 um
+  lower, so top wires may reach into the slice's top rows;
+* routing, the router's last markers at slice edges, and drc, one M6 bend at
+  (297.90, 132.42) um on the 320 windows that the deck ran on;
+* ir, 2.24% on VDD and 2.34% on VSS against 1%;
+* gatesim (``test=log``) and rtl: the layout predates the violation log's
+  input register, which the bench now checks edge by edge;
+* levels: the slice's own run is not a pass.
+
 Not done
 --------
 
 No timing repair ran after global routing, so this layout is a base for an
-ECO round, not for sign-off. Its ``signoff`` run is recorded in the runs
-table, with every failure on the pending list. The next pass needs the
+ECO round, not for sign-off. The next pass needs the
 congestion at the hub's west end and in the header channels relieved before
 global routing, so that CUGR does not detour, and a repair with extracted
 parasitics on the routed database.

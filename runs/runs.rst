@@ -199,3 +199,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS
      - 2,908 um2 cells, 19,529 placed, 52.1%
      - `R18 <r18_slice_freeze_outline.rst>`_
+   * - R19
+     - top
+     - detailed placement (R19c)
+     - -75 (own paths), -162
+     - -42,343
+     - not read
+     - not run
+     - not run
+     - log input register, 1,650 registers in the hub box
+     - `R19 <r19_top_log_register.rst>`_

@@ -14,3 +14,19 @@ irt_slice,setup_slack_ns,-0.096006
 irt_slice,synth_cells,13825
 irt_slice,timed_endpoints,12986
 irt_slice,wire_length_um,144541
+irt_top,bench_cycles,42824
+irt_top,bench_headers_per_kcycle,8000
+irt_top,bench_latency_cycles,6
+irt_top,cell_area_um2,3719.56
+irt_top,core_area_um2,153732
+irt_top,die_area_um2,154580
+irt_top,excepted_endpoints,344
+irt_top,exceptions,14
+irt_top,hold_slack_ns,-0.041662
+irt_top,max_delays_ns,1
+irt_top,period_ns,1
+irt_top,power_mw,279.931
+irt_top,setup_slack_ns,-1.15524
+irt_top,synth_cells,8995
+irt_top,timed_endpoints,16820
+irt_top,wire_length_um,782164
