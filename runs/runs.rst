@@ -209,3 +209,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - not run
      - log input register, 1,650 registers in the hub box
      - `R19 <r19_top_log_register.rst>`_
+   * - R20
+     - top
+     - detailed placement
+     - -111 (own paths), -168
+     - -52,357
+     - not read
+     - not run
+     - not run
+     - 439.776 by 400.14 um die, slice of R18
+     - `R20 <r20_top_freeze_outline.rst>`_

@@ -194,12 +194,14 @@ check("M7" in supply_layers, "supply straps on M7")
 
 # Hub
 # The hub's registers lie in the hub slot or in the channels around it, into
-# which legalization may push a cell by a fraction of a micron.
+# which legalization may push a cell by a fraction of a micron. The log's
+# input registers sit along the wire from the output registers instead.
 hub_modules = ("u_register_file.", "u_apb_slave.", "u_violation_log.", "u_core_reset_sync.", "u_apb_reset_sync.")
+hub_free = ("u_violation_log.violation", "u_violation_log.tag", "u_violation_log.status_code")
 hub_low = boxes[east[-1]].yMax()
 hub_west = west_right * dbu
 outside = [inst.getName() for inst in block.getInsts()
-           if inst.getName().startswith(hub_modules)
+           if inst.getName().startswith(hub_modules) and not inst.getName().startswith(hub_free)
            and not (hub_west <= inst.getBBox().xMin() and inst.getBBox().xMax() <= width
                     and hub_low <= inst.getBBox().yMin() and inst.getBBox().yMax() <= half_height)]
 check(not outside, "hub registers in the hub slot and its channels, %d outside %s" % (len(outside), outside[:3]))
