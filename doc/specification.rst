@@ -41,9 +41,15 @@ Levels and clocks
      - ``func``, ``shift``
      - ``shift`` runs ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` high
 
-Every register in the core domain has a synchronous reset, because no ASAP7
-scan flop has an asynchronous one. SRAMs, clock gates and synchronizers sit
-behind wrappers (``irt_sram_*``, ``irt_clock_gate``, ``irt_sync``).
+Every control register in the core domain has a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. The top's 704 result field registers
+(``vec_ports``, ``vec_tag``, ``vec_status``) take none: the fields are don't
+care while ``vec_valid`` is low, and a read-back word is taken only with its
+link's read-back bit, which is reset. They sit in the east strip beside their
+pins, where a reset from the hub would have to reach them all in one cycle
+(R19c: 670 ps of reset buffering, then 300 ps of wire to the register). SRAMs,
+clock gates and synchronizers sit behind wrappers (``irt_sram_*``,
+``irt_clock_gate``, ``irt_sync``).
 
 Slice ports
 -----------

@@ -33,17 +33,21 @@ module irt_output_stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vec_valid <= '0;
-      vec_ports <= '0;
-      vec_tag <= '0;
-      vec_status <= '0;
       readback_link <= '0;
     end else begin
       vec_valid <= res_valid & ~res_readback;
-      vec_ports <= res_ports;
-      vec_tag <= res_tag;
-      vec_status <= res_status;
       readback_link <= res_readback;
     end
+  end
+
+  // The result fields are don't care while vec_valid is low, and a read-back
+  // word is taken only with its readback_link bit, so the 704 field registers
+  // take no reset. They sit in the east strip beside their pins, and a reset
+  // from the hub would have to reach all of them in one cycle.
+  always_ff @(posedge clk) begin
+    vec_ports <= res_ports;
+    vec_tag <= res_tag;
+    vec_status <= res_status;
   end
 
   // Read-back divert

@@ -206,6 +206,31 @@ outside = [inst.getName() for inst in block.getInsts()
                     and hub_low <= inst.getBBox().yMin() and inst.getBBox().yMax() <= half_height)]
 check(not outside, "hub registers in the hub slot and its channels, %d outside %s" % (len(outside), outside[:3]))
 
+# East strip
+# Each link's output registers and its credit input register stand in the
+# strip east of the southeast column, within a few rows of their pin.
+STRIP_ROWS = 8
+strip_field = re.compile(r"u_output_stage\.(vec_ports|vec_tag|vec_status|vec_valid|res_credit)\\?\[(\d+)\\?\]")
+strip_west = max(boxes[name].xMax() for name in east)
+row_height = block.getRows()[0].getSite().getHeight()
+strip_registers = 0
+misplaced = []
+for inst in block.getInsts():
+    found = strip_field.match(inst.getName())
+    if not found:
+        continue
+    strip_registers += 1
+    field = "vec_credit" if found.group(1) == "res_credit" else found.group(1)
+    bterm = block.findBTerm("%s[%s]" % (field, found.group(2)))
+    pin = bterm.getBPins()[0].getBBox() if bterm else None
+    box = inst.getBBox()
+    if (pin is None or box.xMin() < strip_west or box.xMax() > width
+            or abs((box.yMin() + box.yMax()) / 2 - (pin.yMin() + pin.yMax()) / 2) > STRIP_ROWS * row_height):
+        misplaced.append(inst.getName())
+check(strip_registers == 720 and not misplaced,
+      "output and credit registers in the east strip beside their pins, %d of 720 found, %d misplaced %s"
+      % (strip_registers, len(misplaced), misplaced[:3]))
+
 # Scan
 # Every flop but the first stages of the synchronizers is a scan flop. Chains
 # 0 to 31 pass through the slices, and 32 to 35 run through the top's own

@@ -1,5 +1,5 @@
-# Copy of a placed top with chain 33 cut at its first flop, for the floorplan
-# check's failing run
+# Copy of a placed top with chain 33 cut at its first flop and one output
+# register moved out of the east strip, for the floorplan check's failing run
 import sys
 
 import odb
@@ -16,4 +16,9 @@ while True:
 scan_input = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"][0]
 scan_input.disconnect()
 print("cut chain 33 at %s" % scan_input.getInst().getName())
+for inst in block.getInsts():
+    if inst.getName().startswith("u_output_stage.vec_ports"):
+        inst.setLocation(block.getDieArea().xMax() // 4, inst.getLocation()[1])
+        print("moved %s out of the east strip" % inst.getName())
+        break
 odb.write_db(database, sys.argv[2])

@@ -4,12 +4,9 @@
 # reset and scan enable nets reach across the whole L, and their buffering
 # from the resize step misses by up to 200 ps, so the placement is repaired
 # once against ideal clocks here.
-source [file join [file dirname [info script]] slice_clock.tcl]
-slice_early_clock
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 report_worst_slack -max
-unset_clock_latency [get_pins u_slice*/clk]

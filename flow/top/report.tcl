@@ -65,14 +65,10 @@ proc pin_arrival { pin } {
 
 # Clock at the slice's registers: the clock at its clk pin plus its own
 # insertion delay. Budgets count from there, as the slice's constraints do.
-# Before the tree the pins get the clock early by that delay, so the slice's
-# registers see it at 0.
+# Before the tree the clock is ideal, and OpenSTA clocks the slice's
+# registers at the ideal edge, taking the slice's tree out of its arcs.
 source [file join [file dirname [info script]] slice_clock.tcl]
-if { [string match 3_* $stage] } {
-  set insertion [slice_early_clock]
-} else {
-  set insertion [slice_insertion $::env(SLICE_SLOW_LIB)]
-}
+set insertion [slice_insertion $::env(SLICE_SLOW_LIB)]
 
 proc slice_clock { slice } {
   if { $::clocks eq "ideal clocks, placement parasitics" } {

@@ -15,13 +15,3 @@ proc slice_insertion { file } {
   }
   return [expr { ([lindex $values 0] + [lindex $values 1]) / 2 }]
 }
-
-# Before the tree, the slices' clock pins get the clock early by the slice's
-# insertion delay, as the trunk will give it to them. Without this an ideal
-# clock makes every slice output late and every slice input early by that
-# much, and repair chases the wrong paths.
-proc slice_early_clock { } {
-  set insertion [slice_insertion $::env(SLICE_SLOW_LIB)]
-  set_clock_latency [expr { -$insertion }] [get_pins u_slice*/clk]
-  return $insertion
-}

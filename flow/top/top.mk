@@ -80,9 +80,9 @@ TOP_CHECKED ?= $(TOP_RESULTS)/3_place.odb
 check-top-floorplan:
 	openroad -python -exit $(TOP_REPO)/scripts/check_top_floorplan.py $(TOP_CHECKED) $(TOP_DIR)/config.mk
 
-# The same check on a copy of the placement with one top chain cut and a copy
-# of the settings that route on M8; it passes only when the check fails on
-# both
+# The same check on a copy of the placement with one top chain cut, one
+# output register out of the east strip, and a copy of the settings that
+# route on M8; it passes only when the check fails on all three
 TOP_WRONG = $(TOP_WORK)/check
 check-top-floorplan-wrong:
 	mkdir -p $(TOP_WRONG)
@@ -93,8 +93,9 @@ check-top-floorplan-wrong:
 	  cat $(TOP_WRONG)/check.log; echo "check_top_floorplan passed a cut chain and M8"; exit 1; \
 	fi
 	@grep "^FAIL" $(TOP_WRONG)/check.log
-	@grep -q "^FAIL: scan chain 33" $(TOP_WRONG)/check.log && grep -q "^FAIL: flow routes" $(TOP_WRONG)/check.log
-	@echo "check_top_floorplan failed on the cut chain and on M8, as it must"
+	@grep -q "^FAIL: scan chain 33" $(TOP_WRONG)/check.log && grep -q "^FAIL: flow routes" $(TOP_WRONG)/check.log \
+	  && grep -q "^FAIL: output and credit registers in the east strip" $(TOP_WRONG)/check.log
+	@echo "check_top_floorplan failed on the cut chain, the moved output register and M8, as it must"
 
 # Clock arrival per level of the tree and skew across the slice boundary, one
 # corner a session
