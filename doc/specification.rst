@@ -889,7 +889,15 @@ status bits 6:0 (192 flops), since bit 7 is set in every logged status. Its
 registers are named under ``u_violation_log``, so the box takes them in and
 the long wire has a cycle of its own. A violation now enters the log one cycle
 after its vector leaves the top, at edge 7 for a header accepted at edge 0.
-The top has not been placed again since this change.
+Drawn into the box, the copy pulled the output registers off their pins
+(R19), so the box leaves it free and the placer puts it along the wire from
+the output registers.
+
+The box also leaves free the configuration bus's last registers: the
+staging words, the low half of the row (``u_cfg_data``) and the command
+strobes and fields (``cfg_*``). They feed all eight slices, and from the box
+the bus reached the northwest slices' far pins at 955 ps against their
+750 ps budget; free, the placer puts them between the hub and the slices.
 
 Power grid
 ~~~~~~~~~~
@@ -1082,14 +1090,30 @@ above M3, where the platform's average suits short nets. Repair follows the
 ECO revision's needs. Slew is repaired to 75 ps (a 25% margin) and hold with
 a 15 ps margin, while the constraints keep 100 ps and 5 ps.
 
-Before the tree, the timer sees an ideal clock, and the slice abstract's
-arcs start at its clock pin, so every slice output would look late and every
-slice input early by the slice's insertion delay. From global placement to
-the end of placement the slices' clock pins are therefore given the clock
-early by the mean insertion delay, as the trunk will give it to them, and
-placement ends with one setup repair against that clock, because the top's
-long buses, its core reset and its configuration bus are otherwise buffered
-for slew alone.
+Before the tree, the timer sees an ideal clock, and OpenSTA then clocks a
+slice's registers at the ideal edge itself: it takes the slice's clock tree
+out of the abstract's arcs ("macro clock tree delay"). The slices' clock pins
+therefore take no latency of their own before the tree. Until R20 they were
+given the clock early by the mean insertion delay, which counted the
+insertion twice and made every slice input look 271 ps late and every output
+271 ps early (R21 record). The arcs are still not exact before the tree:
+OpenSTA takes the slice's shortest clock tree path (227 ps) out of every
+input's setup arc, so a register deeper in the slice's tree is given up to
+about 120 ps that it does not have. So from global placement to the end of
+placement each slice input but the scan inputs is held to its budget (Port
+budgets above) by a path delay that allows for the abstract's setup arc, and
+the outputs keep the abstract's arcs, which match the slice's own timing
+within a few ps. The scan inputs carry data only in shift mode, at a tenth
+of the clock, and keep the abstract's arcs too.
+Placement ends with one setup repair against these limits, because the top's
+long buses and its configuration bus are otherwise buffered for slew alone.
+Once the tree is built, the clocks propagate and the abstract's arcs, which
+hold each register's own clock path, are exact; the path delays are gone.
+
+The 720 output and credit registers are placed in the east strip at their
+pins' height and held fixed while global placement places the rest around
+them. Moved there after global placement instead, they left their output
+inverters where the placer had put them (R21).
 
 Only M7 crosses a slice. The configuration bus reaches each pair channel by
 M7 spines over the rows, one at the x of each bit's slice pins, and the APB

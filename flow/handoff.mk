@@ -33,6 +33,34 @@ top-early-synth: slice-abstract
 .PHONY: slice-final slice-signoff top-final top-signoff signoff views
 slice-final: slice-place
 	$(SLICE_ORFS) finish
+	$(MAKE) --no-print-directory slice-eco
+
+# Closing ECO on the routed database, as a stage of its own: the routed
+# database, its constraints and parasitics are kept as *_routed, the ECO
+# writes 6_1_fill again, and the final report and GDS are redone from it.
+# A rerun starts again from the routed copy, unless the route itself was
+# redone since: 6_1_fill.eco holds the checksum of the ECO's own database.
+ECO_KEEP = if [ -f $(1)/6_1_fill.eco ] && md5sum --status -c $(1)/6_1_fill.eco; then :; else \
+  cp $(1)/6_1_fill.odb $(1)/6_1_fill_routed.odb && cp $(1)/6_1_fill.sdc $(1)/6_1_fill_routed.sdc \
+  && cp $(1)/6_final.spef $(1)/6_final_routed.spef; fi
+ECO_ARGS = ECO_ODB=$(1)/6_1_fill_routed.odb ECO_SDC=$(1)/6_1_fill_routed.sdc ECO_SPEF=$(1)/6_final_routed.spef \
+  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+# Clock nets whose slowest load passes this edge (ps, slow corner) are split
+SLICE_ECO_CLOCK_SLEW ?= 55
+TOP_ECO_CLOCK_SLEW ?= 55
+
+.PHONY: slice-eco top-eco
+slice-eco:
+	$(call ECO_KEEP,$(SLICE_RESULTS))
+	$(SLICE_ORFS) $(call ECO_ARGS,$(SLICE_RESULTS)) ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) run
+	md5sum $(SLICE_RESULTS)/6_1_fill.odb > $(SLICE_RESULTS)/6_1_fill.eco
+	$(SLICE_ORFS) do-6_report do-gds
+
+top-eco:
+	$(call ECO_KEEP,$(TOP_RESULTS))
+	$(TOP_ORFS) $(call ECO_ARGS,$(TOP_RESULTS)) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) run
+	md5sum $(TOP_RESULTS)/6_1_fill.odb > $(TOP_RESULTS)/6_1_fill.eco
+	$(TOP_ORFS) do-6_report do-gds
 
 slice-signoff: slice-final
 	signoff run signoff/irt_slice.toml -j 8
@@ -41,6 +69,7 @@ top-final: slice-final
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
 	$(MAKE) --no-print-directory top-views
 	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory top-eco
 
 top-signoff: top-final
 	signoff run signoff/irt_top.toml -j 8

@@ -219,3 +219,33 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - not run
      - 439.776 by 400.14 um die, slice of R18
      - `R20 <r20_top_freeze_outline.rst>`_
+   * - R21
+     - top
+     - detailed placement
+     - -142 (own paths, result ports)
+     - -17,223
+     - -17 (ideal clocks)
+     - not run
+     - not run
+     - result registers moved into the east strip after global placement; rejected
+     - `R21 <r21_top_strip_after_gpl.rst>`_
+   * - R22
+     - top
+     - detailed placement
+     - +3 (slice inputs held to their budgets), +52 own paths
+     - 0
+     - -16 (ideal clocks)
+     - not run
+     - not run
+     - 23,171 cells; every slice budget met; output registers fixed in the east strip
+     - `R22 <r22_top_placed_closed.rst>`_
+   * - R23
+     - slice
+     - closing ECO on R18, GDS and sign-off
+     - -20.5 (sign-off, 3 endpoints)
+     - -28
+     - -9.4 (FF, 42 header inputs)
+     - 0
+     - 0 router, drc PASS
+     - 7 clock nets split; 136 pins over the slew limit
+     - `R23 <r23_slice_first_eco.rst>`_

@@ -85,9 +85,12 @@ set corner [clock_buffer clk_trunk_corner [list $down $middle $up $to_hub] [top_
 set riser [clock_buffer clk_trunk_riser $corner [top_microns [list $trunk_x [expr { 3 * $pitch / 2 }]] $dbu]]
 clock_buffer clk_trunk_root $riser [top_microns [list $trunk_x [expr { $row_channel / 2 }]] $dbu]
 
-# Tree below the hub tap and behind its clock gates
+# Tree below the hub tap and behind its clock gates, and pclk's tree in the
+# hub. With -clk_nets the builder builds only the nets listed, so pclk,
+# left out, reached its 91 registers with no tree (R17).
 set hub_inst [[ord::get_db_block] findInst [file dirname $hub_tap]]
 set tree_nets [[[$hub_inst findITerm Y] getNet] getName]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set net [[$inst findITerm GCLK] getNet]

@@ -56,13 +56,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The output registers are moved into the east strip, the hub's cells drawn
-# into their box and the chains stitched once global placement has given the
-# flops their places. Before the tree the clocks are ideal, and OpenSTA then
+# The output registers stand fixed in the east strip while global placement
+# runs. The hub's cells are drawn into their box and the chains stitched once
+# it has given the flops their places. Before the tree the clocks are ideal, and OpenSTA then
 # clocks a slice's registers at the ideal edge itself: it takes the slice's
 # own tree out of its arcs ("macro clock tree delay"), so the slices' clock
 # pins take no latency of their own until the tree is built.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 

@@ -1,7 +1,25 @@
-# After global placement: the output registers into the east strip, the hub
-# drawn together, then the top's chains
+# After global placement: the hub drawn together into its box, one more
+# global placement around the box and the east strip, then the top's chains
+#
+# Cells moved after global placement leave behind the logic that they drive:
+# the configuration bus left its first inverters where the placer had put
+# its staging registers, about 225 um from the box, and reached the
+# northwest slices at 955 ps against their 750 ps budget (R22's first try).
+# So with the box's and the strip's cells fixed, the rest is placed again,
+# starting from where it stands, and follows them. (The placer's incremental
+# mode places only unplaced cells, and skipped this, GPL-0156.)
 
+if { ![info exists ::east_strip_registers] } {
+  utl::error FLW 7165 "The east strip's registers were not placed before global placement."
+}
 set top_flow [file dirname [info script]]
-source $top_flow/east_strip.tcl
 source $top_flow/hub.tcl
+log_cmd global_placement -skip_initial_place -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  {*}[expr { $::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : "" }] \
+  {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
+foreach inst [concat $::east_strip_registers $::hub_box_members] {
+  $inst setPlacementStatus PLACED
+}
 source $top_flow/scan_stitch.tcl

@@ -140,7 +140,9 @@ dict for {inst position} $target {
   set x [expr { min($x1 - [$master getWidth], max($x0, [dict get $position 1] - [$master getWidth] / 2)) }]
   set y [expr { min($y1 - [$master getHeight], max($y0, [dict get $position 2] - [$master getHeight] / 2)) }]
   $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
 }
+set ::hub_box_members [dict keys $target]
 utl::info FLW 7130 "Hub box [join [top_microns [list $x0 $y0 $x1 $y1] $dbu] {, }] um:\
   $registers registers and clock gates by name, [expr { $count - $registers }] cells by\
   connection, [format %.0f $area] um2."

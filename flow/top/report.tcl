@@ -6,7 +6,9 @@ set stage [expr { [info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_
 load_design $stage.odb $stage.sdc
 if { [string match 3_* $stage] } {
   estimate_parasitics -placement
-  set clocks "ideal clocks, placement parasitics"
+  source [file join [file dirname [info script]] slice_budgets.tcl]
+  slice_input_budgets
+  set clocks "ideal clocks, placement parasitics, slice inputs held to their budgets"
 } else {
   set ::clock_tree_built 1
   source $::env(TOP_SDC_FILE)
@@ -71,7 +73,7 @@ source [file join [file dirname [info script]] slice_clock.tcl]
 set insertion [slice_insertion $::env(SLICE_SLOW_LIB)]
 
 proc slice_clock { slice } {
-  if { $::clocks eq "ideal clocks, placement parasitics" } {
+  if { [string match "ideal clocks*" $::clocks] } {
     return 0
   }
   set paths [[lindex [[get_pins $slice/clk] vertices] 0] path_iterator rise max]
