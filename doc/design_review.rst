@@ -125,7 +125,9 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        every slice's headers, which the slice meets (R08).
      - Run R06 measured 652 to 713 ps at the southeast slices, R19c 648 to
        689 ps at placement; routed (R17, no repair after the tree) 973 to
-       1,022 ps against 700 ps (open)
+       1,022 ps against 700 ps. R22, on the slice at the outline of RTL
+       freeze with the slice inputs held to their budgets at placement:
+       693 and 697 ps at placement, 647 and 648 ps after the tree (met)
    * - M1
      - Domain 0 has a multicast base at 0x80_0000_0000 and domain 1 an
        ordinary window at the same address. A domain 1 memory write there hit

@@ -1199,9 +1199,9 @@ The slice's constraints now also give the command strobes (``cfg_write``,
 its capture clock gate. An output budget below is the period less the
 slice's output delay and its own 30 ps of uncertainty, which is the latest
 time at which the slice checks that it presents the output. The placement
-on the abstract of the slice with its tree measures the budgets as below, at
-the slow corner, with the slices' clock pins early by the slice's mean
-insertion delay and after the placement's setup repair
+of R22, on the abstract of R18's routed slice at the outline of RTL freeze,
+measures the budgets as below, at the slow corner with ideal clocks, the
+slice inputs held to their budgets and after the placement's setup repair
 (``make top-report``).
 
 .. list-table::
@@ -1213,44 +1213,49 @@ insertion delay and after the placement's setup repair
      - Southeast slices (ps)
    * - Header data, arrives by
      - 700
-     - 386 to 387
-     - 652 to 658
+     - 527 to 566
+     - 693 to 697
    * - ``hdr_valid``, arrives by
      - 700
-     - 437 to 530
-     - 524 to 598
+     - 504 to 555
+     - 662 to 679
    * - Command strobes, arrive by
      - 450
-     - 345 to 432
-     - 202 to 227
+     - 365 to 417
+     - 265 to 345
    * - Configuration data, arrives by
      - 750
-     - 518 to 712
-     - 553
+     - 549 to 696
+     - 649
    * - ``rst_n``, arrives by
      - 750
-     - 395 to 507
-     - 504 to 505
+     - 355 to 480
+     - 355
    * - ``res_credit``, arrives by
      - 600
-     - 202 to 430
-     - 90 to 148
+     - 320 to 495
+     - 183 to 210
    * - Results, presented by
      - 320
-     - 387 to 692
-     - 876 to 882
+     - 462 to 621
+     - 625 to 706
    * - ``cfg_ready``, presented by
      - 320
-     - 297 to 692
-     - 360 to 361
+     - 532 to 736
+     - 520 to 558
    * - ``hdr_ready``, presented by
      - 270
-     - 540 to 550
-     - 341 to 366
+     - 422 to 535
+     - 279 to 294
 
-Every budget holds but ``u_slice4``'s ``cfg_ready`` (297 ps against 320),
-which the register that gathers all eight reaches late. The abstract itself
-asks for inputs earlier than the budgets: 605 to 611 ps for configuration
-data, 555 to 576 ps for southeast headers and 345 ps for the strobes, so the
-slack through its arcs is -101 ps while the budgets hold. These figures rest
-on a pre-route abstract and wire estimates, so they are estimates.
+Every budget holds. The southeast headers are the nearest, 3 ps inside
+theirs, after 230 um of the row channel between r1 and r2. Once the tree is
+built the abstract's arcs are exact, and the clocks propagate: the worst
+setup slack is then -2 ps and the top's own paths have 0 ps, while the
+command strobes reach the slices at 484 to 515 ps and the northwest slices'
+configuration data at 777 ps, later than their budgets of 450 and 750 ps.
+The abstract's arcs accept these arrivals, and the slice's own timing had
+23 ps and 53 ps of slack at those budgets (R18), so the two views of the
+same boundary disagree by up to 40 ps; flat timing, which holds both
+netlists, decides once the top is routed. These figures rest on wire
+estimates, so they are estimates.
