@@ -249,3 +249,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS
      - 7 clock nets split; 136 pins over the slew limit
      - `R23 <r23_slice_first_eco.rst>`_
+   * - R24
+     - slice
+     - closing ECO on R18 with margins, GDS and sign-off
+     - -14.6 (sign-off, 5 endpoints)
+     - -52
+     - -6.4 (FF, 2 endpoints)
+     - 0
+     - 0 router, drc PASS
+     - 324 hold buffers, 281 cells to LVT; 72 pins over the slew limit
+     - `R24 <r24_slice_second_eco.rst>`_
