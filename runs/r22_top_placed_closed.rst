@@ -84,3 +84,29 @@ What limits the placement now is the southeast headers' route from the west
 edge: 350 ps of the period stand outside the pins, and the 230 um along the
 row channel take the rest of the 700 ps budget. Hold at placement (-16 ps)
 is judged once the tree is built.
+
+After the tree
+--------------
+
+The tree builder now takes ``pclk`` in its list of nets (R17's ``pclk``
+had no tree), and after the tree ``scan_en`` gets one slew, capacitance and
+fanout repair with its case analysis lifted: the functional constraints hold
+it at 0, so the resizer had never buffered its 2,578 pins (R17: 117 ns
+edges). That repair found 1,597 slew violations in all and inserted 3,876
+buffers in 1,513 nets (28,917 cells after the tree). ``make top-report
+TOP_STAGE=4_cts``, slow corner,
+propagated clocks, placement parasitics::
+
+  setup WNS -2 ps, TNS -2 ps
+  setup WNS of the top's own paths -0 ps, at hdr_ready[3]
+  hold WNS 7 ps, TNS 0 ps
+  slice budgets missed: 10 u_slice0 command 515, u_slice1 command 506, u_slice2 command 499,
+    u_slice3 command 503, u_slice4 command 484, u_slice4 config 777, u_slice5 command 484,
+    u_slice5 config 778, u_slice6 hdr_ready 260, u_slice7 hdr_ready 263
+
+With propagated clocks the abstract's arcs hold each slice register's own
+clock path, and they accept the command strobes and configuration data
+later than the budgets do; the two views of that boundary are compared in
+the specification (Slice port budgets seen from the top). The global route
+with CUGR left 5,540 units of overflow (R17: 8,563), and the detailed route
+runs from there.
