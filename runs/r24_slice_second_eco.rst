@@ -57,6 +57,10 @@ from the ones whose parasitics the repair read. The setup path left is
 R18's header decode into R2 (``u_input/header[106]`` to
 ``u_input/lookup[56]``), about 400 ps of logic and 500 ps of wire at R18,
 which the repair shortened by upsizing and LVT alone; the slow pins stand
-on nets that the new routes made longer. The next steps are a second round
-on R24's own parasitics, and a reroute that keeps the untouched nets'
-wires once the router's stop on pins without access (DRT-1231) is handled.
+on nets that the new routes made longer. A second round on R24's own database and
+parasitics (same settings) repaired to -13.2 ps before its reroute and came
+back at -35.7 ps in the flow's final report: the full reroute moves the
+slack by 20 ps or more each time, so rounds of this kind do not converge,
+and that round is not kept. The next step is a reroute that keeps the
+untouched nets' wires, once the router's stop on pins without access
+(DRT-1231) is handled by clearing those nets too.
