@@ -688,6 +688,35 @@ The flow repairs toward the ECO revision from the start. Repair of slew uses a
 15 ps margin, which covers the 5 ps step to a 10 ps uncertainty and the 4 to
 6 ps by which hold inside a block reads worse in flat timing.
 
+Closing ECO
+~~~~~~~~~~~
+
+Each level's routed run ends with a closing ECO stage (``make slice-eco``,
+``make top-eco``, one script for both). It reads the routed and filled
+database with its extracted parasitics and the flow's constraints, with
+propagated clocks, and:
+
+* splits every clock net whose slowest load sees more than 55 ps at the slow
+  corner between its driver and a twin fed from the same inputs, each
+  driving the loads of one half of the net's span, so that the clock keeps
+  its number of stages;
+* repairs slew, setup (to a 20 ps margin) and hold (to a 25 ps margin),
+  without removing any buffer, and slew once more, estimating the nets that
+  it makes from placement;
+* legalizes only the new, resized and moved cells;
+* routes the level again from a fresh global route with the flow's settings,
+  places fill, and redoes the final report and the GDS.
+
+The margins cover the route that follows: the repair cannot see it, and
+with the flow's margins and buffer removal allowed the first run came back
+from extraction 20 ps short of setup with 136 slow pins (R23). Routing the
+whole level again moves the slack by 20 ps or more, so a second round does
+not converge (R24); a reroute that keeps the untouched nets' wires stopped
+on a pin of an untouched net that had lost its access (DRT-1231, R23), and
+is still to be made to work. The routed database, its constraints and
+parasitics are kept beside the stage's results, so a rerun starts from the
+route again.
+
 Top floorplan and constraints
 -----------------------------
 
