@@ -583,12 +583,13 @@ buffers. The figures are:
      - 1,480 samples, no unknown output bit
    * - Utilization
      - 60.2% (R14, fail), 52.1% (R18), 53.0% (R24)
-   * - Channels (R17)
+   * - Channels (R17, R25)
      - widest 9.74 um of 8
    * - SLVT share
-     - slice 0.1% (R14), 0.4% (R24), top 0.0%
+     - slice 0.1% (R14), 0.4% (R24), top 0.0% (R17, R25)
    * - Hold-buffer share
-     - slice 8.4% (R14), 9.4% (R24, 3,156 buffers), top 5.3% (1,926 buffers)
+     - slice 8.4% (R14), 9.4% (R24, 3,156 buffers), top 5.3% (R17, 1,926
+       buffers), 3.5% (R25, 1,324 buffers)
 
 .. list-table::
    :header-rows: 1

@@ -259,3 +259,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS
      - 324 hold buffers, 281 cells to LVT; 72 pins over the slew limit
      - `R24 <r24_slice_second_eco.rst>`_
+   * - R25
+     - top
+     - GDS and sign-off (R22's placement)
+     - -194 (sign-off, 21 endpoints)
+     - -1,366
+     - -78 (FF, scan inputs into u_slice7)
+     - 5,540 (CUGR)
+     - 11 router, drc PASS, LVS PASS
+     - 8 slices of R24; 1,256 pins over the slew limit
+     - `R25 <r25_top_routed.rst>`_
