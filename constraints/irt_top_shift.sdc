@@ -22,10 +22,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The slice's abstract is judged as a typical-only view, so its instances
-# take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */irt_slice]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */irt_slice]
 set_max_transition 100 [current_design]
 
 # Drivers and loads

@@ -1038,9 +1038,10 @@ Modes and clocks
      - 1 by case analysis
 
 Both clocks have 30 ps of setup and 5 ps of hold uncertainty. Cells and nets
-take a 5% derate early and late, and the slice instances 10%, because
-sign-off treats the slice abstract as a typical-only view. Transition is
-limited to 100 ps. The flow reads the functional file.
+take a 5% derate early and late, the slice instances too, because the slice
+has its own slow, typical and fast views and sign-off's constraint check
+accepts 5% on them (the 10% for typical-only views stays on the SRAMs inside
+the slice). Transition is limited to 100 ps. The flow reads the functional file.
 
 Port budgets
 ~~~~~~~~~~~~
