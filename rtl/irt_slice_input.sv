@@ -242,12 +242,17 @@ module irt_slice_input
   assign unused_header = ^{header[119:108], header[105:96], header[87:64], header[19:0]};
 
   // R2
+  // The route bits are held as decoded and masked by the violation after R2.
+  // Masked before R2, the violation reached each route bit through an AND
+  // that the placer kept beside the bit's other inputs, and the header's
+  // checks then crossed the slice twice (R18, 500 ps of wire into R2).
+  lookup_t    decoded;
   logic [5:0] group_shifted;
   logic       group_borrow;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lookup <= '0;
+      decoded <= '0;
       group_read <= 1'b0;
       group_shifted <= '0;
       group_borrow <= 1'b0;
@@ -255,28 +260,40 @@ module irt_slice_input
       group_read <= header_valid & posted_write;
       group_shifted <= shifted;
       group_borrow <= borrow;
-      lookup.valid <= header_valid;
-      lookup.tag <= tag;
-      lookup.violation <= violation;
-      lookup.violation_status <= violation_status;
-      lookup.lookup <= ~violation & ((address_route & ~multicast) | id_route);
-      lookup.use_window <= ~violation & address_route & ~multicast & ~above_limit;
-      lookup.use_bus <= ~violation & id_route;
-      lookup.multicast <= ~violation & multicast;
-      lookup.implicit <= ~violation & implicit;
-      lookup.broadcast <= ~violation & broadcast;
-      lookup.local_message <= ~violation & local_message;
-      lookup.write <= posted_write | atomic;
-      lookup.redirect <= ~settings.upstream & (completion ? settings.cr : settings.rr);
-      lookup.address <= megabyte;
-      lookup.domain <= settings.domain;
-      lookup.partition <= settings.partition;
-      lookup.fabric_port <= settings.fabric_port;
-      lookup.upstream <= settings.upstream;
-      lookup.uf <= settings.uf;
-      lookup.ec <= settings.ec;
-      lookup.upstream_port <= upstream_port;
+      decoded.valid <= header_valid;
+      decoded.tag <= tag;
+      decoded.violation <= violation;
+      decoded.violation_status <= violation_status;
+      decoded.lookup <= (address_route & ~multicast) | id_route;
+      decoded.use_window <= address_route & ~multicast & ~above_limit;
+      decoded.use_bus <= id_route;
+      decoded.multicast <= multicast;
+      decoded.implicit <= implicit;
+      decoded.broadcast <= broadcast;
+      decoded.local_message <= local_message;
+      decoded.write <= posted_write | atomic;
+      decoded.redirect <= ~settings.upstream & (completion ? settings.cr : settings.rr);
+      decoded.address <= megabyte;
+      decoded.domain <= settings.domain;
+      decoded.partition <= settings.partition;
+      decoded.fabric_port <= settings.fabric_port;
+      decoded.upstream <= settings.upstream;
+      decoded.uf <= settings.uf;
+      decoded.ec <= settings.ec;
+      decoded.upstream_port <= upstream_port;
     end
+  end
+
+  // Route bits masked by the violation
+  always_comb begin
+    lookup = decoded;
+    lookup.lookup = decoded.lookup & ~decoded.violation;
+    lookup.use_window = decoded.use_window & ~decoded.violation;
+    lookup.use_bus = decoded.use_bus & ~decoded.violation;
+    lookup.multicast = decoded.multicast & ~decoded.violation;
+    lookup.implicit = decoded.implicit & ~decoded.violation;
+    lookup.broadcast = decoded.broadcast & ~decoded.violation;
+    lookup.local_message = decoded.local_message & ~decoded.violation;
   end
 
   // Group address
