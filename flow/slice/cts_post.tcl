@@ -78,8 +78,12 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
-# Hold repair takes the delay cells, and setup repair SLVT where a path needs it
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# Hold repair takes the delay cells, and setup repair SLVT where a path needs
+# it. Flops, latches, clock gates and clock inverters stay LVT and RVT.
 unset_dont_use {HB*_ASAP7_75t_* *_ASAP7_75t_SL}
+set_dont_use $::env(SLICE_SLVT_KEEP_OUT)
 
 # Port budgets now count from the measured arrival
 set ::clock_tree_built 1

@@ -10,13 +10,19 @@ SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/irt_slice/base
 # and is replaced here, for every stage alike because any stage may rerun
 # synthesis. DFFHQx4 has no scan twin. ABC maps for delay and took 29% of the
 # cells in SLVT, and with the fractional drives repair found 1,656 nets over
-# 75 ps of slew (1,074 with whole drives). The repair after the clock tree
-# frees SLVT and the delay cells again.
+# 75 ps of slew (1,074 with whole drives). From the tree on, the repairs may
+# use SLVT logic (see the Vt plan in the specification), while flops,
+# latches, clock gates and clock inverters stay LVT and RVT.
 SLICE_DONT_USE = DFFHQx4_ASAP7_75t_* *xp*_ASAP7_75t_* *_ASAP7_75t_SL
+SLICE_SLVT_KEEP_OUT = DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL \
+  ICG*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL
+SLICE_DONT_USE_ROUTED = DFFHQx4_ASAP7_75t_* *xp*_ASAP7_75t_* $(SLICE_SLVT_KEEP_OUT)
 
 # Eight threads, fixed, for every flow step
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) \
-  WORK_HOME=$(SLICE_WORK) IRT_ROOT=$(SLICE_ROOT) NUM_CORES=8 DONT_USE_CELLS="$(SLICE_DONT_USE)"
+  WORK_HOME=$(SLICE_WORK) IRT_ROOT=$(SLICE_ROOT) NUM_CORES=8 DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+  SLICE_SLVT_KEEP_OUT="$(SLICE_SLVT_KEEP_OUT)"
+SLICE_ORFS_ROUTED = $(SLICE_ORFS) DONT_USE_CELLS="$(SLICE_DONT_USE_ROUTED)"
 
 # Database that the floorplan check and the early sign-off judge: the global
 # placement that CI reaches, unless another is named
