@@ -139,6 +139,77 @@ while { $round < 6 } {
   incr round
 }
 
+# Port registers against each other
+# The tree builder balances the hub tap's tree by its own estimate, and the
+# east strip's leaves came out 80 ps apart (R22), so the port registers at FF
+# spread past the 50 ps that sign-off allows around their mean. A leaf of port
+# registers that is earlier than the latest by more than the window gets one
+# buffer a round.
+set port_window 35
+set inputs {}
+foreach port [all_inputs] {
+  if { ![string match *clk [get_full_name $port]] } {
+    lappend inputs $port
+  }
+}
+set port_pins {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if { ![string match u_slice* [get_full_name $cell]] } {
+    dict set port_pins [get_full_name $cell]/CLK 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_pins -quiet [get_full_name [get_property $path startpoint]]]
+  if { ![llength $pin] } {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if { ![string match u_slice* [get_full_name $cell]] } {
+    dict set port_pins [get_full_name $cell]/CLK 1
+  }
+}
+set port_leaves {}
+foreach name [dict keys $port_pins] {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] && [lsearch -exact $ungated $pin] >= 0 } {
+    dict lappend port_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+utl::info FLW 7166 "[dict size $port_pins] port registers, [dict size $port_leaves] leaves of ungated ones."
+
+set round 0
+while { $round < 4 } {
+  estimate_parasitics -placement
+  set latest 0
+  set means {}
+  dict for {net pins} $port_leaves {
+    set mean [mean_arrival $pins]
+    dict set means $net $mean
+    set latest [expr { max($latest, $mean) }]
+  }
+  set next {}
+  set delayed 0
+  dict for {net pins} $port_leaves {
+    if { [dict get $means $net] < $latest - $port_window } {
+      dict set next [delay_net $net clk_port_${round}_$delayed $pins] $pins
+      incr delayed
+    } else {
+      dict set next $net $pins
+    }
+  }
+  utl::info FLW 7167 "Port leaves within [format %.0f [expr { $latest - [tcl::mathfunc::min {*}[dict values $means]] }]] ps, $delayed delayed."
+  if { !$delayed } {
+    break
+  }
+  set port_leaves $next
+  incr round
+}
+
 # Slices against the top
 source [file join [file dirname [info script]] slice_clock.tcl]
 set insertion [slice_insertion $::env(SLICE_SLOW_LIB)]

@@ -14,7 +14,13 @@ if { ![info exists ::east_strip_registers] } {
 }
 set top_flow [file dirname [info script]]
 source $top_flow/hub.tcl
+
+# This pass stops at 20% overflow. The cells tied to the fixed box and strip
+# cannot spread below about 19%, so the density penalty grew without bound:
+# R22's pass ended on a divergence and went back to its snapshot at 19.5%, and
+# on R24's slice views the same pass stopped on an invalid step (GPL-0305).
 log_cmd global_placement -skip_initial_place -density [place_density_with_lb_addon] \
+  -overflow 0.2 \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   {*}[expr { $::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : "" }] \
