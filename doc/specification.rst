@@ -210,7 +210,8 @@ top's output at edge 6.
        MC_BASE for the borrow, form the permission row from the partition
        and class, and drive the window, bus and permission addresses. Capture the shifted
        group, the borrow and the group read request in R2, with the ingress
-       port's settings.
+       port's settings. R2 holds the route bits as decoded, beside the
+       violation, and they are masked by the violation as they leave R2.
    * - 2
      - R3 match, and the group address (inside the macro)
      - SRAM read. Four range compares with their domain checks on the
@@ -304,10 +305,11 @@ Size
 
 We size the core for 52% utilization, counting standard cells, taps and SRAMs
 over the core area. The first synthesis of the slice (``SKID_DEPTH`` 12) gave
-12,508 standard cells, about half of the 24,000 that the plan expected, so the
-queue was set to 16 entries. With that depth and whole-drive LVT and RVT cells
-(see Synthesis and repair below), synthesis gives 14,019 cells of 1,916 um2
-with 2,925 flops, and the size below is derived from it.
+12,508 standard cells, and the queue was then set to 16 entries. The planned
+size is about 14,000 cells a slice and about 9,000 at the top, and sign-off
+allows twice that (28,000 and 18,000). With 16 entries and whole-drive LVT
+and RVT cells (see Synthesis and repair below), synthesis gives 14,019 cells
+of 1,916 um2 with 2,925 flops, and the size below is derived from it.
 
 .. list-table::
    :header-rows: 1
@@ -535,8 +537,16 @@ groups of equal length, one for each quarter of the slice, and chain ``j``
 runs from ``scan_in[j]`` to ``scan_out[j]`` through group ``j``. Inside a
 group the chain climbs and descends vertical stripes of about 6 um in turn, so
 it starts and ends near the south edge. SDFH has only a QN output, so the
-data inverts at every flop of a chain. With 2,925 flops a chain holds 731 or
-732 flops.
+data inverts at every flop of a chain. With 2,940 flops a chain holds 735
+flops.
+
+After the clock tree each chain is linked again, keeping its flops and its
+ports, in clock-leaf order: the leaves in a nearest-neighbour tour from
+``scan_in[j]`` and the flops of each leaf in a tour of their own. A link
+between two leaves sees their skew against a clock-to-QN of about 30 ps at
+FF, and stitched by place alone nearly every link crossed leaves, so hold
+repair buffered 2,822 of the 2,940 scan inputs (R24). In leaf order the
+chains cross leaves 355 times, and 287 scan inputs take a hold buffer (R26).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -675,8 +685,32 @@ cells, with flops and clock cells in LVT. With all three Vt flavours, ABC's
 delay mapping put 29% of the cells in SLVT, over the quarter that the
 requirements allow. With the fractional drives, repair after global placement
 found 1,656 nets above 75 ps of slew at the slow corner, against 1,074 with
-whole drives. The repair after the clock tree frees SLVT and the delay cells
-(HB) for setup and hold.
+whole drives. The repair after the clock tree frees the delay cells (HB) for
+hold.
+
+Threshold voltages follow a plan by stage and cell kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Synthesis and placement
+     - From the clock tree on
+   * - Flops, latches, clock gates, clock buffers and inverters
+     - LVT (RVT where synthesis picks it)
+     - unchanged, never SLVT
+   * - Logic and buffers
+     - LVT and RVT
+     - LVT and RVT, and SLVT where setup repair needs it
+   * - Delay cells (HB)
+     - barred
+     - RVT, for hold only
+
+SLVT leaks about ten times as much as LVT, so it is kept to the cones that
+miss setup, and the project's SLVT check holds the share under 25% of the
+cells. With SLVT open to every repair from the tree on, the routed slice has
+115 SLVT cells (0.6%), against 82 when only the repair right after the tree
+could use it (R24), and the standard cells leak 173 uW at SS in both.
 
 Slew repair inserts buffers along the Steiner tree of a net, so a row of loads
 gets a chain of buffers rather than a tree. On the select of the queue's

@@ -269,3 +269,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 11 router, drc PASS, LVS PASS
      - 8 slices of R24; 1,256 pins over the slew limit
      - `R25 <r25_top_routed.rst>`_
+   * - R26
+     - slice
+     - routed base (not kept)
+     - -27.8 (own timing, 59 endpoints)
+     - not read
+     - +2.9 (FF)
+     - 0
+     - 0 router
+     - 801 hold buffers (R24 3,462), SLVT 0.6%, 0 pins over the slew limit
+     - `R26 <r26_slice_decode_scan_vt.rst>`_
