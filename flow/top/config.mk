@@ -80,13 +80,15 @@ export SLEW_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
 
 # Global routing
-# Only M7 crosses a slice, and FastRoute's layer assignment put those
-# crossings on M3, which the slices block (R12, R15), so CUGR routes the top.
-# Repair on its routes stops with RSZ-0074 (a route that misses pins), so the
-# repairs end after the tree, and the last ones are left to the ECO stage.
+# FastRoute blocks the top routing layer over a macro whose obstructions reach
+# the layer below it, so with M7 on top it saw no track over the slices and
+# put their crossings on M3 (R12, R15). grt_pre.tcl gives it an empty layer
+# above M7, and route_grt_post.tcl puts the range back. With every gcell
+# within capacity the flow's own repair runs on the global routes, and any
+# overflow stops the run.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
-export GLOBAL_ROUTE_ARGS = -use_cugr -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_grt_post.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

@@ -19,8 +19,11 @@ source $top_flow/hub.tcl
 # cannot spread below about 19%, so the density penalty grew without bound:
 # R22's pass ended on a divergence and went back to its snapshot at 19.5%, and
 # on R24's slice views the same pass stopped on an invalid step (GPL-0305).
+# Its timing-driven repairs stay virtual: kept, the buffers of its first
+# timing round (at 63% overflow) no longer fitted the spread placement, and
+# the resize step found 7,609 slow nets and added 14,800 buffers.
 log_cmd global_placement -skip_initial_place -density [place_density_with_lb_addon] \
-  -overflow 0.2 \
+  -overflow 0.2 -keep_resize_below_overflow 0 \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   {*}[expr { $::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : "" }] \

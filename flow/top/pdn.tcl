@@ -24,6 +24,29 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Slices
 source [file join [file dirname [info script]] geometry.tcl]
-define_pdn_grid -macro -cells [[top_slice_master] getName] -name slice -voltage_domains CORE \
+set slice_master [top_slice_master]
+define_pdn_grid -macro -cells [$slice_master getName] -name slice -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Pairs over the slice centres
+# Sign-off loads a slice at the midpoint of each of its M6 supply pins, and the
+# 10.8 um pattern leaves that point 1.1 to 4.3 um of M6 from the nearest strap
+# of the same net. A VDD and VSS pair straddling each column's centre line puts
+# a V6 array 0.32 um from it. The pair lies over the slices' clk pins, which
+# the router then reaches from the side.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [[$block getCoreArea] xMin]
+set centres {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq [$slice_master getName] } {
+    set box [$inst getBBox]
+    lappend centres [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  }
+}
+foreach centre [lsort -unique -integer $centres] {
+  set offset [expr { double($centre - $core_x) / $dbu - (0.544 + 0.096) / 2 }]
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 \
+    -offset $offset -number_of_straps 1 -starts_with POWER
+}

@@ -56,6 +56,12 @@ top-grt: top-views
 	$(TOP_ORFS) do-5_1_grt
 	$(MAKE) -f $(TOP_DIR)/top.mk top-report TOP_STAGE=5_1_grt
 
+# The check that puts the routing layers back after the FastRoute ceiling, on
+# a global route with one guide added above M7; passes only when it fails
+.PHONY: top-grt-post-wrong
+top-grt-post-wrong: top-views
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/route_grt_post_wrong.tcl RUN_LOG_NAME_STEM=grt_post_wrong run
+
 top-route: top-views
 	$(TOP_ORFS) route
 	$(MAKE) -f $(TOP_DIR)/top.mk top-report TOP_STAGE=5_route
