@@ -974,6 +974,16 @@ budget of 1% at the top covers only the M7 straps and those vias. The M6 to
 M7 arrays use a 78 nm cut pitch, because V6 cuts at the default pitch stand
 34 nm apart and the layout deck asks for 45 nm.
 
+Sign-off draws each slice's current at the midpoint of each of its eleven
+M6 supply pins (about 4.5 mA a pin). The 5.4 um pattern, laid from the core
+origin, leaves that point 1.1 to 8.2 um of M6 from the nearest M7 strap of
+the same net, and the pin's whole current then ran along 0.288 um of M6
+(R25: 1.78% on VDD, 2.26% on VSS, worst on VSS over the east column, whose
+pattern lands 1.5 um further off). So each slice column has one more VDD and
+VSS pair, straddling its centre line, which puts a via array 0.32 um from
+every pin midpoint. On R25's routed top with its grid rebuilt this way the
+drop is 0.31% on VDD and 0.50% on VSS, worst at the hub's clock buffers.
+
 Signals route on M2 to M7, with M1 for cell pins only. Only M7 crosses the
 slices, and it runs vertically, so every horizontal route between the columns
 uses a channel, a strip or the hub slot.
@@ -1182,12 +1192,21 @@ inverters where the placer had put them (R21).
 Only M7 crosses a slice. The configuration bus reaches each pair channel by
 M7 spines over the rows, one at the x of each bit's slice pins, and the APB
 and the southeast copy of the bus cross the southeast slices the same way.
-FastRoute's layer assignment put these crossings on M3, which the slices
-block, and its overflow never cleared (R12, R15). CUGR routes them on M7, so
-the top is routed globally with CUGR (R17). The resizer cannot build its
-trees from CUGR's routes, so the repairs end after the tree for now. The
-final report keeps the notch's obstructions, which the database reserves for
-the L-shaped die.
+FastRoute put these crossings on M3, which the slices block, and its
+overflow never cleared (R12, R15). The cause is a rule of FastRoute's: it
+blocks the top routing layer over a macro whose obstructions reach the layer
+below it, and the slices are obstructed on M1 to M6, so with M7 on top it
+saw 0.02 to 0.07 free M7 tracks a gcell over the slices (6.9 without them).
+CUGR, used from R17 to R25, ended at 5,540 overflow in the channels on M4 and
+M6, and the resizer cannot build its trees from its routes. Now FastRoute is
+given an empty layer above M7 as its top layer, which leaves M7 open over
+the slices, with adjustments of 0.2 on M2, 0.1 on M3 to M6 and 0.05 on M7
+and 30 congestion iterations. On R22's placement it ends with no overflow,
+and the flow's own repair after global route then reaches +2.0 ps setup and
++15.1 ps hold on the global routes. A check after the global route puts the
+routing range back to M2 to M7 and fails on any guide above M7 (its failing
+run adds one). The final report keeps the notch's obstructions, which the
+database reserves for the L-shaped die.
 
 Slice port budgets seen from the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
