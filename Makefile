@@ -17,6 +17,6 @@ ci:
 
 .PHONY: help
 help:
-	@echo "slice: slice-synth slice-floorplan slice-gpl slice-place slice-final slice-eco slice-signoff slice-early slice-abstract slice-eco-count check-floorplan check-floorplan-wrong"
-	@echo "top: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-eco top-report top-early top-final top-signoff top-eco-count check-top-floorplan"
+	@echo "slice: slice-synth slice-floorplan slice-gpl slice-place slice-final slice-repair slice-signoff slice-early slice-abstract slice-eco-count check-floorplan check-floorplan-wrong"
+	@echo "top: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-repair top-report top-early top-final top-signoff top-eco-count top-grt-post-wrong check-top-floorplan"
 	@echo "both levels: signoff flat-timing flat-timing-bad own-checks own-checks-bad views ci"

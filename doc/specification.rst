@@ -722,34 +722,44 @@ The flow repairs toward the ECO revision from the start. Repair of slew uses a
 15 ps margin, which covers the 5 ps step to a 10 ps uncertainty and the 4 to
 6 ps by which hold inside a block reads worse in flat timing.
 
-Closing ECO
-~~~~~~~~~~~
+Post-route repair
+~~~~~~~~~~~~~~~~~
 
-Each level's routed run ends with a closing ECO stage (``make slice-eco``,
-``make top-eco``, one script for both). It reads the routed and filled
-database with its extracted parasitics and the flow's constraints, with
-propagated clocks, and:
+Each level's routed run ends with a post-route repair (``make slice-repair``,
+``make top-repair``, one script for both, ``flow/post_route_repair.tcl``).
+"ECO" is kept for the later revision with 10 ps of hold uncertainty and
+75 ps of transition. The stage reads the routed and filled database with
+its extracted parasitics and the flow's constraints, with propagated
+clocks, and:
 
 * splits every clock net whose slowest load sees more than 55 ps at the slow
   corner between its driver and a twin fed from the same inputs, each
   driving the loads of one half of the net's span, so that the clock keeps
   its number of stages;
-* repairs slew, setup (to a 20 ps margin) and hold (to a 25 ps margin),
-  without removing any buffer, and slew once more, estimating the nets that
-  it makes from placement;
-* legalizes only the new, resized and moved cells;
-* routes the level again from a fresh global route with the flow's settings,
-  places fill, and redoes the final report and the GDS.
+* repairs slew, setup (to a 20 ps margin) and hold (to the flow's 15 ps
+  margin), without removing any buffer, and slew once more, estimating the
+  nets that it makes from placement;
+* legalizes only the new, resized and moved cells, with every other cell
+  locked;
+* removes the wires of the nets that are new, changed their pins, reach a
+  new, resized or moved cell, or have a pin whose access point moved, keeps
+  all the others, and routes the level again from there. The global router
+  routes only the nets without wires and counts the kept ones against its
+  capacity, and the detailed router leaves routed nets alone in its first
+  passes;
+* places fill, and redoes the final report and the GDS.
 
-The margins cover the route that follows: the repair cannot see it, and
-with the flow's margins and buffer removal allowed the first run came back
-from extraction 20 ps short of setup with 136 slow pins (R23). Routing the
-whole level again moves the slack by 20 ps or more, so a second round does
-not converge (R24); a reroute that keeps the untouched nets' wires stopped
-on a pin of an untouched net that had lost its access (DRT-1231, R23), and
-is still to be made to work. The routed database, its constraints and
-parasitics are kept beside the stage's results, so a rerun starts from the
-route again.
+The detailed route runs in a session of its own. When it stops on a pin
+that has no access point in its window (DRT-1231), the wires on the cells
+within 2 um of that pin are removed and the route starts again, at most
+three times. The routed database, its constraints and parasitics are kept
+beside the stage's results, so a rerun starts from the route again.
+
+Routing the whole level again, as the stage did first, moved the slack by
+20 ps or more, so a second round did not converge: from R24's database a
+round that repaired to -13.2 ps came back at -35.7 ps. The same round with
+the kept wires comes back at -13.19 ps, with two slow pins against 25
+(records of R24 and R27).
 
 Top floorplan and constraints
 -----------------------------
@@ -1054,7 +1064,15 @@ top's registers and the slices' registers (clock pin plus the slice's mean
 insertion delay from its abstract) see one clock. On the slice of
 178.038 um with its tree, whose abstract gives 232 to 323 ps of insertion
 at the slow corner, two stages ahead of the hub tap took the boundary from
-63 ps to 6 ps. ``flow/top/clock_report.tcl`` (``make top-clock-report``)
+63 ps to 6 ps.
+
+Between those two steps the port registers are balanced among themselves.
+Sign-off holds every register on a port path within 50 ps of their mean
+clock arrival, and the hub tap's tree spread the east strip's leaves over
+80 ps (R22, 21 of 726 registers over at FF in R25). Each leaf net of ungated
+port registers that is more than 35 ps earlier than the latest gets one
+stage a round. On R28's tree three rounds took the leaves from 89 ps apart
+to 35 ps at the slow corner. ``flow/top/clock_report.tcl`` (``make top-clock-report``)
 gives the arrival at every level at each corner and fails where the
 boundary skew passes 30 ps, and ``make top-clock-report-wrong`` shows it
 failing on a slice view without its tree.

@@ -32,34 +32,40 @@ top-early-synth: slice-abstract
 # Routed levels, sign-off and hand-off views
 .PHONY: slice-final slice-signoff top-final top-signoff signoff views
 slice-final: slice-place
-	$(SLICE_ORFS) finish
-	$(MAKE) --no-print-directory slice-eco
+	$(SLICE_ORFS) cts
+	$(SLICE_ORFS_ROUTED) finish
+	$(MAKE) --no-print-directory slice-repair
 
-# Closing ECO on the routed database, as a stage of its own: the routed
-# database, its constraints and parasitics are kept as *_routed, the ECO
-# writes 6_1_fill again, and the final report and GDS are redone from it.
-# A rerun starts again from the routed copy, unless the route itself was
-# redone since: 6_1_fill.eco holds the checksum of the ECO's own database.
-ECO_KEEP = if [ -f $(1)/6_1_fill.eco ] && md5sum --status -c $(1)/6_1_fill.eco; then :; else \
+# Post-route repair on the routed database, as a stage of its own: the
+# routed database, its constraints and parasitics are kept as *_routed, the
+# repair writes 6_1_fill again, and the final report and GDS are redone from
+# it. A rerun starts again from the routed copy, unless the route itself was
+# redone since: 6_1_fill.repair holds the checksum of the repair's own database.
+REPAIR_KEEP = if [ -f $(1)/6_1_fill.repair ] && md5sum --status -c $(1)/6_1_fill.repair; then :; else \
   cp $(1)/6_1_fill.odb $(1)/6_1_fill_routed.odb && cp $(1)/6_1_fill.sdc $(1)/6_1_fill_routed.sdc \
   && cp $(1)/6_final.spef $(1)/6_final_routed.spef; fi
-ECO_ARGS = ECO_ODB=$(1)/6_1_fill_routed.odb ECO_SDC=$(1)/6_1_fill_routed.sdc ECO_SPEF=$(1)/6_final_routed.spef \
-  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+REPAIR_ARGS = REPAIR_ODB=$(1)/6_1_fill_routed.odb REPAIR_SDC=$(1)/6_1_fill_routed.sdc REPAIR_SPEF=$(1)/6_final_routed.spef \
+  RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_0_repair
 # Clock nets whose slowest load passes this edge (ps, slow corner) are split
-SLICE_ECO_CLOCK_SLEW ?= 55
-TOP_ECO_CLOCK_SLEW ?= 55
+SLICE_REPAIR_CLOCK_SLEW ?= 55
+TOP_REPAIR_CLOCK_SLEW ?= 55
+# Hold is repaired to the flow's 15 ps margin. The stage's own 25 ps would
+# buffer again the scan inputs that the leaf-order chains left at 12 to 19 ps.
+REPAIR_HOLD_MARGIN ?= 15
 
-.PHONY: slice-eco top-eco
-slice-eco:
-	$(call ECO_KEEP,$(SLICE_RESULTS))
-	$(SLICE_ORFS) $(call ECO_ARGS,$(SLICE_RESULTS)) ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) run
-	md5sum $(SLICE_RESULTS)/6_1_fill.odb > $(SLICE_RESULTS)/6_1_fill.eco
-	$(SLICE_ORFS) do-6_report do-gds
+.PHONY: slice-repair top-repair
+slice-repair:
+	$(call REPAIR_KEEP,$(SLICE_RESULTS))
+	$(SLICE_ORFS_ROUTED) $(call REPAIR_ARGS,$(SLICE_RESULTS)) REPAIR_CLOCK_SLEW=$(SLICE_REPAIR_CLOCK_SLEW) \
+	  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) run
+	md5sum $(SLICE_RESULTS)/6_1_fill.odb > $(SLICE_RESULTS)/6_1_fill.repair
+	$(SLICE_ORFS_ROUTED) do-6_report do-gds
 
-top-eco:
-	$(call ECO_KEEP,$(TOP_RESULTS))
-	$(TOP_ORFS) $(call ECO_ARGS,$(TOP_RESULTS)) ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) run
-	md5sum $(TOP_RESULTS)/6_1_fill.odb > $(TOP_RESULTS)/6_1_fill.eco
+top-repair:
+	$(call REPAIR_KEEP,$(TOP_RESULTS))
+	$(TOP_ORFS) $(call REPAIR_ARGS,$(TOP_RESULTS)) REPAIR_CLOCK_SLEW=$(TOP_REPAIR_CLOCK_SLEW) \
+	  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) run
+	md5sum $(TOP_RESULTS)/6_1_fill.odb > $(TOP_RESULTS)/6_1_fill.repair
 	$(TOP_ORFS) do-6_report do-gds
 
 slice-signoff: slice-final
@@ -69,7 +75,7 @@ top-final: slice-final
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
 	$(MAKE) --no-print-directory top-views
 	$(TOP_ORFS) finish
-	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-repair
 
 top-signoff: top-final
 	signoff run signoff/irt_top.toml -j 8

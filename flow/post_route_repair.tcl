@@ -1,0 +1,481 @@
+# Post-route repair of a routed and filled database, for either level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Detailed route in a session of its own
+# The parent session below starts this one on its checkpoint. A detailed
+# router that has stopped on an error keeps its own copy of the design, and a
+# second detailed_route in that session stalled at 544 violations, so every
+# attempt gets a fresh process. The pins of a DRT-1231 stop go back to the
+# parent in REPAIR_ROUTE_PINS.
+if { [env_var_exists_and_non_empty REPAIR_ROUTE_ODB] } {
+  source_env_var_if_exists PLATFORM_TCL
+  log_cmd read_db $::env(REPAIR_ROUTE_ODB)
+  utl::teeStringBegin
+  set failed [catch { log_cmd detailed_route {*}$::env(REPAIR_ROUTE_ARGS) } message]
+  set route_log [utl::teeStringEnd]
+  if { $failed } {
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      lappend pins $pin
+    }
+    set file [open $::env(REPAIR_ROUTE_PINS) w]
+    puts $file $pins
+    close $file
+    puts "Detailed route stopped: $message"
+    exit 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
+  if { ![design_is_routed] } {
+    utl::error FLW 7177 "Repair: nets are left unrouted."
+  }
+  if { [env_var_exists_and_non_empty FILL_CELLS] } {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(REPAIR_ODB)
+log_cmd read_sdc $::env(REPAIR_SDC)
+if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+if { [env_var_exists_and_non_empty REPAIR_TCL] } {
+  # Level-specific settings, such as a constraint file of its own
+  source $::env(REPAIR_TCL)
+}
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty CORNERS] } {
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(REPAIR_SPEF)
+  }
+} else {
+  log_cmd read_spef $::env(REPAIR_SPEF)
+}
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+
+proc repair_report { label } {
+  puts "Repair $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# What each cell is and where it stands, and which pins each net joins
+proc repair_cells { block } {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc repair_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Preferred access point of every pin on a net, as the router left them
+proc repair_access_points { block } {
+  set points {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lappend access [list {*}[$point getPoint] [[$point getLayer] getName]]
+      }
+      dict set points "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $access
+    }
+  }
+  return $points
+}
+
+repair_report "before"
+set access_before [repair_access_points $block]
+set cells_before [repair_cells $block]
+set pins_before {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  dict set pins_before [$net getName] [repair_net_pins $net]
+}
+
+# Repairs
+# The clock nets are split first, so that the repairs see their clock. The
+# resizer estimates the nets that it makes from placement: under the
+# incremental global router, a cell that had moved left its routes without a
+# segment at its pin and stopped the repair (GRT-0703).
+remove_fillers
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Clock nets whose loads see a slow edge
+# The resizer leaves clock nets alone. A clock net whose slowest load pin
+# passes REPAIR_CLOCK_SLEW (ps, slow corner) gets a twin of its driver, fed
+# from the same inputs, which takes the loads of one half of the net's span;
+# each driver then stands at the centre of its half. The clock keeps the
+# same number of stages, so the branch's latency moves by a few ps only.
+# Slowest edge at a load pin, in ps, the constraints' unit; the database
+# keeps a flat netlist's escaped brackets in instance names, and a
+# hierarchical one's bare
+proc repair_pin_slew { iterm } {
+  set name [[$iterm getInst] getName]
+  if { [string first "\\\[" $name] < 0 } {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  set pin [get_pins -quiet "$name/[[$iterm getMTerm] getName]"]
+  if { $pin eq "" } {
+    utl::error FLW 7173 "Repair: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+  return [get_property $pin slew_max]
+}
+
+proc repair_split_clock_net { block net limit } {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] } {
+    return 0
+  }
+  set worst 0
+  foreach load $loads {
+    set worst [expr { max($worst, [repair_pin_slew $load]) }]
+  }
+  if { $worst <= $limit } {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set net_name [$net getName]
+  # Split the loads at the median of the span's longer axis
+  set points {}
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend points [list $load $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set points [lsort -integer -index $axis $points]
+  set half [expr { [llength $points] / 2 }]
+  # Both halves go on new nets, so that neither keeps the extracted
+  # parasitics of the whole net
+  set twin_name "repair_clock_twin_[$inst getName]"
+  set twin [odb::dbInst_create $block $master $twin_name]
+  set near_net [odb::dbNet_create $block "repair_clock_near_[$inst getName]"]
+  set twin_net [odb::dbNet_create $block "${twin_name}_net"]
+  foreach new_net [list $near_net $twin_net] {
+    $new_net setSigType CLOCK
+  }
+  foreach iterm [$inst getITerms] {
+    set input_net [$iterm getNet]
+    if { $input_net eq "NULL" || [$iterm isOutputSignal] } {
+      continue
+    }
+    [$twin findITerm [[$iterm getMTerm] getName]] connect $input_net
+  }
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  $driver disconnect
+  $driver connect $near_net
+  foreach point $points index [lsearch -all $points *] {
+    set load [lindex $point 0]
+    $load disconnect
+    $load connect [expr { $index < $half ? $near_net : $twin_net }]
+  }
+  odb::dbNet_destroy $net
+  foreach group [list [lrange $points 0 [expr { $half - 1 }]] [lrange $points $half end]] \
+          cell [list $inst $twin] {
+    set x 0
+    set y 0
+    foreach point $group {
+      incr x [lindex $point 1]
+      incr y [lindex $point 2]
+    }
+    set x [expr { $x / [llength $group] - [$master getWidth] / 2 }]
+    set y [expr { $y / [llength $group] - [$master getHeight] / 2 }]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  utl::info FLW 7171 "Repair: clock net $net_name, slowest load [format %.1f $worst] ps,\
+    split between [$inst getName] and $twin_name."
+  return 1
+}
+
+if { [env_var_exists_and_non_empty REPAIR_CLOCK_SLEW] } {
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" && ![$net isSpecial] } {
+      lappend clock_nets $net
+    }
+  }
+  # Nets that feed further clock cells first, so that a leaf net is judged
+  # with the edge that its driver gets once the trunk above it is split
+  set upper {}
+  set leaves {}
+  foreach net $clock_nets {
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![string match {*DFF*} [[[$iterm getInst] getMaster] getName]]
+           && ![string match {SDF*} [[[$iterm getInst] getMaster] getName]] } {
+        set leaf 0
+      }
+    }
+    if { $leaf } {
+      lappend leaves $net
+    } else {
+      lappend upper $net
+    }
+  }
+  set split 0
+  foreach net [concat $upper $leaves] {
+    incr split [repair_split_clock_net $block $net $::env(REPAIR_CLOCK_SLEW)]
+  }
+  utl::info FLW 7172 "Repair: $split clock nets split at $::env(REPAIR_CLOCK_SLEW) ps."
+}
+
+
+# Nets that the repair makes have no extracted parasitics: every net is
+# estimated from placement, and the extracted ones are read over them again
+proc repair_parasitics { } {
+  estimate_parasitics -placement
+  if { [env_var_exists_and_non_empty CORNERS] } {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(REPAIR_SPEF)
+    }
+  } else {
+    read_spef $::env(REPAIR_SPEF)
+  }
+}
+repair_parasitics
+repair_report "with the clock nets split"
+
+# Margins for the route that follows: the repair sees the nets that it makes
+# by placement estimates, and the new leaf clock nets too. With the flow's
+# margins (0 ps setup, 15 ps hold) and buffer removal allowed, R18's first
+# round came back from extraction at -20.5 ps setup, 42 header inputs 9 ps short
+# of hold at FF, and 136 pins over the slew limit, most where removed
+# buffers had stood. So no buffer is removed, and slew is repaired again last.
+set setup_margin [expr { [env_var_exists_and_non_empty REPAIR_SETUP_MARGIN] ? $::env(REPAIR_SETUP_MARGIN) : 20 }]
+set hold_margin [expr { [env_var_exists_and_non_empty REPAIR_HOLD_MARGIN] ? $::env(REPAIR_HOLD_MARGIN) : 25 }]
+repair_design_helper
+repair_report "after slew repair"
+log_cmd repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
+  -skip_buffer_removal -repair_tns 100 -verbose
+repair_report "after setup repair"
+log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -skip_buffer_removal -repair_tns 100 -verbose
+repair_report "after hold repair"
+repair_design_helper
+repair_report "after the last slew repair"
+
+# Only the new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+       && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Changed cells and nets
+set cells_after [repair_cells $block]
+set changed_cells {}
+dict for {name cell} $cells_after {
+  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell } {
+    dict set changed_cells $name 1
+  }
+}
+set removed_cells 0
+dict for {name cell} $cells_before {
+  if { ![dict exists $cells_after $name] } {
+    incr removed_cells
+  }
+}
+
+# Incremental reroute
+# A net keeps its wires unless it is new, its pins changed, it reaches a
+# cell that is new, resized or moved, or pin access now puts the preferred
+# access point of one of its pins elsewhere. The detailed router takes the
+# kept wires as the nets' own routing and leaves them alone in its first
+# passes, so the parasitics that the repair read stay true for the untouched
+# nets. A full reroute moved the slack by 20 ps or more (R24's second round).
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$additional_args
+
+# A kept wire must end on a point that pin access still offers, so a net
+# with a pin whose preferred access point moved is routed again too.
+set access_after [repair_access_points $block]
+set changed_nets 0
+set access_moved 0
+set rerouted 0
+set kept 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [repair_net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $changed_cells [[$iterm getInst] getName]] } {
+      set changed 1
+      break
+    }
+  }
+  incr changed_nets $changed
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if { [dict get $access_before $pin] ne [dict get $access_after $pin] } {
+        set changed 1
+        incr access_moved
+        break
+      }
+    }
+  }
+  if { [$net getWire] eq "NULL" } {
+    continue
+  }
+  if { $changed } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  } else {
+    incr kept
+  }
+}
+utl::info FLW 7170 "Repair: [dict size $changed_cells] cells new, resized or moved, $removed_cells removed,\
+  $changed_nets nets changed, $access_moved with a pin whose access point moved;\
+  wires removed from $rerouted nets, kept on $kept."
+
+if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# The global router routes only the nets without wires and takes the kept
+# wires off its capacity. Its incremental mode is not used because a cell
+# that had moved under it left its net without a segment at the pin
+# (GRT-0703, R23).
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Pins without access
+# Should the detailed router stop on a pin without an access point inside
+# its window (DRT-1231), the nets on the named cell and on every cell within
+# REPAIR_CLEAR_MARGIN (um) of it lose their wires, the global route runs
+# again for them, and the detailed route starts over from the checkpoint.
+proc repair_clear_around { block pin margin } {
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr { $split - 1 }]]
+  if { $inst_name eq "PIN" } {
+    set bterm [$block findBTerm [string range $pin [expr { $split + 1 }] end]]
+    if { $bterm eq "NULL" } {
+      utl::error FLW 7175 "Repair: no port for $pin."
+    }
+    set box [$bterm getBBox]
+  } else {
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 7175 "Repair: no cell for $pin."
+    }
+    set box [$inst getBBox]
+  }
+  set bloat [ord::microns_to_dbu $margin]
+  set x_low [expr { [$box xMin] - $bloat }]
+  set y_low [expr { [$box yMin] - $bloat }]
+  set x_high [expr { [$box xMax] + $bloat }]
+  set y_high [expr { [$box yMax] + $bloat }]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+         || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  utl::info FLW 7176 "Repair: $pin had no access point; wires removed from $cleared nets around it."
+}
+
+set clear_margin [expr { [env_var_exists_and_non_empty REPAIR_CLEAR_MARGIN] ? $::env(REPAIR_CLEAR_MARGIN) : 2.0 }]
+set route_odb $::env(RESULTS_DIR)/6_0_repair_route.odb
+set route_pins $::env(RESULTS_DIR)/6_0_repair_route.pins
+set ::env(REPAIR_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1 {*}$additional_args]
+set ::env(REPAIR_ROUTE_PINS) $route_pins
+for { set attempt 1 } { 1 } { incr attempt } {
+  write_db $route_odb
+  file delete -force $route_pins
+  set ::env(REPAIR_ROUTE_ODB) $route_odb
+  set failed [catch { exec {*}$::env(OPENROAD_CMD) -no_splash [info script] >@ stdout 2>@ stderr } message]
+  unset ::env(REPAIR_ROUTE_ODB)
+  if { !$failed } {
+    break
+  }
+  set pins {}
+  if { [file exists $route_pins] } {
+    set file [open $route_pins]
+    set pins [read -nonewline $file]
+    close $file
+  }
+  if { $pins eq "" || $attempt >= 3 } {
+    utl::error FLW 7174 "Repair: detailed route failed on attempt $attempt: $message"
+  }
+  foreach pin $pins {
+    repair_clear_around $block $pin $clear_margin
+  }
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+file delete $route_odb
+
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
