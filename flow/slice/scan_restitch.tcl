@@ -46,20 +46,41 @@ proc port_load_net {bterm} {
   return $net
 }
 
-# Buffer input that drives a port through the output buffers, or the net
+# Buffer input that drives a port through its output buffers, or NULL. A
+# buffer whose output also feeds logic belongs to the function and ends the
+# walk: relinking its input would feed that logic from another flop.
 proc port_driver_pin {bterm} {
   set net [$bterm getNet]
   set pin NULL
   while {1} {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
     }
-    if {$driver eq "" || ![is_buffer $driver]} break
+    if {$driver eq "" || ![is_buffer $driver] || $loads > 1} break
     set pin [$driver findITerm A]
     set net [$pin getNet]
   }
   return $pin
+}
+
+# Net of the flop output that drives a net through buffers
+proc source_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 # Nearest-neighbour order of items {key x y}, from a point
@@ -102,7 +123,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 941 "scan chain $chain forks after [llength $flops] flops"
   }
   set tail_pin [port_driver_pin $scan_out]
-  if {$tail_pin eq "NULL" || [$tail_pin getNet] ne [[[lindex $flops end] findITerm QN] getNet]} {
+  if {$tail_pin eq "NULL" || [source_net [$tail_pin getNet]] ne [[[lindex $flops end] findITerm QN] getNet]} {
     utl::error FLW 942 "scan chain $chain does not end at scan_out\[$chain\]"
   }
 
