@@ -736,9 +736,11 @@ clocks, and:
   corner between its driver and a twin fed from the same inputs, each
   driving the loads of one half of the net's span, so that the clock keeps
   its number of stages;
-* repairs slew, setup (to a 20 ps margin) and hold (to the flow's 15 ps
-  margin), without removing any buffer, and slew once more, estimating the
-  nets that it makes from placement;
+* repairs slew, setup (to a 20 ps margin) and hold (to a 25 ps margin),
+  without removing any buffer, and slew once more, estimating the nets that
+  it makes from placement. The route that follows took up to 18 ps of hold
+  slack back, and at the flow's 15 ps an SRAM write-data input came back
+  2.8 ps short at FF (R27);
 * legalizes only the new, resized and moved cells, with every other cell
   locked;
 * removes the wires of the nets that are new, changed their pins, reach a

@@ -49,9 +49,9 @@ REPAIR_ARGS = REPAIR_ODB=$(1)/6_1_fill_routed.odb REPAIR_SDC=$(1)/6_1_fill_route
 # Clock nets whose slowest load passes this edge (ps, slow corner) are split
 SLICE_REPAIR_CLOCK_SLEW ?= 55
 TOP_REPAIR_CLOCK_SLEW ?= 55
-# Hold is repaired to the flow's 15 ps margin. The stage's own 25 ps would
-# buffer again the scan inputs that the leaf-order chains left at 12 to 19 ps.
-REPAIR_HOLD_MARGIN ?= 15
+# Hold is repaired to 25 ps. The route after the repair took up to 18 ps from
+# it: at 15 ps an SRAM write-data input of R27 came back 2.8 ps short at FF.
+REPAIR_HOLD_MARGIN ?= 25
 
 .PHONY: slice-repair top-repair
 slice-repair:

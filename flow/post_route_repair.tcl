@@ -303,6 +303,42 @@ repair_report "after hold repair"
 repair_design_helper
 repair_report "after the last slew repair"
 
+# Output ports
+# The resizer leaves the port buffers alone, and after R27's repair the buffer
+# of res_ports[36] drove 11 fF of wire to its pin at 101 ps. A port over the
+# repair's slew target takes a buffer two sizes up.
+set port_target [expr { 100.0 * (1 - $::env(SLEW_MARGIN) / 100.0) }]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set upsized 0
+foreach port [all_outputs] {
+  set pin [sta::find_pin [get_full_name $port]]
+  if { [get_property $pin slew_max] <= $port_target } {
+    continue
+  }
+  set bterm [$block findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set driver [$iterm getInst]
+    if { ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt] } {
+      continue
+    }
+    set index [lsearch -exact $buffer_sizes $size]
+    if { $index < 0 } {
+      continue
+    }
+    set bigger [lindex $buffer_sizes [expr { min($index + 2, [llength $buffer_sizes] - 1) }]]
+    set master [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$vt]
+    if { $master ne "NULL" && $bigger ne $size } {
+      $driver swapMaster $master
+      incr upsized
+    }
+  }
+}
+utl::info FLW 7173 "Repair: $upsized output port buffers upsized for slew."
+repair_report "after the port buffers"
+
 # Only the new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
