@@ -709,8 +709,9 @@ Threshold voltages follow a plan by stage and cell kind:
 SLVT leaks about ten times as much as LVT, so it is kept to the cones that
 miss setup, and the project's SLVT check holds the share under 25% of the
 cells. With SLVT open to every repair from the tree on, the routed slice has
-115 SLVT cells (0.6%), against 82 when only the repair right after the tree
-could use it (R24), and the standard cells leak 173 uW at SS in both.
+115 SLVT cells (0.6%, R26 before its post-route repair) and 294 (1.4%) after
+it (R27), against 82 when only the repair right after the tree could use it
+(R24). The standard cells leak 173 uW at SS in R26 and 174 uW in R24.
 
 Slew repair inserts buffers along the Steiner tree of a net, so a row of loads
 gets a chain of buffers rather than a tree. On the select of the queue's

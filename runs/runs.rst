@@ -279,3 +279,23 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router
      - 801 hold buffers (R24 3,462), SLVT 0.6%, 0 pins over the slew limit
      - `R26 <r26_slice_decode_scan_vt.rst>`_
+   * - R27
+     - slice
+     - post-route repair, GDS and sign-off
+     - +8.4 (sign-off)
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 router, drc PASS, LVS PASS
+     - 26 checks pass; 1 pin over the slew limit (res_valid 103.8 ps); hold buffers 8.0%
+     - `R27 <r27_slice_repaired.rst>`_
+   * - R28
+     - top
+     - tree and global route (R26's slice)
+     - -111 placed, +0.1 after the tree (estimate)
+     - not read
+     - +15.0 after the tree (estimate)
+     - 245 (FastRoute)
+     - not run
+     - port leaves within 35 ps; 245 overflow at u_slice7's west edge
+     - `R28 <r28_top_fastroute_ports.rst>`_
