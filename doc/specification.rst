@@ -737,11 +737,19 @@ clocks, and:
   corner between its driver and a twin fed from the same inputs, each
   driving the loads of one half of the net's span, so that the clock keeps
   its number of stages;
+* buffers every output port whose driver stands more than 40 um from the
+  pin with a BUFx4 beside the pin. The placer leaves a port buffer anywhere
+  on the line from its driver to its pin, and on R27's slice 36 of the 96
+  output port buffers stood further than that (``res_valid`` drove 131 um of
+  wire at 103.8 ps). The long half of the split net is then repaired like
+  any other;
 * repairs slew, setup (to a 20 ps margin) and hold (to a 25 ps margin),
   without removing any buffer, and slew once more, estimating the nets that
   it makes from placement. The route that follows took up to 18 ps of hold
   slack back, and at the flow's 15 ps an SRAM write-data input came back
   2.8 ps short at FF (R27);
+* gives an output port still over 75 ps a buffer two sizes larger, since
+  the resizer leaves port buffers alone;
 * legalizes only the new, resized and moved cells, with every other cell
   locked;
 * removes the wires of the nets that are new, changed their pins, reach a

@@ -284,6 +284,53 @@ proc repair_parasitics { } {
 repair_parasitics
 repair_report "with the clock nets split"
 
+# Output port buffers far from their pins
+# The placer leaves a port buffer anywhere along the line from its driver to
+# its pin, since both of its nets have two pins. On R27's routed slice 36 of
+# the 96 output port buffers stood more than 40 um from their pins, and
+# res_valid's BUFx10 drove 131 um of wire to the east edge at 103.8 ps. A
+# port whose driver stands further than REPAIR_PORT_DISTANCE (um) from its
+# pin gets a buffer beside the pin. The resizer estimates both of the split
+# net's halves from placement, and the slew repair below buffers the long
+# half like any other net.
+set port_distance [expr { [env_var_exists_and_non_empty REPAIR_PORT_DISTANCE] ? $::env(REPAIR_PORT_DISTANCE) : 40 }]
+set port_buffer_master BUFx4_ASAP7_75t_R
+set core [$block getCoreArea]
+set port_buffered 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set far 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+      if { [ord::dbu_to_microns $distance] > $port_distance } {
+        set far 1
+      }
+    }
+  }
+  if { !$far } {
+    continue
+  }
+  set master [[ord::get_db] findMaster $port_buffer_master]
+  set x [expr { min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  insert_buffer -buffer_cell $port_buffer_master -net [sta::find_net [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffered
+}
+utl::info FLW 7178 "Repair: $port_buffered output ports further than $port_distance um from their drivers buffered at their pins."
+repair_report "with the port buffers at the pins"
+
 # Margins for the route that follows: the repair sees the nets that it makes
 # by placement estimates, and the new leaf clock nets too. With the flow's
 # margins (0 ps setup, 15 ps hold) and buffer removal allowed, R18's first
@@ -306,8 +353,11 @@ repair_report "after the last slew repair"
 # Output ports
 # The resizer leaves the port buffers alone, and after R27's repair the buffer
 # of res_ports[36] drove 11 fF of wire to its pin at 101 ps. A port over the
-# repair's slew target takes a buffer two sizes up.
-set port_target [expr { 100.0 * (1 - $::env(SLEW_MARGIN) / 100.0) }]
+# repair's slew target takes a buffer two sizes up. The target follows the
+# constraints' limit, REPAIR_SLEW_LIMIT (ps), which the ECO revision sets to
+# 75 ps.
+set slew_limit [expr { [env_var_exists_and_non_empty REPAIR_SLEW_LIMIT] ? $::env(REPAIR_SLEW_LIMIT) : 100 }]
+set port_target [expr { $slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0) }]
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 set upsized 0
 foreach port [all_outputs] {
@@ -339,12 +389,62 @@ foreach port [all_outputs] {
 utl::info FLW 7173 "Repair: $upsized output port buffers upsized for slew."
 repair_report "after the port buffers"
 
-# Only the new and resized cells move in legalization
+# Resized cells that no longer fit in place
+# With REPAIR_KEEP_PLACEMENT set, as in the ECO revision, whose placement is
+# frozen, no cell of the start may move. A resized cell that now overlaps
+# another cell or leaves the core takes its old size back, and every cell of
+# the start is locked, so legalization moves only the new cells.
+set keep_placement [env_var_exists_and_non_empty REPAIR_KEEP_PLACEMENT]
+if { $keep_placement } {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $cells_before [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] } {
+      continue
+    }
+    set old_master [lindex [dict get $cells_before $name] 0]
+    if { [[$inst getMaster] getName] eq $old_master } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_low [$box xMin]
+    set y_low [$box yMin]
+    set x_high [$box xMax]
+    set y_high [$box yMax]
+    set fits [expr { $x_low >= [$core xMin] && $x_high <= [$core xMax] && $y_low >= [$core yMin] && $y_high <= [$core yMax] }]
+    foreach other $boxes {
+      lassign $other other_inst other_x_low other_y_low other_x_high other_y_high
+      if { $other_x_low < $x_high && $other_x_high > $x_low && $other_y_low < $y_high && $other_y_high > $y_low
+           && $other_inst ne $inst } {
+        set fits 0
+        break
+      }
+    }
+    if { !$fits } {
+      $inst swapMaster [[ord::get_db] findMaster $old_master]
+      incr restored
+    }
+  }
+  utl::info FLW 7179 "Repair: $restored resized cells did not fit in place and took their old size back."
+  repair_report "with every cell of the start in place"
+}
+
+# Only the new cells, and the resized ones unless the start stays in place,
+# move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-       && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+       && ($keep_placement
+           || [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]) } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -299,3 +299,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - not run
      - port leaves within 35 ps; 245 overflow at u_slice7's west edge
      - `R28 <r28_top_fastroute_ports.rst>`_
+   * - R29
+     - slice
+     - post-route repair of R27's route, GDS and sign-off
+     - +8.3 (sign-off)
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 router, drc PASS, LVS PASS
+     - SIGNOFF PASS; 36 output ports buffered at their pins, slowest port 71.9 ps; hold buffers 8.0%
+     - `R29 <r29_slice_port_buffers.rst>`_

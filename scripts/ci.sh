@@ -73,11 +73,16 @@ ci_top_early() {
   make top-early-synth
 }
 
+ci_top_pins() {
+  local floorplan=build/top/results/asap7/irt_top/base/2_floorplan.odb
+  make top-floorplan && make pin-order-check PINS_ODB=$floorplan && make pin-order-check-bad PINS_ODB=$floorplan
+}
+
 stream "$logs/function.result" model top_function slice_function &
-stream "$logs/flow.result" slice_place slice_floorplan_check slice_early top_early &
+stream "$logs/flow.result" slice_place slice_floorplan_check slice_early top_early top_pins &
 wait
 
-expected=(model top_function slice_function slice_place slice_floorplan_check slice_early top_early)
+expected=(model top_function slice_function slice_place slice_floorplan_check slice_early top_early top_pins)
 for name in "${expected[@]}"; do
   if grep -qx "pass $name" "$logs"/*.result; then
     passed=$((passed + 1))

@@ -1,0 +1,417 @@
+Integration
+===========
+
+``irt_top`` is the route and ACS lookup of one 16-lane station, and the switch
+carries eight of them, one per station. Headers come in on the west edge from
+the station's transaction layer, which sits beside the block. Vectors leave on
+the east edge, below the notch, toward the crossbar scheduler in the middle of
+the die. APB, scan, clocks and resets use the south edge. What the ports do
+is specified in the interface document, and how the block is built in the
+specification.
+
+Outline and notch
+-----------------
+
+The block is an L. Its bounding box is 439.776 by 400.14 um with the origin at
+the south-west corner, and the north-east quarter, 219.888 by 200.07 um from
+(219.888, 200.07) to the box's corner, is the notch. The notch holds the
+station's replay buffer. Nothing of the block lies in it on any layer (R25
+has no cell, supply strap or wire there), and neither of its two edges carries
+a pin. The block routes on M1 to M7 and leaves M8 and above free over the
+whole L.
+
+The database marks the notch as obstructed on every layer, because OpenROAD
+reserves the area outside an L-shaped die that way. The LEF that the station
+places from must give the L itself, so that the replay buffer can sit in the
+notch. That view is not written yet (see Open items).
+
+Pins
+----
+
+Every pin is placed by the floorplan and does not move in any later stage or
+in the ECO revision. ``doc/irt_top_pins.csv`` lists each pin with its edge,
+its order along the edge, its layer, its offset and its box, and
+``scripts/pin_order.py`` writes it from a database. The table was generated
+from the floorplan of the top on R27's slice views. Signal pins are 192 nm
+deep and as wide as a wire of their layer (24 nm on M4 and M5, 32 nm on M6).
+
+We count along each edge from the end nearer the south-west corner, so the
+west and east edges count from south to north and the south edge from west to
+east. The order starts at 1 on each edge, and the offset is the pin centre's
+coordinate from the die origin in um. Each side of the outline is named by
+the way it faces, so a pin on the notch's floor would be on the north edge
+and one on its west side on the east edge (there are none).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Offset (um)
+     - Layer
+   * - West
+     - Headers of link 6, at the mouth of the south strip
+     - 0.204 to 9.324
+     - M4 and M6
+   * - West
+     - Headers of links 0 and 1, level with their slices
+     - 11.676 to 131.100
+     - M4
+   * - West
+     - Headers of link 7, at the mouth of the channel between r1 and r2
+     - 133.392 to 142.736
+     - M4 and M6
+   * - West
+     - Headers of links 2 to 5, level with their slices
+     - 145.068 to 397.836
+     - M4
+   * - East
+     - Results and credit of links 6 and 7, level with their slices
+     - 11.820 to 130.956
+     - M4
+   * - East
+     - Results and credit of links 0 to 5, one group a link
+     - 133.404 to 197.772
+     - M4
+   * - East
+     - ``vec_link_up``
+     - 198.588
+     - M4
+   * - South
+     - ``clk``
+     - 215.004
+     - M5
+   * - South
+     - ``rst_n``, ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]``
+       chain by chain
+     - 221.484 to 312.876
+     - M5
+   * - South
+     - ``pclk``, ``presetn``, APB inputs, APB outputs
+     - 314.124 to 422.988
+     - M5
+
+A header link holds 154 pins (``hdr_valid``, ``hdr_header``, ``hdr_tag``,
+``hdr_port_class`` and ``hdr_ready``) and a result link 90 (``vec_valid``,
+``vec_ports``, ``vec_tag``, ``vec_status`` and ``vec_credit``). Within a link
+the bits follow the slice's own pins, so they are not in bit order. For
+example, ``hdr_tag[1]`` of link 0 lies 0.336 um south of ``hdr_tag[0]``,
+because the slice in r0 is mirrored. Take every position from the table.
+
+``make pin-order`` writes the table from ``PINS_ODB`` and ``make
+pin-order-check`` compares a database with the committed table. The check
+fails when any pin is missing or added, or differs in edge, order, layer,
+offset or box. ``PINS_ODB`` defaults to the final database of the top.
+``make pin-order-check-bad`` swaps ``hdr_tag[0]`` and ``hdr_tag[1]`` in a
+copy of the table and passes only when the check fails on exactly those two
+pins.
+
+Supply
+------
+
+The supply pins are the top's M7 straps, 0.544 um wide and running north to
+south. VSS and VDD alternate every 5.4 um from x = 2.54 um, with one more VDD
+strap at the west edge (x = 1.488 um, in three pieces), and each slice
+column has one more VDD and VSS pair over its centre line (x = 107.44 and
+108.08 um, and 321.952 and 322.592 um). Straps in the west column run from
+y = 0.531 to 399.609 um and those east of x = 219.888 um stop at 199.998 um,
+below the notch. The pin table lists all 88 strap shapes (45 VDD, 43 VSS) as
+area pins, ordered from west to east. The station connects to them from M8
+or above.
+
+The requirements allow 3% of static IR drop per rail. Because the drops of
+the two levels add, the block shares it out as 2% inside a slice and 1% in
+the top, which covers the M7 straps and their vias down to the slices' M6
+supply pins. Sign-off takes the supply as ideal at every M7 pin shape, so the
+drop in the station's own grid comes on top of the block's 3%. The analysis
+draws 5 mW for each 64x256 SRAM and 2 mW for every other SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - Slice
+     - 2%
+     - 1.15%
+     - R27
+   * - Top, routed
+     - 1%
+     - 1.78% on VDD, 2.26% on VSS
+     - R25
+   * - Top, R25's route on the present grid
+     - 1%
+     - 0.31% on VDD, 0.50% on VSS
+     - R25, grid rebuilt
+
+R25 was routed before the pair over each slice column was added, so its
+figures stand until the next routed top. The recorded power is 280 mW on the
+sustained workload at the typical corner (R17).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge, offset, layer
+     - Period (func, shift)
+     - Mean arrival at the port registers, SS / TT / FF (ps)
+   * - ``clk``
+     - South, 215.004 um, M5
+     - 1,000 ps, 10,000 ps
+     - 549 / 434 / 370
+   * - ``pclk``
+     - South, 314.124 um, M5
+     - 10,000 ps, 10,000 ps
+     - 156 / 120 / 101
+
+The arrivals are the insertion delay from the pin, read by sign-off on R25.
+The constraints set no source latency. Every port budget counts from the mean
+clock arrival at the block's own port registers, so the budgets hold as
+written only when those registers see the same edge as the neighbour's
+registers. The station's tree must therefore reach ``clk`` earlier than its
+own registers by the insertion delay at each corner, or take the difference
+out of the budgets. At SS that is 549 ps on ``clk``. Sign-off holds every port
+register within 50 ps of the mean at each corner. R25 measured 50.5 ps at FF,
+and R28 balanced the leaves to within 35 ps at SS before its route. The
+top's tree balances the slices' registers against its own at SS (R28: 0 ps
+apart). The clock report allows 30 ps between them at each corner, which the
+final top has yet to show.
+
+``clk`` and ``pclk`` are asynchronous to each other and are expected from a
+BUFx4. Both must run whenever a reset is asserted.
+
+Port budgets
+------------
+
+The budgets are the ``set_input_delay`` and ``set_output_delay`` of
+``constraints/irt_top_func.sdc`` and ``constraints/irt_top_shift.sdc``, in ps
+from the mean clock arrival. An input budget is the latest time at which the
+neighbour's data may reach the pin, and an output budget is the latest time at
+which the block presents its data there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - What it assumes of the neighbour
+   * - ``hdr_valid``, ``hdr_header``, ``hdr_tag``, ``hdr_port_class``
+     - ``clk``
+     - in 350
+     - The transaction layer, beside the west edge, gets each header to
+       the pin within 350 ps of the clock
+   * - ``hdr_ready``
+     - ``clk``
+     - out 350
+     - The transaction layer captures it with 650 ps less its own
+       setup and uncertainty
+   * - ``vec_valid``, ``vec_ports``, ``vec_tag``, ``vec_status``,
+       ``vec_link_up``
+     - ``clk``
+     - out 500
+     - The scheduler, mid-die, has the other 500 ps for the route and
+       its setup
+   * - ``vec_credit``
+     - ``clk``
+     - in 500
+     - The scheduler's pulse crosses from mid-die to the pin within
+       500 ps
+   * - APB
+     - ``pclk``
+     - in 4,000, out 4,000
+     - The APB master and its wiring take the other 6 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, shift mode
+     - ``clk``, chain 35 on ``pclk``
+     - in 4,000, out 4,000
+     - The scan source and sink outside the block take the other 6 ns
+   * - ``scan_in``, ``scan_out``, functional mode
+     - ``clk``, chain 35 on ``pclk``
+     - in 50, out 50
+     - None, since the chains carry no data
+
+Every minimum delay is 0. The block meets hold for an input that changes at
+the clock edge, and a neighbour register that needs hold time beyond that must
+get it from its own wire. In shift mode the functional ports keep their
+functional budgets. Inputs are taken as driven by a BUFx2 and every output
+as loaded with 4 fF. ``scan_en`` is held low by case analysis in functional
+mode.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and
+released through two-flop synchronizers, so the station can drive them from
+any clock. Only the wire to the first synchronizer stage is bounded (1 ns,
+without a hold check). The rules below are given in the interface document
+(Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What the station sees
+   * - ``rst_n``
+     - 64 ``clk`` cycles and four ``pclk`` cycles, whichever is longer
+     - ``hdr_ready``, ``vec_valid`` and ``vec_link_up`` low from the fourth
+       ``clk`` edge after it falls, and ``vec_link_up`` high within 270
+       cycles after it rises
+   * - ``presetn``
+     - Four ``pclk`` cycles
+     - The APB side and ``apb_irq`` reset, the core domain keeps running
+
+At the nominal clocks the core reset's minimum is 64 ns, since four
+``pclk`` cycles take only 40 ns. APB accesses during a core reset complete
+with ``apb_pslverr``.
+
+Scan
+----
+
+The block has 36 chains, each from ``scan_in[c]`` to ``scan_out[c]``. In
+shift mode ``scan_en`` is high and ``clk`` and ``pclk`` both run at 100 MHz.
+SDFH has only a QN output, so the data inverts at every flop, and a chain of
+odd length inverts from end to end. No chain crosses between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flops
+   * - 0 to 31
+     - ``clk``
+     - Chain ``c = 4i + j`` is chain ``j`` of ``u_slice``\ *i*
+     - 735 each (R27's slice)
+   * - 32, 33, 34
+     - ``clk``
+     - The top's ``clk`` flops, west to east
+     - 742, 743, 743
+   * - 35
+     - ``pclk``
+     - The APB bridge and the last stages of its synchronizers
+     - 87
+
+Loading every chain therefore takes at least 743 shift cycles. The scan flush
+passed all 36 chains on R17's top and all four chains on R27's slice.
+
+Ordering and link start
+-----------------------
+
+The vectors of one link leave in the order in which their headers were
+accepted, and there is no order between links. A port wider than two lanes
+spreads its headers over several links, so two of its headers can overtake
+each other. The transaction layer must give each port's headers tags that
+show their acceptance order, and the scheduler must restore that order before
+it dispatches TLPs that PCIe ordering keeps in order. The block does not check
+this rule.
+
+After ``vec_link_up`` rises the scheduler advertises its free entries by
+``vec_credit`` pulses, at most one a cycle and 31 outstanding on each link,
+and when it falls the scheduler forgets the credits that it had granted
+(interface document, Result link and credits).
+
+Revisions
+---------
+
+We ship two revisions. The ECO revision starts from each level's routed base
+database and adds or resizes buffers and gates only, with the clock tree,
+macros and flops frozen and the RTL unchanged, so the pins, outline, supply
+straps and budgets above serve both. The same pin check runs on either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ECO revision
+   * - Hold uncertainty, SS and FF
+     - 5 ps
+     - 10 ps
+   * - Transition on signal nets
+     - 100 ps
+     - 75 ps
+   * - Instances changed
+     -
+     - At most 3%, with setup slack kept nonnegative
+   * - Netlist, GDS, SPEF and Liberty
+     - Views of the base
+     - New views from the ECO database
+   * - Clock insertion
+     - As above
+     - Tree frozen, figures from the ECO's own sign-off
+
+The base flow already repairs signal nets toward 75 ps and hold with a
+margin, so that the ECO fits within its 3%. The ECO revision has not
+been started. The last counts were 0.27% of the slice's instances (R08) and
+6.7% of the top's at SS (R17), from before the top had any repair after its
+tree.
+
+Open items
+----------
+
+The block is not signed off. The first eleven items below are the rows of the
+sign-off pending list, and the last three lie outside sign-off. The figures
+above that come from R17, R25 and R28 will change with the next routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Slice slew
+     - One pin over 100 ps at SS (``res_valid``, 103.8 ps)
+     - R27
+   * - Top setup and hold
+     - Setup -194 ps on 21 endpoints, ``hdr_ready[7]`` -92 ps. Hold -78 ps
+       at FF on the scan inputs into ``u_slice7``
+     - R25
+   * - Top slew
+     - 1,256 pins over 100 ps at SS, worst 1,054 ps
+     - R25
+   * - Port register skew
+     - 50.5 ps at FF on 21 of 726 registers, against 50 ps
+     - R25
+   * - Slice abstract
+     - The top was built on an abstract that differs from the merged
+       slice in 12 places
+     - R25
+   * - Top routing
+     - 11 router violations at ``u_slice5``'s west edge
+     - R25
+   * - Top IR drop
+     - 1.78% and 2.26% against 1%, 0.31% and 0.50% on the rebuilt grid
+     - R25
+   * - Both levels
+     - The slice's run is not a pass, and the routed top stands on R24's
+       slice
+     - R25, R27
+   * - Recorded figures
+     - Still R17's for the top
+     - R17
+   * - ECO revision
+     - Not started
+     -
+   * - Project checks
+     - The top's were last run on R25, and flat timing on R17, where it
+       failed with the top's own misses
+     - R17, R25
+   * - Top on the final slice
+     - Global route ended at 245 overflow at ``u_slice7``'s west edge
+     - R28
+   * - Views of ``irt_top``
+     - ``make views`` writes the slice's views only, and the top's LEF,
+       Liberty, netlist, SPEF and SDC are still to be written
+     -
+   * - Pin table on a routed top
+     - The signal pins match R25's route, but its supply straps predate the
+       column pairs (65 of 2,200 shapes differ), and the final top is not
+       built
+     - R25

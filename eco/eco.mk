@@ -1,0 +1,91 @@
+# ECO revision of the slice and the top, on each level's routed base
+
+ECO_ROOT := $(CURDIR)
+ECO_VARIANT = eco
+ECO_THREADS ?= 4
+ECO_SDC = $(ECO_ROOT)/eco/irt_eco.sdc
+ECO_REPAIR_SCRIPT ?= $(ECO_ROOT)/flow/post_route_repair.tcl
+
+ECO_SLICE_WORK ?= $(ECO_ROOT)/build/slice
+ECO_SLICE_BASE = $(abspath $(ECO_SLICE_WORK))/results/asap7/irt_slice/base
+ECO_SLICE_RESULTS = $(abspath $(ECO_SLICE_WORK))/results/asap7/irt_slice/$(ECO_VARIANT)
+ECO_TOP_WORK ?= $(ECO_ROOT)/build/top
+ECO_TOP_BASE = $(abspath $(ECO_TOP_WORK))/results/asap7/irt_top/base
+ECO_TOP_RESULTS = $(abspath $(ECO_TOP_WORK))/results/asap7/irt_top/$(ECO_VARIANT)
+
+# Repair margins
+# Slew is repaired to 2% under the 75 ps limit, because the new nets are
+# timed from placement until they are routed. On R27's slice 6 pins were over
+# 75 ps at SS and 153 over 72 ps, so a wider margin costs changes quickly.
+# Hold gets 15 ps beyond its 10 ps uncertainty, which the reroute of the
+# changed nets may take back in part, and setup repair stops at 5 ps.
+ECO_SLEW_MARGIN ?= 2
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 15
+
+# The stage reads the base's final database, constraints and parasitics, adds
+# the revision's constraints, and writes 6_1_fill of its own flow variant, so
+# the base stays as it is. REPAIR_CLOCK_SLEW is cleared because the clock
+# tree is frozen, and REPAIR_KEEP_PLACEMENT keeps every cell of the base in
+# its place.
+ECO_REPAIR_ARGS = REPAIR_ODB=$(1)/6_final.odb REPAIR_SDC=$(1)/6_final.sdc REPAIR_SPEF=$(1)/6_final.spef REPAIR_TCL=$(ECO_SDC) \
+  REPAIR_CLOCK_SLEW= REPAIR_KEEP_PLACEMENT=1 REPAIR_SLEW_LIMIT=75 SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  RUN_SCRIPT=$(ECO_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
+
+ECO_BASE_FILES = 6_final.odb 6_final.sdc 6_final.spef
+
+.PHONY: slice-eco slice-eco-signoff slice-eco-views top-eco top-eco-signoff eco-signoff
+
+# Slice
+ECO_SLICE_ORFS = $(SLICE_ORFS_ROUTED) WORK_HOME=$(abspath $(ECO_SLICE_WORK)) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT)
+
+slice-eco:
+	@for file in $(ECO_BASE_FILES); do \
+	  test -f $(ECO_SLICE_BASE)/$$file || { echo "irt_slice: no routed base $(ECO_SLICE_BASE)/$$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_SLICE_RESULTS)
+	$(ECO_SLICE_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_SLICE_BASE)) run
+	$(ECO_SLICE_ORFS) do-6_report do-gds
+
+$(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_SLICE_BASE)/6_final.odb
+	$(MAKE) --no-print-directory slice-eco
+
+slice-eco-signoff: $(ECO_SLICE_RESULTS)/6_final.gds
+	signoff run signoff/irt_slice_eco.toml -j $(ECO_THREADS) -D work=$(ECO_SLICE_WORK)
+
+# Views of the revised slice for the top, one corner per session, as
+# slice-abstract writes the base's, in a folder of their own
+ECO_SLICE_VIEWS ?= $(ECO_ROOT)/build/slice_views/$(ECO_VARIANT)
+ECO_VIEWS_RESULTS = $(abspath $(ECO_SLICE_VIEWS))/results/asap7/irt_slice/base
+
+slice-eco-views: $(ECO_SLICE_RESULTS)/6_final.gds
+	rm -rf $(ECO_SLICE_VIEWS)
+	mkdir -p $(ECO_VIEWS_RESULTS)
+	cp $(addprefix $(ECO_SLICE_RESULTS)/,$(ECO_BASE_FILES)) $(ECO_VIEWS_RESULTS)/
+	for corner in slow typical fast; do \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(abspath $(ECO_SLICE_VIEWS)) \
+	    IRT_ROOT=$(SLICE_ROOT) NUM_CORES=$(ECO_THREADS) ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+	    RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# Top, on the revised slice's views and GDS
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/top/config.mk \
+  WORK_HOME=$(abspath $(ECO_TOP_WORK)) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  SLICE_LEF=$(ECO_VIEWS_RESULTS)/irt_slice.lef SLICE_SLOW_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_slow.lib \
+  SLICE_FAST_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_fast.lib SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds
+
+top-eco: slice-eco-views
+	@for file in $(ECO_BASE_FILES); do \
+	  test -f $(ECO_TOP_BASE)/$$file || { echo "irt_top: no routed base $(ECO_TOP_BASE)/$$file"; exit 1; }; \
+	done
+	rm -rf $(ECO_TOP_RESULTS)
+	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) run
+	$(ECO_TOP_ORFS) do-6_report do-gds
+
+# The top's levels check needs the revised slice's own sign-off first
+top-eco-signoff: top-eco slice-eco-signoff
+	signoff run signoff/irt_top_eco.toml -j $(ECO_THREADS) -D work=$(ECO_TOP_WORK) \
+	  -D slice_work=$(ECO_SLICE_RESULTS) -D slice_views=$(ECO_VIEWS_RESULTS)
+
+eco-signoff: slice-eco-signoff top-eco-signoff

@@ -1,0 +1,190 @@
+# Pin order of irt_top, written from a database or checked against one.
+# Run as: openroad -python -exit scripts/pin_order.py DB CSV
+#     or: openroad -python -exit scripts/pin_order.py --check DB CSV
+import csv
+import os
+import sys
+from decimal import Decimal
+
+import odb
+
+FIELDS = ["pin", "direction", "edge", "order", "layer", "offset_um",
+          "x_min_um", "y_min_um", "x_max_um", "y_max_um"]
+STAGES = {"1": "synthesis", "2": "floorplan", "3": "placement", "4": "clock tree", "5": "route", "6": "final"}
+
+
+def fail(text):
+    print("PINS FAIL " + text)
+    sys.exit(1)
+
+
+# Arguments
+arguments = sys.argv[1:]
+checking = bool(arguments) and arguments[0] == "--check"
+if checking:
+    arguments = arguments[1:]
+if len(arguments) != 2:
+    fail("usage: pin_order.py [--check] DB CSV")
+database_path, table_path = arguments
+if not os.path.isfile(database_path):
+    fail("no database %s" % database_path)
+
+database = odb.read_db(odb.dbDatabase.create(), database_path)
+if database is None or database.getChip() is None or database.getChip().getBlock() is None:
+    fail("%s holds no block" % database_path)
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def microns(value):
+    exact = Decimal(value) / Decimal(dbu)
+    return "%.3f" % exact if exact == exact.quantize(Decimal("0.001")) else str(exact)
+
+
+# Outline edges
+# Each side of the outline is named by the way it faces, so the notch's floor
+# counts as north and its west side as east. Offsets along an edge are
+# coordinates from the die origin, which is the south-west corner.
+points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
+if len(points) < 4:
+    fail("%s has no die outline" % database_path)
+if points[0] != points[-1]:
+    points.append(points[0])
+sides = []
+for (x0, y0), (x1, y1) in zip(points, points[1:]):
+    if x0 == x1 and y0 != y1:
+        sides.append(("vertical", x0, min(y0, y1), max(y0, y1)))
+    elif y0 == y1 and x0 != x1:
+        sides.append(("horizontal", y0, min(x0, x1), max(x0, x1)))
+    elif (x0, y0) != (x1, y1):
+        fail("the outline has a slanted side from (%d, %d)" % (x0, y0))
+
+
+def inside_outline(x, y):
+    crossings = 0
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        if (y0 > y) != (y1 > y) and x < x0 + (y - y0) * (x1 - x0) / (y1 - y0):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def edge_of(box):
+    centre_x = (box.xMin() + box.xMax()) / 2
+    centre_y = (box.yMin() + box.yMax()) / 2
+    for kind, level, low, high in sides:
+        if kind == "vertical" and box.xMin() <= level <= box.xMax() and low <= centre_y <= high:
+            return ("west" if inside_outline(level + 1, centre_y) else "east"), centre_y
+        if kind == "horizontal" and box.yMin() <= level <= box.yMax() and low <= centre_x <= high:
+            return ("south" if inside_outline(centre_x, level + 1) else "north"), centre_x
+    return None, None
+
+
+# Pins
+rows = []
+for bterm in block.getBTerms():
+    supply = bterm.getSigType() in ("POWER", "GROUND")
+    shapes = [(bpin, box) for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if not shapes:
+        fail("%s has no pin shape" % bterm.getName())
+    for bpin, box in shapes:
+        if str(bpin.getPlacementStatus()) == "NONE":
+            fail("%s is not placed" % bterm.getName())
+        if supply:
+            edge = "area"
+            offset = (box.xMin() + box.xMax()) / 2
+        else:
+            edge, offset = edge_of(box)
+            if edge is None:
+                fail("%s at (%s, %s) lies on no side of the outline"
+                     % (bterm.getName(), microns(box.xMin()), microns(box.yMin())))
+        rows.append({
+            "pin": bterm.getName(),
+            "direction": bterm.getIoType().lower(),
+            "edge": edge,
+            "layer": box.getTechLayer().getName(),
+            "offset": offset,
+            "box": (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+        })
+if not rows:
+    fail("%s has no pins" % database_path)
+
+# Order along each edge
+# Supply straps are area pins, counted from west to east and then from south
+# to north.
+edge_rank = {"west": 0, "north": 1, "east": 2, "south": 3, "area": 4}
+rows.sort(key=lambda row: (edge_rank[row["edge"]], row["offset"], row["box"][1], row["box"][0],
+                           row["layer"], row["pin"]))
+count = {}
+for row in rows:
+    count[row["edge"]] = count.get(row["edge"], 0) + 1
+    row["order"] = count[row["edge"]]
+
+table = []
+for row in rows:
+    table.append([row["pin"], row["direction"], row["edge"], str(row["order"]), row["layer"],
+                  microns(row["offset"])] + [microns(value) for value in row["box"]])
+
+# Write
+if not checking:
+    stage = os.path.basename(database_path).split("_")[0]
+    with open(table_path, "w", newline="") as stream:
+        stream.write("# Generated by scripts/pin_order.py from the %s database of %s (%s).\n"
+                     % (STAGES.get(stage, "unnamed stage"), block.getName(), os.path.basename(database_path)))
+        stream.write("# Order counts from 1 at the south-west end of each edge, and offsets are um from"
+                     " the die origin. Supply pins are area pins.\n")
+        writer = csv.writer(stream, lineterminator="\n")
+        writer.writerow(FIELDS)
+        writer.writerows(table)
+    print("PINS wrote %d pin shapes (%s) to %s" % (len(table), ", ".join("%s %d" % item for item in count.items()),
+                                             table_path))
+    sys.exit(0)
+
+# Check
+if not os.path.isfile(table_path):
+    fail("no pin table %s" % table_path)
+with open(table_path, newline="") as stream:
+    lines = stream.readlines()
+while lines and lines[0].startswith("#"):
+    lines.pop(0)
+reader = csv.reader(lines)
+header = next(reader, None)
+if header != FIELDS:
+    fail("%s has header %s, not %s" % (table_path, header, FIELDS))
+committed = []
+for record in reader:
+    if len(record) != len(FIELDS) or not record[3].isdigit():
+        fail("%s: a line does not parse: %s" % (table_path, ",".join(record)))
+    committed.append(record)
+if not committed:
+    fail("%s lists no pins" % table_path)
+
+
+def keyed(records):
+    keys = {}
+    seen = {}
+    for record in records:
+        seen[record[0]] = seen.get(record[0], 0) + 1
+        keys[(record[0], seen[record[0]])] = record
+    return keys
+
+
+layout = keyed(sorted(table, key=lambda record: (record[0], record[2], int(record[3]))))
+written = keyed(sorted(committed, key=lambda record: (record[0], record[2], int(record[3]))))
+differences = 0
+for key in sorted(set(layout) | set(written)):
+    name = key[0] if key[1] == 1 else "%s shape %d" % key
+    if key not in written:
+        print("PINS DIFF %s is in the layout only, %s" % (name, " ".join(layout[key][2:6])))
+        differences += 1
+    elif key not in layout:
+        print("PINS DIFF %s is in the table only, %s" % (name, " ".join(written[key][2:6])))
+        differences += 1
+    else:
+        changed = ["%s %s in the table, %s in the layout" % (field, old, new)
+                   for field, old, new in zip(FIELDS, written[key], layout[key]) if old != new]
+        if changed:
+            print("PINS DIFF %s: %s" % (name, "; ".join(changed)))
+            differences += 1
+if differences:
+    fail("%d of %d pin shapes differ between %s and %s" % (differences, len(layout), database_path, table_path))
+print("PINS PASS %d pin shapes of %s match %s" % (len(layout), database_path, table_path))
