@@ -15,15 +15,15 @@ if { ![info exists ::east_strip_registers] } {
 set top_flow [file dirname [info script]]
 source $top_flow/hub.tcl
 
-# This pass stops at 20% overflow. The cells tied to the fixed box and strip
-# cannot spread below about 19%, so the density penalty grew without bound:
-# R22's pass ended on a divergence and went back to its snapshot at 19.5%, and
-# on R24's slice views the same pass stopped on an invalid step (GPL-0305).
-# Its timing-driven repairs stay virtual: kept, the buffers of its first
-# timing round (at 63% overflow) no longer fitted the spread placement, and
-# the resize step found 7,609 slow nets and added 14,800 buffers.
+# This pass stops at 60% overflow, just after its one timing round, and the
+# detailed placer legalizes from there. Spread further, the cells left the
+# box's neighbourhood and the wires grew with them: stopped at 20% the pass
+# ended at 1.12 times the wire length of the start (1.12e9 against 0.68e9
+# dbu), the resize step added 16,035 buffers for 6,288 slow nets, and global
+# route overflowed in the central channel (R28, R30's first tries). R22's
+# pass had diverged and gone back to its snapshot of least wire length.
 log_cmd global_placement -skip_initial_place -density [place_density_with_lb_addon] \
-  -overflow 0.2 -keep_resize_below_overflow 0 \
+  -overflow 0.6 -timing_driven_net_reweight_overflow {64} \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   {*}[expr { $::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : "" }] \
