@@ -18,7 +18,7 @@ source $top_flow/hub.tcl
 # This pass stops at 60% overflow, just after its one timing round, and the
 # detailed placer legalizes from there. Spread further, the cells left the
 # box's neighbourhood and the wires grew with them: stopped at 20% the pass
-# ended at 1.12 times the wire length of the start (1.12e9 against 0.68e9
+# ended at 1.65 times the wire length of the start (1.12e9 against 0.68e9
 # dbu), the resize step added 16,035 buffers for 6,288 slow nets, and global
 # route overflowed in the central channel (R28, R30's first tries). R22's
 # pass had diverged and gone back to its snapshot of least wire length.
