@@ -983,6 +983,16 @@ strobes and fields (``cfg_*``). They feed all eight slices, and from the box
 the bus reached the northwest slices' far pins at 955 ps against their
 750 ps budget; free, the placer puts them between the hub and the slices.
 
+After the box is drawn, a second global placement starts from where the
+cells stand, so that the free cells follow the box, and stops at 60%
+overflow, just after its one timing round. The detailed placer legalizes
+from there. The cells tied to the fixed box and the east strip cannot spread
+below about 19% overflow, and spread that far the pass took the wire length
+from 0.68e9 to 1.12e9 dbu; the resize step then found 6,288 slow nets and
+added 16,035 buffers, and the global route overflowed in the central channel
+(R28, R30's first tries). Stopped at 60% the resize step adds 3,864 buffers
+for 2,245 nets, and the tree's repair ends with setup met (R30).
+
 Power grid
 ~~~~~~~~~~
 
@@ -1371,3 +1381,109 @@ The abstract's arcs accept these arrivals, and the slice's own timing had
 same boundary disagree by up to 40 ps; flat timing, which holds both
 netlists, decides once the top is routed. These figures rest on wire
 estimates, so they are estimates.
+
+ECO revision
+------------
+
+The next stepping signs off under a chip-wide aging rule, and we ship both
+revisions. The ECO revision is the base with its hold uncertainty raised to
+10 ps and its transition limit lowered to 75 ps. It is made on each level's
+routed base. The clock tree, the macros (the slices at the top, the SRAMs in
+each slice), the flops and the place of every base cell stay as they are,
+and the RTL is unchanged. The ECO may add or resize buffers and gates on at
+most 3% of the level's instances, and setup slack must stay nonnegative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Base
+     - ECO revision
+   * - Hold uncertainty, every clock, SS and FF
+     - 5 ps
+     - 10 ps
+   * - Maximum transition on signal nets
+     - 100 ps
+     - 75 ps
+   * - Setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - Setup and hold slack
+     - at least 0
+     - at least 0
+   * - Instances added, resized or removed
+     - not limited
+     - at most 3% of the base's instances
+
+Both rules are one small constraint file (``eco/irt_eco.sdc``) that is read
+after a level's own constraints, in the flow and at sign-off alike. It sets
+``set_clock_uncertainty -hold 10`` on every clock (``clk``, and ``pclk`` at
+the top) and ``set_max_transition 75`` on the design. Everything else,
+the port budgets and derates included, is the base's.
+
+Change ceiling
+~~~~~~~~~~~~~~
+
+We count an instance when it has a signal pin: logic, buffers, flops, clock
+cells, tie cells and macros. Fill, tap and other physical-only cells are not
+counted, because sign-off's frozen check does not compare them either. A
+change is an instance that is added, removed or given another cell, and a Vt
+swap counts as a resize. The ceiling is 3% of the base's count, rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Counted on
+     - Instances
+     - Ceiling (3%)
+   * - Slice
+     - R27's routed base
+     - 20,776
+     - 623
+   * - Top
+     - R28's clock tree database
+     - 34,318
+     - 1,029
+
+The top's figure is to be counted again on its routed base, since the
+post-route repair adds cells. The ceilings stand as goals in each level's
+ECO sign-off configuration, against the frozen check's cells added, resized
+and removed.
+
+The base is built to leave the ECO little to do (see Flow settings). Its
+repair aims at 75 ps of slew and gives hold 15 ps beyond the 5 ps
+uncertainty. Timed with the revision's constraints, R27's routed slice had
+6 pins over 75 ps on 4 nets at SS, 1 pin over 75 ps at FF, and one hold
+endpoint at -4.0 ps at FF, with setup at +8.4 ps. Many nets lie just under the
+new limit, though: 153 pins were over 72 ps and 283 over
+70 ps at SS.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make slice-eco`` and ``make top-eco`` run the post-route repair (see
+Post-route repair) on the level's final base database as a flow variant of
+its own (``eco``), so the base's results stay as they are. The stage reads
+``6_final.odb`` of the base with its constraints and extracted parasitics,
+adds the revision's constraint file, and then:
+
+* buffers each output port whose driver stands more than 40 um from its pin,
+  as in the base's repair;
+* repairs slew to 73.5 ps (a 2% margin under the limit, because the new nets
+  are timed from placement until they are routed), setup to a 5 ps margin
+  and hold to 15 ps beyond the 10 ps uncertainty, and slew once more;
+* leaves the clock nets alone, where the base's repair splits the slow ones;
+* gives a resized cell that no longer fits in its place its old cell back,
+  locks every base cell and legalizes only the new cells;
+* reroutes only the nets that changed and keeps every other wire, places
+  fill, and writes the final report and the GDS of the variant.
+
+``make top-eco`` first writes the revised slice's LEF and its slow, typical
+and fast Liberty views, one corner per session as for the base, into a folder
+of their own, and builds the top's revision on those views and on the
+revised slice's GDS. ``make slice-eco-signoff`` and ``make top-eco-signoff``
+run sign-off on each revision with the same locked limits as the base, a
+frozen table that compares the revision with the base's routed database
+(ports, clock tree, logic, placement, pins, pin order and outline), and the
+change ceiling as a goal.
