@@ -1240,9 +1240,17 @@ CUGR, used from R17 to R25, ended at 5,540 overflow in the channels on M4 and
 M6, and the resizer cannot build its trees from its routes. Now FastRoute is
 given an empty layer above M7 as its top layer, which leaves M7 open over
 the slices, with adjustments of 0.2 on M2, 0.1 on M3 to M6 and 0.05 on M7
-and 30 congestion iterations. On R22's placement it ends with no overflow,
+and ten congestion iterations. On R22's placement it ends with no overflow,
 and the flow's own repair after global route then reaches +2.0 ps setup and
-+15.1 ps hold on the global routes. A check after the global route puts the
++15.1 ps hold on the global routes. On R30's placement about 270 gcell edges
+stay over capacity at the mouth of the r0/r1 channel east of the central
+channel and at the slice edges beside it, where the configuration bus's
+trees turn and their repeaters stand, and no further iteration clears them.
+The flow's own step reroutes incrementally after each of its repairs and
+stops on that overflow (GRT-0232), so the top routes once with its
+congestion allowed (``flow/top/global_route.tcl``, ``make top-grt``), the
+detailed router takes the overflow, and the repairs come after the detailed
+route on extracted parasitics. A check after the global route puts the
 routing range back to M2 to M7 and fails on any guide above M7 (its failing
 run adds one). The final report keeps the notch's obstructions, which the
 database reserves for the L-shaped die.

@@ -22,6 +22,9 @@ ECO_TOP_RESULTS = $(abspath $(ECO_TOP_WORK))/results/asap7/irt_top/$(ECO_VARIANT
 ECO_SLEW_MARGIN ?= 2
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 15
+# An input port whose load reads over the slew target gets a buffer at its
+# pin, since the port's driver is the constraints' own
+ECO_INPUT_SLEW ?= 73.5
 
 # The stage reads the base's final database, constraints and parasitics, adds
 # the revision's constraints, and writes 6_1_fill of its own flow variant, so
@@ -30,7 +33,7 @@ ECO_HOLD_MARGIN ?= 15
 # its place.
 ECO_REPAIR_ARGS = REPAIR_ODB=$(1)/6_final.odb REPAIR_SDC=$(1)/6_final.sdc REPAIR_SPEF=$(1)/6_final.spef REPAIR_TCL=$(ECO_SDC) \
   REPAIR_CLOCK_SLEW= REPAIR_KEEP_PLACEMENT=1 REPAIR_SLEW_LIMIT=75 SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_INPUT_SLEW=$(ECO_INPUT_SLEW) \
   RUN_SCRIPT=$(ECO_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 
 ECO_BASE_FILES = 6_final.odb 6_final.sdc 6_final.spef

@@ -74,13 +74,15 @@ slice-signoff: slice-final
 top-final: slice-final
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
 	$(MAKE) --no-print-directory top-views
+	$(TOP_ORFS) cts
+	if [ ! $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ]; then $(MAKE) --no-print-directory top-grt; fi
 	$(TOP_ORFS) finish
 	$(MAKE) --no-print-directory top-repair
 
 top-signoff: top-final
 	signoff run signoff/irt_top.toml -j 8
 
-signoff: slice-signoff top-signoff flat-timing flat-timing-bad own-checks own-checks-bad
+signoff: slice-signoff top-signoff eco-signoff flat-timing flat-timing-bad own-checks own-checks-bad
 
 # Flat timing: the top's and every slice's final netlist and parasitics in one
 # session, for each corner and mode. The slice's configuration gives the

@@ -389,6 +389,42 @@ foreach port [all_outputs] {
 utl::info FLW 7173 "Repair: $upsized output port buffers upsized for slew."
 repair_report "after the port buffers"
 
+# Input ports with a slow load
+# An input's edge comes from the driver that the constraints give the port,
+# so a load some way from the pin sees a slow edge that no cell inside can
+# mend. In the ECO revision of R29's slice the input buffer of
+# cfg_wdata[94], 16.9 um from its pin, read 75.2 ps against 75 ps. With
+# REPAIR_INPUT_SLEW (ps) set, such a port gets a buffer beside its pin.
+if { [env_var_exists_and_non_empty REPAIR_INPUT_SLEW] } {
+  set input_buffered 0
+  foreach port [all_inputs] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set worst [expr { max($worst, [repair_pin_slew $iterm]) }]
+      }
+    }
+    if { $worst <= $::env(REPAIR_INPUT_SLEW) } {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set master [[ord::get_db] findMaster $port_buffer_master]
+    set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    insert_buffer -buffer_cell $port_buffer_master -net [sta::find_net [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_buffer -net_name port_net
+    incr input_buffered
+  }
+  utl::info FLW 7180 "Repair: $input_buffered input ports with a load over $::env(REPAIR_INPUT_SLEW) ps buffered at their pins."
+  repair_report "with the input ports buffered"
+}
+
 # Resized cells that no longer fit in place
 # With REPAIR_KEEP_PLACEMENT set, as in the ECO revision, whose placement is
 # frozen, no cell of the start may move. A resized cell that now overlaps

@@ -309,3 +309,23 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS, LVS PASS
      - SIGNOFF PASS; 36 output ports buffered at their pins, slowest port 71.9 ps; hold buffers 8.0%
      - `R29 <r29_slice_port_buffers.rst>`_
+   * - R30
+     - top
+     - placement trials, tree and global route on R29's slice; detailed route
+     - -260 placed, +0.9 after the tree (estimate), -197 at global route
+     - not read
+     - +15.1 after the tree (estimate)
+     - 270 (FastRoute, allowed)
+     - see record
+     - second placement pass stopped at 60% (3,864 resize buffers against 16,035)
+     - `R30 <r30_top_final_slice.rst>`_
+   * - R31
+     - slice
+     - ECO revision of R29 (10 ps hold uncertainty, 75 ps transition)
+     - +8.0 (sign-off)
+     - 0
+     - +15.2 (FF)
+     - 0
+     - 0 router, drc PASS, LVS PASS
+     - SIGNOFF PASS irt_slice_eco; 132 instances changed (0.63%, ceiling 623)
+     - `R31 <r31_slice_eco.rst>`_

@@ -53,7 +53,7 @@ top-cts: top-views
 	$(MAKE) -f $(TOP_DIR)/top.mk top-report TOP_STAGE=4_cts
 
 top-grt: top-views
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	$(MAKE) -f $(TOP_DIR)/top.mk top-report TOP_STAGE=5_1_grt
 
 # The check that puts the routing layers back after the FastRoute ceiling, on
