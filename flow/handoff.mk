@@ -29,8 +29,8 @@ top-early-synth: slice-abstract
 	signoff run signoff/irt_top.toml -j 4 --early build/top/results/asap7/irt_top/base/1_2_yosys.v --out build/top/early_synth \
 	  -D slice_views=build/slice_views/$(SLICE_ABSTRACT_SOURCE)/results/asap7/irt_slice/base
 
-# Routed levels, sign-off and hand-off views
-.PHONY: slice-final slice-signoff top-final top-signoff signoff views
+# Routed levels and sign-off
+.PHONY: slice-final slice-signoff top-final top-signoff signoff
 slice-final: slice-place
 	$(SLICE_ORFS) cts
 	$(SLICE_ORFS_ROUTED) finish
@@ -127,16 +127,6 @@ slice-eco-count:
 	    RUN_LOG_NAME_STEM=eco_$$corner run > /dev/null 2>&1 || exit 1; \
 	  grep -h "^ECO " $(ECO_DIR)/slice/logs/asap7/irt_slice/base/eco_$$corner.log || exit 1; \
 	done
-
-# Views for the station owner: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
-VIEWS = build/views
-FINAL_VIEWS = build/slice_views/6_final/results/asap7/irt_slice/base
-views: slice-final
-	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
-	mkdir -p $(VIEWS)
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc \
-	  $(FINAL_VIEWS)/irt_slice.lef $(FINAL_VIEWS)/irt_slice_slow.lib $(FINAL_VIEWS)/irt_slice_typical.lib \
-	  $(FINAL_VIEWS)/irt_slice_fast.lib $(VIEWS)/
 
 # The same count on the routed top, with the final slice views
 .PHONY: top-eco-count
