@@ -23,7 +23,7 @@ whole L.
 The database marks the notch as obstructed on every layer, because OpenROAD
 reserves the area outside an L-shaped die that way. The LEF that the station
 places from must give the L itself, so that the replay buffer can sit in the
-notch. That view is not written yet (see Open items).
+notch. The delivered LEF draws the L with its obstructions (see Hand-off views).
 
 Pins
 ----
@@ -353,6 +353,102 @@ been started. The last counts were 0.27% of the slice's instances (R08) and
 6.7% of the top's at SS (R17), from before the top had any repair after its
 tree.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels in both revisions from the
+routed databases that ``make signoff`` leaves behind, and then checks them.
+``make views-base`` and ``make views-eco`` write one revision each. The
+target starts no flow of its own and stops, naming the file, when a routed
+database is missing. Each level and revision gets its own folder,
+``build/handoff_views/<revision>/<level>/`` (``VIEWS_HOME`` moves the root),
+and none of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``<level>.odb``
+     - Routed database of the final stage
+     - Copied from the flow
+   * - ``<level>.gds``
+     - Layout. The top's contains the slice's.
+     - Copied from the flow
+   * - ``<level>.v``
+     - Netlist, without fill, tap and other physical cells
+     - Copied from the flow
+   * - ``<level>.lef``
+     - Abstract with pins as placed
+     - ``write_abstract_lef``, obstructions redrawn (below)
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
+     - ``write_timing_model``, one corner per session
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics of the routed layout
+     - ``extract_parasitics`` with the kit's RCX rules
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - Constraints by mode. The slice's files source
+       ``irt_slice_ports.sdc``, which is delivered beside them.
+     - Copied from the project
+   * - ``irt_eco.sdc``, ECO revision only
+     - The revision's hold uncertainty and transition limit, read after a
+       mode's file
+     - Copied from the project
+
+Each Liberty view is written in an OpenROAD session that loads only its own
+corner's libraries, with clocks propagated and the parasitics of that
+corner. With several corners loaded, the fast view took the slow
+clock-to-output, which hides hold at the level above. The constraints are
+read without ``set_driving_cell``, because ``write_timing_model`` counts the
+clock port's driving cell into every arc (25 ps on ASAP7). The slice's views
+come from the slice's own abstract script on its final stage. That script
+also writes the views that the top is built on, so the two sets are equal.
+The top's views are written from the functional mode with the slice's
+Liberty of the same corner loaded for its eight instances. The base uses the
+slice views in ``build/slice_views/6_final``, and the ECO revision uses the
+revised slice's views written by ``make slice-eco-views``. The revision's
+views are written from the same mode files as the base's, and
+``irt_eco.sdc`` is delivered for the station's own timing. Note that the
+timing models list ``VDD`` and ``VSS`` as plain input pins with no arcs.
+
+ASAP7's extraction rules hold a single model, so the slow, typical and fast
+SPEF files carry the same RC, and the corners differ only in their cell
+libraries. Sign-off extracts in the same way.
+
+The top's LEF keeps the notch free. OpenROAD stores the notch in the database
+as reserved obstructions on every layer, so ``write_abstract_lef`` on its own
+obstructs the whole 439.776 by 400.14 um box from the implant layers up to
+Pad. LEF gives a macro a single rectangle as its size, and the kit's
+technology LEF has no overlap layer, so the L can only be drawn by the
+obstructions. We rewrite them as two rectangles on the implant layers and on
+M1 to M7, from (0, 0) to (439.776, 200.07) and from (0, 200.07) to
+(219.888, 400.14). The notch and every layer above M7 stay free, and
+``SIZE`` remains the bounding box. A placer that reserves a block's whole
+bounding box must be told separately that the notch is free.
+
+``make views-check`` runs one session per folder. It checks that:
+
+- every file is present and not empty
+- each Liberty file parses, holds the level's cell with the database's signal
+  pins and their directions, and carries its corner's nominal voltage
+- the LEF's ``SIZE`` equals the die and its signal pins are the database's
+- no LEF shape lies outside the die's outline, and the obstructions cover
+  the outline on every routing layer from M1 to the level's highest (M6 for
+  the slice, M7 for the top)
+- each SPEF names the level and is complete to its last net
+- the netlist defines the level's module, and the GDS runs from its header
+  to its end record
+- the SDC files equal the project's
+
+A folder passes only when its session prints its closing line.
+``make views-check-bad`` damages copies of the base folders in four ways: the
+fast SPEF is removed, ``res_credit`` is dropped from the typical Liberty, the
+slice's LEF is made 1 nm too tall, and the top's notch is obstructed on M4.
+It passes only when the check fails on all four.
+
 Open items
 ----------
 
@@ -406,10 +502,6 @@ above that come from R17, R25 and R28 will change with the next routed top.
    * - Top on the final slice
      - Global route ended at 245 overflow at ``u_slice7``'s west edge
      - R28
-   * - Views of ``irt_top``
-     - ``make views`` writes the slice's views only, and the top's LEF,
-       Liberty, netlist, SPEF and SDC are still to be written
-     -
    * - Pin table on a routed top
      - The signal pins match R25's route, but its supply straps predate the
        column pairs (65 of 2,200 shapes differ), and the final top is not
