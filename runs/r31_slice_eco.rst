@@ -79,11 +79,15 @@ R29's database), and the goals. The figures are recorded in
    * - Utilization
      - 52.6%
      - 52.7%
+   * - Scan flush
+     - 4 of 4 chains
+     - 4 of 4 chains
 
 The change ceiling of the sign-off configuration is 3% of R27's 20,776
 instances; R29 added its 36 port buffers, so its own ceiling would be 624.
-Hold-buffer, SLVT and utilization figures are from the project checks
-(``scripts/own``) run on the revision's database.
+Hold-buffer, SLVT, utilization and scan-flush figures are from the project
+checks (``scripts/own``, ``make own-scan-flush-slice OWN_SLICE_BASE=...``) run
+on the revision's database and netlist.
 
 .. image:: images/r31_slice_eco.png
    :width: 900
