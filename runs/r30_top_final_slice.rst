@@ -86,3 +86,48 @@ The flow's repair after the global route stopped on the congested routes
 (GRT-0232, after 45 minutes), so R30 routes without it
 (``SKIP_INCREMENTAL_REPAIR``), with the congestion allowed, and leaves the
 repairs to the post-route repair on extracted parasitics.
+
+.. image:: images/r30_top_cts.png
+   :width: 500
+
+Detailed route
+--------------
+
+The detailed route (ten threads) falls quickly and then stalls:
+
+::
+
+  violations after each pass: 9,871  2,565  1,983  427  324  288  283  281  273  266
+                              253  231  211  191  191  184  170  189  186  166  139  137
+
+After 20 passes 124 of the 139 lie between x 200 and 230 um and y 100 and
+135 um, the central channel where it passes ``u_slice1``'s result pins on the
+west and ``u_slice7``'s header pins on the east, and 127 are shorts against
+the slices' obstructions (``inst:u_slice7 net:cfg_wdata[230]`` and the
+like): the router has no room left in the 9.7 um channel and pushes wires
+into the slice edges, where the global route had already put its overflow.
+The route had not ended when the session's work was landed, so R30 has no
+final report, post-route repair or sign-off.
+
+A try to free the channel
+-------------------------
+
+A hard placement blockage over the central channel beside rows r0 and r1
+(x 210.144 to 219.888 um, y 9.408 to 142.8 um), so that the channel carries
+only wires, failed at detailed placement (DPL-0036): the resize step added
+6,453 buffers against 3,864, placed many of them on their nets inside the
+blocked channel, and the legalizer could not move them out. The blockage is
+not kept.
+
+What comes next
+---------------
+
+The channel's demand has to fall rather than its cells move: the headers of
+link 7 enter at the r1/r2 channel and run down the central channel to
+``u_slice7``'s west edge, beside the configuration bus to rows r0 and r1 and
+the results of ``u_slice0`` and ``u_slice1`` on their way east. Candidates
+for the next run are the southeast copy of the configuration bus crossing
+``u_slice7`` on M7 instead of the central channel, repeaters of the resize
+step kept out of the channel by a partial blockage before the resize step
+rather than a hard one, and the order of ``u_slice7``'s header pins against
+the channel.
