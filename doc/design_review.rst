@@ -69,7 +69,8 @@ Bench runs are named as ``+test=NAME`` of the top-level testbench. A status of
        with the changes counted against 3%. Slice R08: 54 nets over 75 ps
        and 29 hold endpoints, 0.27% of instances at most (pass); top R17:
        1,847 nets over 75 ps at SS, 6.7% of instances, because the top had
-       no repair after its tree (open)
+       no repair after its tree (open). Slice R31, the ECO revision itself:
+       132 instances changed, 0.63%, and sign-off passes (pass)
    * - R6
      - Turned to face the logic, the five macros lay 180.4 um end to end,
        more than the slice's width.

@@ -316,7 +316,7 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - not read
      - +15.1 after the tree (estimate)
      - 270 (FastRoute, allowed)
-     - see record
+     - 137 router violations after 21 passes, not converged
      - second placement pass stopped at 60% (3,864 resize buffers against 16,035)
      - `R30 <r30_top_final_slice.rst>`_
    * - R31
