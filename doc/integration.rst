@@ -136,7 +136,7 @@ draws 5 mW for each 64x256 SRAM and 2 mW for every other SRAM.
    * - Slice
      - 2%
      - 1.15%
-     - R27
+     - R29
    * - Top, routed
      - 1%
      - 1.78% on VDD, 2.26% on VSS
@@ -288,7 +288,7 @@ odd length inverts from end to end. No chain crosses between the clocks.
    * - 0 to 31
      - ``clk``
      - Chain ``c = 4i + j`` is chain ``j`` of ``u_slice``\ *i*
-     - 735 each (R27's slice)
+     - 735 each (R29's slice)
    * - 32, 33, 34
      - ``clk``
      - The top's ``clk`` flops, west to east
@@ -299,7 +299,8 @@ odd length inverts from end to end. No chain crosses between the clocks.
      - 87
 
 Loading every chain therefore takes at least 743 shift cycles. The scan flush
-passed all 36 chains on R17's top and all four chains on R27's slice.
+passed all 36 chains on R17's top and all four chains on R29's slice and
+its revision R31.
 
 Ordering and link start
 -----------------------
@@ -348,10 +349,10 @@ straps and budgets above serve both. The same pin check runs on either.
      - Tree frozen, figures from the ECO's own sign-off
 
 The base flow already repairs signal nets toward 75 ps and hold with a
-margin, so that the ECO fits within its 3%. The ECO revision has not
-been started. The last counts were 0.27% of the slice's instances (R08) and
-6.7% of the top's at SS (R17), from before the top had any repair after its
-tree.
+margin, so that the ECO fits within its 3%. The slice's revision (R31) signs
+off with 132 instances changed (0.63%), setup +8.0 ps at SS and hold
++15.2 ps at FF with the 10 ps uncertainty. The top's revision is built on the
+slice's revision once a routed top base signs off.
 
 Hand-off views
 --------------
@@ -452,9 +453,10 @@ It passes only when the check fails on all four.
 Open items
 ----------
 
-The block is not signed off. The first eleven items below are the rows of the
-sign-off pending list, and the last three lie outside sign-off. The figures
-above that come from R17, R25 and R28 will change with the next routed top.
+The block is not signed off; the slice is (R29, and its revision R31). The
+items below are the rows of the sign-off pending list and two that lie
+outside sign-off. The figures above that come from R17, R25 and R28 will
+change with the next routed top.
 
 .. list-table::
    :header-rows: 1
@@ -462,9 +464,6 @@ above that come from R17, R25 and R28 will change with the next routed top.
    * - Item
      - Figure
      - Run
-   * - Slice slew
-     - One pin over 100 ps at SS (``res_valid``, 103.8 ps)
-     - R27
    * - Top setup and hold
      - Setup -194 ps on 21 endpoints, ``hdr_ready[7]`` -92 ps. Hold -78 ps
        at FF on the scan inputs into ``u_slice7``
@@ -486,22 +485,23 @@ above that come from R17, R25 and R28 will change with the next routed top.
      - 1.78% and 2.26% against 1%, 0.31% and 0.50% on the rebuilt grid
      - R25
    * - Both levels
-     - The slice's run is not a pass, and the routed top stands on R24's
-       slice
-     - R25, R27
+     - The slice signs off, but the routed top stands on R24's slice
+     - R25, R29
    * - Recorded figures
      - Still R17's for the top
      - R17
-   * - ECO revision
-     - Not started
-     -
+   * - ECO revision of the top
+     - Waits for a routed top base; the slice's revision signs off
+     - R31
    * - Project checks
      - The top's were last run on R25, and flat timing on R17, where it
        failed with the top's own misses
      - R17, R25
    * - Top on the final slice
-     - Global route ended at 245 overflow at ``u_slice7``'s west edge
-     - R28
+     - Global route ends at 270 overflow, and the detailed route stalls near
+       140 violations in the central channel beside ``u_slice1`` and
+       ``u_slice7``
+     - R30
    * - Pin table on a routed top
      - The signal pins match R25's route, but its supply straps predate the
        column pairs (65 of 2,200 shapes differ), and the final top is not
