@@ -846,17 +846,17 @@ H = 6P and the notch starts at 3P.
      - Value for the current slice (um)
    * - Slice, w by h
      - From the slice's LEF
-     - 165.996 by 57.24
+     - 204.768 by 57.24
    * - West strip, m
      - 5.4, at least 5
      - 5.376
    * - Central channel, c
      - W/2 - m - w, with W/2 rounded up to the 0.054 um site grid from
        m + w + 9.72
-     - 9.732
+     - 9.744
    * - East strip
      - m + c
-     - 15.132
+     - 15.12
    * - Row pitch, P
      - h + 9.45, rounded up to whole rows of 0.27 um
      - 66.69
@@ -865,10 +865,10 @@ H = 6P and the notch starts at 3P.
      - 9.408 to 9.48
    * - Die, W by H
      - 2 (m + w + c) by 6P
-     - 362.232 by 400.14
+     - 439.776 by 400.14
    * - Core
      - The die's outline, 0.54 um inside each edge
-     - 108,100 um2, slices included
+     - about 131,000 um2, slices included
 
 The row channel starts from 9.45 um rather than 10, because rounding the pitch
 to whole rows can add up to 0.27 um. Each slice then moves down and to the
@@ -878,11 +878,11 @@ measured after that move. The slices in r5 reach the die's north edge, outside
 the core, so the script sets their places directly rather than through
 ``place_macro``. Rows under the slices are cut with a 1.08 um margin.
 
-The L covers 108,700 um2, of which the slices take 76,000. The remaining
-32,700 um2 hold the top's 19,900 cells after placement (2,580 um2,
-repeaters included) and 8,100 taps and end caps, so the top's cells fill
-about 8% of their area and the channels are sized by routing, not by area. The hub
-slot alone is 9,500 um2.
+The L covers 131,979 um2, of which the slices take 93,767. The rows outside
+the slices cover 32,666 um2 and hold the top's 24,482 cells after placement
+(3,234 um2, repeaters included) and 8,521 taps and end caps (R30), so the
+top's cells fill about 10% of their area and the channels are sized by
+routing, not by area. The hub slot alone is 11,721 um2.
 
 Pins
 ~~~~
