@@ -564,31 +564,33 @@ are all reported as FAIL.
 
 On the routed top of R17 and the slice of R14 that it is built on, every check
 passes but utilization: the slice's 60.2% is over the bar of 54%. The slice
-of R18 measures 52.1% and passes. On the slice after its post-route repair
-(R27) every slice check passes. The figures are:
+of R18 measures 52.1% and passes. On the signed-off slice (R29) and its
+ECO revision (R31) every slice check passes. The figures are:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - Scan flush, slice (R14; R24; R27)
-     - 4 of 4 chains, 2,930 scan flops, 732 to 733 flops a chain; R24 and
-       R27: 4 of 4 chains, 2,940 scan flops, 735 a chain, 1,738 shift cycles
+   * - Scan flush, slice (R14; R24 to R31)
+     - 4 of 4 chains, 2,930 scan flops, 732 to 733 flops a chain; R24, R27,
+       R29 and R31: 4 of 4 chains, 2,940 scan flops, 735 a chain, 1,738
+       shift cycles
    * - Scan flush, top (R17)
      - 36 of 36 chains, 2,315 of the top's own scan flops, 87 to 743 a chain
    * - Four-state reset simulation
      - 1,480 samples, no unknown output bit
    * - Utilization
-     - 60.2% (R14, fail), 52.1% (R18), 53.0% (R24), 52.6% (R27)
+     - 60.2% (R14, fail), 52.1% (R18), 53.0% (R24), 52.6% (R27, R29), 52.7% (R31)
    * - Channels (R17, R25)
      - widest 9.74 um of 8
    * - SLVT share
-     - slice 0.1% (R14), 0.4% (R24), 1.4% (R27, SLVT open after the tree),
+     - slice 0.1% (R14), 0.4% (R24), 1.4% (R27 to R31, SLVT open after the tree),
        top 0.0% (R17, R25)
    * - Hold-buffer share
      - slice 8.4% (R14), 9.4% (R24, 3,156 buffers), 1.8% (R26 before its
-       repair), 8.0% (R27, 3,097 buffers), top 5.3% (R17, 1,926
+       repair), 8.0% (R27 and R29, 3,097 buffers), 8.2% (R31, 3,168
+       buffers), top 5.3% (R17, 1,926
        buffers), 3.5% (R25, 1,324 buffers)
 
 .. list-table::
