@@ -122,12 +122,16 @@ not kept.
 What comes next
 ---------------
 
-The channel's demand has to fall rather than its cells move: the headers of
-link 7 enter at the r1/r2 channel and run down the central channel to
-``u_slice7``'s west edge, beside the configuration bus to rows r0 and r1 and
-the results of ``u_slice0`` and ``u_slice1`` on their way east. Candidates
-for the next run are the southeast copy of the configuration bus crossing
-``u_slice7`` on M7 instead of the central channel, repeaters of the resize
-step kept out of the channel by a partial blockage before the resize step
-rather than a hard one, and the order of ``u_slice7``'s header pins against
-the channel.
+The channel's demand has to fall rather than its cells move. Beside
+``u_slice1`` and ``u_slice7`` the 9.7 um channel offers about 620 vertical
+tracks (M3, M5 and M7), and it carries the headers of link 7 (154 wires, from
+the r1/r2 channel down to ``u_slice7``'s west edge), the results of
+``u_slice1`` (about 90, down to the r0/r1 channel and east) and the
+configuration bus to rows r0 and r1, west and east. ``cfg_wdata`` is one
+256-bit bus from one staging register a bit to all eight slices, so each
+bit's tree splits wherever the resize step puts its Steiner points, and the
+southeast copy comes down the channel with the west one instead of crossing
+``u_slice7`` on M7 from the hub above it. Candidates for the next run are a
+first buffer a bit for each pair channel, placed at the hub's edge above its
+slices' pins, so that the southeast copy takes M7 over ``u_slice7``, and a
+partial blockage that keeps the resize step's repeaters out of the channel.
