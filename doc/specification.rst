@@ -993,6 +993,16 @@ added 16,035 buffers, and the global route overflowed in the central channel
 (R28, R30's first tries). Stopped at 60% the resize step adds 3,864 buffers
 for 2,245 nets, and the tree's repair ends with setup met (R30).
 
+The configuration bus is one net a bit from its staging register to all
+eight slices. Before global placement every such net that reaches both
+southeast slices gets a BUFx4 for them in the two rows at the hub slot's
+south edge, just above their pins, so that their copy crosses ``u_slice7``
+on M7 to the r0/r1 channel. Left to the resize step, the copy came down the
+central channel with the west column's, and the channel beside ``u_slice1``
+and ``u_slice7`` then carried about as many wires as it has tracks: global
+route ended at 270 overflow and the detailed route at 29 violations there
+(R30). With the 271 buffers the global route has no overflow (R32).
+
 Power grid
 ~~~~~~~~~~
 

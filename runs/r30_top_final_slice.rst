@@ -106,8 +106,10 @@ west and ``u_slice7``'s header pins on the east, and 127 are shorts against
 the slices' obstructions (``inst:u_slice7 net:cfg_wdata[230]`` and the
 like): the router has no room left in the 9.7 um channel and pushes wires
 into the slice edges, where the global route had already put its overflow.
-The route had not ended when the session's work was landed, so R30 has no
-final report, post-route repair or sign-off.
+The route ended after its 64 passes with 29 violations (two hours and
+25 minutes). The final report of that route reads setup -164 ps and 566 pins
+over the slew limit at SS before any repair; the post-route repair was
+stopped once R32's trial had shown the cause, so R30 has no sign-off.
 
 A try to free the channel
 -------------------------
@@ -131,7 +133,5 @@ configuration bus to rows r0 and r1, west and east. ``cfg_wdata`` is one
 256-bit bus from one staging register a bit to all eight slices, so each
 bit's tree splits wherever the resize step puts its Steiner points, and the
 southeast copy comes down the channel with the west one instead of crossing
-``u_slice7`` on M7 from the hub above it. Candidates for the next run are a
-first buffer a bit for each pair channel, placed at the hub's edge above its
-slices' pins, so that the southeast copy takes M7 over ``u_slice7``, and a
-partial blockage that keeps the resize step's repeaters out of the channel.
+``u_slice7`` on M7 from the hub above it. R32 gives that copy its own buffer
+at the hub's edge, and the global route then ends with no overflow.

@@ -316,7 +316,7 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - not read
      - +15.1 after the tree (estimate)
      - 270 (FastRoute, allowed)
-     - 137 router violations after 21 passes, not converged
+     - 29 router violations after 64 passes
      - second placement pass stopped at 60% (3,864 resize buffers against 16,035)
      - `R30 <r30_top_final_slice.rst>`_
    * - R31
@@ -329,3 +329,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router, drc PASS, LVS PASS
      - SIGNOFF PASS irt_slice_eco; 132 instances changed (0.63%, ceiling 623)
      - `R31 <r31_slice_eco.rst>`_
+   * - R32
+     - top
+     - southeast configuration buffers: trial to the tree and global route; full run started
+     - +0.1 placed, +0.8 after the tree (estimate)
+     - not read
+     - +15.0 after the tree (estimate)
+     - 0 (FastRoute)
+     - not run
+     - 271 southeast buffers at the hub slot; central channel 403 cells against 855
+     - `R32 <r32_top_southeast_bus.rst>`_

@@ -84,12 +84,11 @@ export HOLD_SLACK_MARGIN = 15
 # the layer below it, so with M7 on top it saw no track over the slices and
 # put their crossings on M3 (R12, R15). grt_pre.tcl gives it an empty layer
 # above M7, and route_grt_post.tcl puts the range back.
-# About 270 gcell edges stay over capacity at the mouth of the r0/r1 channel
-# and at the slice edges beside the central channel, where no congestion
-# iteration clears them (R30). The detailed router takes them. The flow's
-# own step reroutes incrementally after its repairs and stops on them
-# (GRT-0232), so global_route.tcl routes once (make top-grt), and the
-# post-route repair works on extracted parasitics instead.
+# R30 ended at about 270 overflow beside the central channel, and the flow's
+# own step, which reroutes incrementally after each repair, stopped on it
+# (GRT-0232). The southeast buffers clear it (R32), but the top still routes
+# once (global_route.tcl, make top-grt) with any overflow left to the
+# detailed router, and the post-route repair works on extracted parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_grt_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose

@@ -28,7 +28,7 @@ log_cmd global_placement -skip_initial_place -density [place_density_with_lb_add
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   {*}[expr { $::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : "" }] \
   {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
-foreach inst [concat $::east_strip_registers $::hub_box_members] {
+foreach inst [concat $::east_strip_registers $::hub_box_members $::southeast_buffers] {
   $inst setPlacementStatus PLACED
 }
 source $top_flow/scan_stitch.tcl
