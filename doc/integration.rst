@@ -498,10 +498,11 @@ change with the next routed top.
        failed with the top's own misses
      - R17, R25
    * - Top on the final slice
-     - Global route ends at 270 overflow, and the detailed route stalls near
-       140 violations in the central channel beside ``u_slice1`` and
-       ``u_slice7``
-     - R30
+     - R30's route ended at 29 violations in the central channel beside
+       ``u_slice1`` and ``u_slice7``. With the configuration bus's southeast
+       copy buffered at the hub, the global route has no overflow (R32's
+       trial); the routed top is still to come
+     - R30, R32
    * - Pin table on a routed top
      - The signal pins match R25's route, but its supply straps predate the
        column pairs (65 of 2,200 shapes differ), and the final top is not
