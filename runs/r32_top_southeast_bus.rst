@@ -53,6 +53,18 @@ probe with ten congestion iterations):
      - 0
 
 The flow now carries the buffers (``flow/top/global_place_pre.tcl``), and
-R32 is the top built with them from synthesis at eight threads. It was
-started on the committed flow as the session's work was landed, so its
-results are not in this record.
+R32 is the top built with them from synthesis on the committed flow at eight
+threads. It reproduces the trial exactly through the tree (placement repair
++0.128 ps, tree +0.846 ps and 1,402 hold buffers at four and at eight
+threads), and its global route, with the flow's own settings, ends with no
+overflow:
+
+::
+
+  Total          7150881       1263651           17.67%             0 /  0 /  0
+
+On the global routes, before any repair, the project's report reads setup
+-84 ps (R30: -197 ps) and hold -4 ps at SS; the top's own worst path is in
+the violation log (``u_violation_log.tag[96]``, -47 ps). The detailed route
+had just started when the session's work was landed, so R32's route,
+post-route repair and sign-off are still to come.

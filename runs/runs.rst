@@ -331,8 +331,8 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - `R31 <r31_slice_eco.rst>`_
    * - R32
      - top
-     - southeast configuration buffers: trial to the tree and global route; full run started
-     - +0.1 placed, +0.8 after the tree (estimate)
+     - southeast configuration buffers: from synthesis to global route
+     - +0.1 placed, +0.8 after the tree, -84 at global route (estimate)
      - not read
      - +15.0 after the tree (estimate)
      - 0 (FastRoute)
