@@ -3,7 +3,9 @@
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_REPO := $(abspath $(TOP_DIR)/../..)
 TOP_WORK ?= $(TOP_REPO)/build/top
-TOP_THREADS ?= 4
+# The router's result depends on its thread count, so the top is built at a
+# fixed one: R32 was built at 8
+TOP_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # Slice abstract
