@@ -41,6 +41,10 @@ if { [env_var_exists_and_non_empty REPAIR_ROUTE_ODB] } {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(REPAIR_ODB)
+# The final report renamed the nets that shared their name with an instance
+# before it wrote the parasitics; the routed copy is renamed the same way
+source [file join [file dirname [info script]] unique_names.tcl]
+unique_net_names [ord::get_db_block]
 log_cmd read_sdc $::env(REPAIR_SDC)
 if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
   source $::env(LAYER_PARASITICS_FILE)
@@ -153,6 +157,36 @@ proc repair_pin_slew { iterm } {
   return [get_property $pin slew_max]
 }
 
+# A split driver's twin joins the driver's input net, whose extracted
+# parasitics have no node for the twin's pin, so OpenSTA gives it no wire: on
+# R32's top the register tree's twin stood beside its loads, 180 um from the
+# trunk, and the register clocks came 118 ps early, for 97 ps of hold misses
+# that were not there. With REPAIR_CLOCK_FEED set, each such input net goes
+# onto a new net too, so that it is estimated from placement like the halves.
+# The slice's clock nets are a few tens of microns long and its repair
+# (R29) keeps the extracted input nets.
+set ::repair_fresh_nets {}
+proc repair_fresh_net { block net } {
+  if { [dict exists $::repair_fresh_nets [$net getName]] } {
+    return $net
+  }
+  set fresh [odb::dbNet_create $block "repair_clock_feed_[$net getName]"]
+  $fresh setSigType [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  dict set ::repair_fresh_nets [$fresh getName] 1
+  return $fresh
+}
+
 proc repair_split_clock_net { block net limit } {
   set driver {}
   set loads {}
@@ -201,6 +235,14 @@ proc repair_split_clock_net { block net limit } {
   set twin_net [odb::dbNet_create $block "${twin_name}_net"]
   foreach new_net [list $near_net $twin_net] {
     $new_net setSigType CLOCK
+    dict set ::repair_fresh_nets [$new_net getName] 1
+  }
+  if { [env_var_exists_and_non_empty REPAIR_CLOCK_FEED] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        repair_fresh_net $block [$iterm getNet]
+      }
+    }
   }
   foreach iterm [$inst getITerms] {
     set input_net [$iterm getNet]
@@ -261,9 +303,37 @@ if { [env_var_exists_and_non_empty REPAIR_CLOCK_SLEW] } {
       lappend upper $net
     }
   }
+  # By name, since a split may put a later net's wires on a new net. A net
+  # put on a new net has no parasitics until the estimate below, so with
+  # REPAIR_CLOCK_FEED every net is judged before the first split (R32's
+  # register tree feed of 180 um, 149.5 ps, was passed over otherwise).
+  set names [lmap net [concat $upper $leaves] { $net getName }]
+  set limit $::env(REPAIR_CLOCK_SLEW)
+  if { [env_var_exists_and_non_empty REPAIR_CLOCK_FEED] } {
+    set slow {}
+    foreach net [concat $upper $leaves] {
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set worst [expr { max($worst, [repair_pin_slew $iterm]) }]
+        }
+      }
+      if { $worst > $limit } {
+        lappend slow [$net getName]
+      }
+    }
+    set names $slow
+    set limit 0
+  }
   set split 0
-  foreach net [concat $upper $leaves] {
-    incr split [repair_split_clock_net $block $net $::env(REPAIR_CLOCK_SLEW)]
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet "repair_clock_feed_$name"]
+    }
+    if { $net ne "NULL" } {
+      incr split [repair_split_clock_net $block $net $limit]
+    }
   }
   utl::info FLW 7172 "Repair: $split clock nets split at $::env(REPAIR_CLOCK_SLEW) ps."
 }

@@ -8,3 +8,8 @@ proc odb::dbObstruction_destroy { obstruction } {
     odb::dbObstruction_destroy_any $obstruction
   }
 }
+
+# Nets are named apart from instances before the database and its parasitics
+# are written
+source [file join [file dirname [info script]] .. unique_names.tcl]
+unique_net_names [ord::get_db_block]

@@ -32,7 +32,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/irt_top/base
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-report top-image top-early \
-  check-top-floorplan check-top-floorplan-wrong top-clock-report top-clock-report-wrong
+  check-top-floorplan check-top-floorplan-wrong top-clock-report top-clock-report-wrong \
+  check-net-names check-net-names-bad
 
 top-views:
 	@test -f "$(SLICE_LEF)" || { echo "irt_top: no slice LEF ($(SLICE_READY))"; exit 1; }
@@ -126,3 +127,13 @@ top-clock-report-wrong: top-views
 	fi
 	@grep "FLW-7152" $(TOP_WRONG)/clock.log
 	@echo "clock_report failed on a slice without its tree, as it must"
+
+# Net names against instance names, on the final database, and on the routed
+# copy from before the final report's renaming, where it must fail
+check-net-names:
+	NAMES_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_init -no_splash -exit $(TOP_REPO)/flow/check_net_names.tcl
+
+check-net-names-bad:
+	@if NAMES_ODB=$(TOP_RESULTS)/6_1_fill_routed.odb openroad -no_init -no_splash -exit $(TOP_REPO)/flow/check_net_names.tcl; then \
+	  echo "the net name check passed the routed copy"; exit 1; \
+	else echo "the net name check failed the routed copy, as it must"; fi
