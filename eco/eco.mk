@@ -3,6 +3,8 @@
 ECO_ROOT := $(CURDIR)
 ECO_VARIANT = eco
 ECO_THREADS ?= 4
+# The top's revision routes at the top's own thread count
+ECO_TOP_THREADS ?= 8
 ECO_SDC = $(ECO_ROOT)/eco/irt_eco.sdc
 ECO_REPAIR_SCRIPT ?= $(ECO_ROOT)/flow/post_route_repair.tcl
 
@@ -74,7 +76,7 @@ slice-eco-views: $(ECO_SLICE_RESULTS)/6_final.gds
 
 # Top, on the revised slice's views and GDS
 ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/top/config.mk \
-  WORK_HOME=$(abspath $(ECO_TOP_WORK)) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  WORK_HOME=$(abspath $(ECO_TOP_WORK)) NUM_CORES=$(ECO_TOP_THREADS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   SLICE_LEF=$(ECO_VIEWS_RESULTS)/irt_slice.lef SLICE_SLOW_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_slow.lib \
   SLICE_FAST_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_fast.lib SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds
 
@@ -88,7 +90,7 @@ top-eco: slice-eco-views
 
 # The top's levels check needs the revised slice's own sign-off first
 top-eco-signoff: top-eco slice-eco-signoff
-	signoff run signoff/irt_top_eco.toml -j $(ECO_THREADS) -D work=$(ECO_TOP_WORK) \
+	signoff run signoff/irt_top_eco.toml -j $(ECO_TOP_THREADS) -D work=$(ECO_TOP_WORK) \
 	  -D slice_work=$(ECO_SLICE_RESULTS) -D slice_views=$(ECO_VIEWS_RESULTS)
 
 eco-signoff: slice-eco-signoff top-eco-signoff
