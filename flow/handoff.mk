@@ -48,7 +48,9 @@ REPAIR_ARGS = REPAIR_ODB=$(1)/6_1_fill_routed.odb REPAIR_SDC=$(1)/6_1_fill_route
   RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_0_repair
 # Clock nets whose slowest load passes this edge (ps, slow corner) are split
 SLICE_REPAIR_CLOCK_SLEW ?= 55
-TOP_REPAIR_CLOCK_SLEW ?= 55
+# At the top only the nets over 80 ps are split: splitting the trunk's nets
+# at 55 ps put u_slice6's clock 156 ps later after the reroute (R32)
+TOP_REPAIR_CLOCK_SLEW ?= 80
 # Hold is repaired to 25 ps. The route after the repair took up to 18 ps from
 # it: at 15 ps an SRAM write-data input of R27 came back 2.8 ps short at FF.
 REPAIR_HOLD_MARGIN ?= 25

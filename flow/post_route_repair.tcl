@@ -187,6 +187,63 @@ proc repair_fresh_net { block net } {
   return $fresh
 }
 
+# A clock net with one load and a slow edge there is a long wire, which a
+# split cannot halve: with REPAIR_CLOCK_REPEAT (and REPAIR_CLOCK_FEED) it gets
+# a BUFx12f halfway between its driver and its load (R32's hub delay buffer, a
+# BUFx4f, drove 180 um to the hub at 149.8 ps). A trial on R32 moved the
+# register clocks so far that the repair's setup began at -239 ps (R32's
+# record); no run uses it.
+proc repair_repeat_clock_net { block net limit } {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]] } {
+    return 0
+  }
+  set load [lindex $loads 0]
+  set worst [repair_pin_slew $load]
+  if { $worst <= $limit } {
+    return 0
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set inst [$driver getInst]
+  set net_name [$net getName]
+  set name "repair_clock_repeater_[$inst getName]"
+  set repeater [odb::dbInst_create $block $master $name]
+  set near_net [odb::dbNet_create $block "repair_clock_near_[$inst getName]"]
+  set far_net [odb::dbNet_create $block "${name}_net"]
+  foreach new_net [list $near_net $far_net] {
+    $new_net setSigType CLOCK
+    dict set ::repair_fresh_nets [$new_net getName] 1
+  }
+  $driver disconnect
+  $driver connect $near_net
+  $load disconnect
+  $load connect $far_net
+  foreach iterm [$repeater getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $near_net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $far_net
+    }
+  }
+  odb::dbNet_destroy $net
+  set from [$inst getBBox]
+  set to [[$load getInst] getBBox]
+  set x [expr { ([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4 - [$master getWidth] / 2 }]
+  set y [expr { ([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4 - [$master getHeight] / 2 }]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  utl::info FLW 7194 "Repair: clock net $net_name, one load at [format %.1f $worst] ps, repeated by $name."
+  return 1
+}
+
 proc repair_split_clock_net { block net limit } {
   set driver {}
   set loads {}
@@ -332,7 +389,11 @@ if { [env_var_exists_and_non_empty REPAIR_CLOCK_SLEW] } {
       set net [$block findNet "repair_clock_feed_$name"]
     }
     if { $net ne "NULL" } {
-      incr split [repair_split_clock_net $block $net $limit]
+      set done [repair_split_clock_net $block $net $limit]
+      if { !$done && [env_var_exists_and_non_empty REPAIR_CLOCK_REPEAT] } {
+        set done [repair_repeat_clock_net $block $net $limit]
+      }
+      incr split $done
     }
   }
   utl::info FLW 7172 "Repair: $split clock nets split at $::env(REPAIR_CLOCK_SLEW) ps."
