@@ -137,17 +137,18 @@ draws 5 mW for each 64x256 SRAM and 2 mW for every other SRAM.
      - 2%
      - 1.15%
      - R29
-   * - Top, routed
+   * - Top, routed on the present grid
+     - 1%
+     - 0.46% on VDD, 0.46% on VSS
+     - R32
+   * - Top, R25's route on the old grid
      - 1%
      - 1.78% on VDD, 2.26% on VSS
      - R25
-   * - Top, R25's route on the present grid
-     - 1%
-     - 0.31% on VDD, 0.50% on VSS
-     - R25, grid rebuilt
 
-R25 was routed before the pair over each slice column was added, so its
-figures stand until the next routed top. The recorded power is 280 mW on the
+R32 is the first top routed on the grid with an M7 pair over each slice
+column; the top does not sign off yet on other items, so its figure may
+still move a little with the next routed top. The recorded power is 280 mW on the
 sustained workload at the typical corner (R17).
 
 Clocks
@@ -455,8 +456,8 @@ Open items
 
 The block is not signed off; the slice is (R29, and its revision R31). The
 items below are the rows of the sign-off pending list and two that lie
-outside sign-off. The figures above that come from R17, R25 and R28 will
-change with the next routed top.
+outside sign-off. The figures above that come from R17, R25, R28 and R32
+will change with the next routed top.
 
 .. list-table::
    :header-rows: 1
@@ -465,44 +466,33 @@ change with the next routed top.
      - Figure
      - Run
    * - Top setup and hold
-     - Setup -194 ps on 21 endpoints, ``hdr_ready[7]`` -92 ps. Hold -78 ps
-       at FF on the scan inputs into ``u_slice7``
-     - R25
+     - Setup -86.5 ps on 39 endpoints (configuration data into
+       ``u_slice5``, ``hdr_ready[6]`` -26 ps); hold -19.9 ps at FF on one
+       scan input of ``u_slice6``, after the post-route repair
+     - R32
    * - Top slew
-     - 1,256 pins over 100 ps at SS, worst 1,054 ps
-     - R25
-   * - Port register skew
-     - 50.5 ps at FF on 21 of 726 registers, against 50 ps
-     - R25
-   * - Slice abstract
-     - The top was built on an abstract that differs from the merged
-       slice in 12 places
-     - R25
-   * - Top routing
-     - 11 router violations at ``u_slice5``'s west edge
-     - R25
-   * - Top IR drop
-     - 1.78% and 2.26% against 1%, 0.31% and 0.50% on the rebuilt grid
-     - R25
-   * - Both levels
-     - The slice signs off, but the routed top stands on R24's slice
-     - R25, R29
+     - 322 pins over 100 ps at SS, worst 290 ps at the pclk root's input
+     - R32
+   * - Port register skew and clock-pin slew
+     - 56.3 ps at SS on 1 of 726 registers, against 50 ps; that register's
+       clock pin at 66.2 ps at typical, against 60 ps. The top's routed clock
+       nets are slower than its tree's estimate
+     - R32
+   * - Top routing and DRC
+     - The routed base has no router violation; the post-route repair's
+       reroute lays 54 nets on M8 above the M7 ceiling, with one M8
+       spacing violation
+     - R32
    * - Recorded figures
      - Still R17's for the top
      - R17
    * - ECO revision of the top
-     - Waits for a routed top base; the slice's revision signs off
-     - R31
+     - Waits for a top base that signs off; the slice's revision signs off
+     - R31, R32
    * - Project checks
      - The top's were last run on R25, and flat timing on R17, where it
-       failed with the top's own misses
+       failed with the top's own misses; neither on R32
      - R17, R25
-   * - Top on the final slice
-     - R30's route ended at 29 violations in the central channel beside
-       ``u_slice1`` and ``u_slice7``. With the configuration bus's southeast
-       copy buffered at the hub, the global route has no overflow (R32's
-       trial); the routed top is still to come
-     - R30, R32
    * - Pin table on a routed top
      - The signal pins match R25's route, but its supply straps predate the
        column pairs (65 of 2,200 shapes differ), and the final top is not

@@ -733,10 +733,19 @@ Each level's routed run ends with a post-route repair (``make slice-repair``,
 its extracted parasitics and the flow's constraints, with propagated
 clocks, and:
 
+* renames every net that shares its name with an instance, as the final
+  report does before it writes the parasitics, since SPEF cannot tell a
+  net's inner node ``NET:INDEX`` from the pin of an instance of that name
+  (R32's 270 southeast configuration nets);
 * splits every clock net whose slowest load sees more than 55 ps at the slow
-  corner between its driver and a twin fed from the same inputs, each
-  driving the loads of one half of the net's span, so that the clock keeps
-  its number of stages;
+  corner (80 ps at the top) between its driver and a twin fed from the same
+  inputs, each driving the loads of one half of the net's span, so that the
+  clock keeps its number of stages. At the top each split driver's input
+  net goes onto a new net too, so that the twin's wire is estimated rather
+  than missing from the extracted net, and every clock net is judged before
+  the first split. At 55 ps the top's trunk was split as well, and after the
+  reroute ``u_slice6``'s clock came 156 ps late (R32); the top's clock is
+  the next fix, before the route;
 * buffers every output port whose driver stands more than 40 um from the
   pin with a BUFx4 beside the pin. The placer leaves a port buffer anywhere
   on the line from its driver to its pin, and on R27's slice 36 of the 96

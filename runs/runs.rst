@@ -331,11 +331,11 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - `R31 <r31_slice_eco.rst>`_
    * - R32
      - top
-     - southeast configuration buffers: from synthesis to global route
-     - +0.1 placed, +0.8 after the tree, -84 at global route (estimate)
-     - not read
-     - +15.0 after the tree (estimate)
+     - southeast configuration buffers: synthesis to GDS, post-route repair, sign-off
+     - +0.1 placed, -84 at global route (estimate), -116.1 routed, -86.5 repaired
+     - -893 repaired
+     - +0.4 routed, -38.3 repaired (FF)
      - 0 (FastRoute)
-     - not run
-     - 271 southeast buffers at the hub slot; central channel 403 cells against 855
+     - 0 router violations after 6 passes (1 h 01 min)
+     - 271 southeast buffers; 270 nets renamed apart from instances; repair with clock nets split at 80 ps, 324 slow pins; SIGNOFF FAIL (slack, electrical, clocks, routing, drc open; IR 0.46%, LVS pass)
      - `R32 <r32_top_southeast_bus.rst>`_

@@ -137,3 +137,9 @@ check-net-names-bad:
 	@if NAMES_ODB=$(TOP_RESULTS)/6_1_fill_routed.odb openroad -no_init -no_splash -exit $(TOP_REPO)/flow/check_net_names.tcl; then \
 	  echo "the net name check passed the routed copy"; exit 1; \
 	else echo "the net name check failed the routed copy, as it must"; fi
+
+# Slowest clock edges of one stage, on global-route parasitics from the global
+# route on (R32: the routed clock nets' misses show there already)
+.PHONY: top-clock-slews
+top-clock-slews: top-views
+	$(TOP_ORFS) RUN_SCRIPT=$(TOP_DIR)/clock_slews.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_clock_slews REPORT_STAGE=$(TOP_STAGE) run
