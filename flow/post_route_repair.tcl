@@ -187,13 +187,8 @@ proc repair_fresh_net { block net } {
   return $fresh
 }
 
-# A clock net with one load and a slow edge there is a long wire, which a
-# split cannot halve: with REPAIR_CLOCK_REPEAT (and REPAIR_CLOCK_FEED) it gets
-# a BUFx12f halfway between its driver and its load (R32's hub delay buffer, a
-# BUFx4f, drove 180 um to the hub at 149.8 ps). A trial on R32 moved the
-# register clocks so far that the repair's setup began at -239 ps (R32's
-# record); no run uses it.
-proc repair_repeat_clock_net { block net limit } {
+# A net's driving pin (or nothing) and its load pins
+proc repair_driver_loads { net } {
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
@@ -203,6 +198,17 @@ proc repair_repeat_clock_net { block net limit } {
       lappend loads $iterm
     }
   }
+  return [list $driver $loads]
+}
+
+# A clock net with one load and a slow edge there is a long wire, which a
+# split cannot halve: with REPAIR_CLOCK_REPEAT (and REPAIR_CLOCK_FEED) it gets
+# a BUFx12f halfway between its driver and its load (R32's hub delay buffer, a
+# BUFx4f, drove 180 um to the hub at 149.8 ps). A trial on R32 moved the
+# register clocks so far that the repair's setup began at -239 ps (R32's
+# record); no run uses it.
+proc repair_repeat_clock_net { block net limit } {
+  lassign [repair_driver_loads $net] driver loads
   if { $driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]] } {
     return 0
   }
@@ -245,15 +251,7 @@ proc repair_repeat_clock_net { block net limit } {
 }
 
 proc repair_split_clock_net { block net limit } {
-  set driver {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
+  lassign [repair_driver_loads $net] driver loads
   if { $driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] } {
     return 0
   }
