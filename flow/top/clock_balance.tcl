@@ -47,26 +47,30 @@ proc mean_arrival { pins } {
   return [expr { $sum / $count }]
 }
 
+# The clock gate that a clock pin hangs below, through the tree's buffers, or
+# an empty string
 proc behind_gate { pin } {
   while { 1 } {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if { ![llength $driver] } {
-      return 0
+      return ""
     }
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if { [string match ICG* $master] } {
-      return 1
+      return [get_full_name $cell]
     }
     if { ![string match BUF* $master] } {
-      return 0
+      return ""
     }
     set pin [get_pins [get_full_name $cell]/A]
   }
 }
 
 # One buffer between a net's driver and the given loads (all of them if
-# none are given), placed at the driver
+# none are given), placed amid the loads, so that the driver, not the delay
+# cell, drives the net's wire (R32's delay cells at their drivers edged at up
+# to 163 ps at SS)
 proc delay_net { net_name name { loads {} } } {
   # The timer's names of nets inside the flattened modules escape their
   # brackets differently from the database's, so the net is found through
@@ -88,8 +92,15 @@ proc delay_net { net_name name { loads {} } } {
     utl::warn FLW 7165 "No driving cell on $net_name, left as it is."
     return $net_name
   }
-  set box [[$driver getInst] getBBox]
-  set location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr { $sum_x / [llength $loads] / $dbu }] [expr { $sum_y / [llength $loads] / $dbu }]]
   set inst [insert_buffer -buffer_cell $::top_delay_cell -net [get_nets $net_name] -load_pins $loads \
     -location $location -buffer_name $name -net_name $name]
   set output_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
@@ -97,18 +108,125 @@ proc delay_net { net_name name { loads {} } } {
   return [get_full_name $output_net]
 }
 
+# Slow clock nets
+# The tree builder's H-tree stops once a branch point has 15 leaf buffers or
+# fewer, however far apart they stand: in the hub, each of its two branch
+# points drove 14 leaf buffers over about 100 um (193 and 134 ps at SS on
+# placement parasitics, 229 and 157 ps at global route). A clock net whose
+# slowest load edge passes TOP_CLOCK_SPLIT_SLEW (ps, slow corner, placement
+# parasitics) and that has four loads or more is cut in two along the longer
+# side of its loads' box, at their median, and each half gets a buffer of the
+# driver's kind amid it, until every net passes or three rounds have run.
+proc load_slew { net } {
+  set worst 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+proc split_clock_net { net name } {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  set items {}
+  set xs {}
+  set ys {}
+  foreach pin $loads {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    lappend items [list $pin $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set items [lsort -integer -index $index $items]
+  set half [expr { [llength $items] / 2 }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set part 0
+  foreach group [list [lrange $items 0 [expr { $half - 1 }]] [lrange $items $half end]] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach item $group {
+      lassign $item pin x y
+      lappend pins $pin
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set location [list [expr { double($sum_x) / [llength $group] / $dbu }] [expr { double($sum_y) / [llength $group] / $dbu }]]
+    set inst [insert_buffer -buffer_cell $master -net $net -load_pins $pins -location $location \
+      -buffer_name ${name}_$part -net_name ${name}_$part]
+    set output_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    [sta::sta_to_db_net $output_net] setSigType CLOCK
+    incr part
+  }
+}
+
+if { [env_var_exists_and_non_empty TOP_CLOCK_SPLIT_SLEW] } {
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    # The slews are read only after the timer has caught up with the new
+    # buffers
+    sta::worst_slack_cmd max
+    set slow {}
+    foreach net [get_nets *] {
+      set db_net [sta::sta_to_db_net $net]
+      if { $db_net eq "NULL" || [$db_net getSigType] ne "CLOCK" || [$db_net isSpecial] } {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if { [llength $loads] < 4 } {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if { [llength $driver] != 1
+           || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] } {
+        continue
+      }
+      set slew [load_slew $net]
+      if { $slew > $::env(TOP_CLOCK_SPLIT_SLEW) } {
+        lappend slow [list $net $slew]
+      }
+    }
+    if { ![llength $slow] } {
+      break
+    }
+    set index 0
+    foreach item $slow {
+      lassign $item net slew
+      utl::info FLW 7203 "Clock net [get_full_name $net], slowest load [format %.0f $slew] ps, split in two."
+      split_clock_net $net clk_split_${round}_$index
+      incr index
+    }
+  }
+}
+
+# The configuration data's registers launch early on purpose (below) and
+# take no part in the means.
+set cfg_gate u_register_file.u_cfg_data.u_clock_gate.u_cell
 set ungated {}
 set gated {}
+set cfg_registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if { [string match u_slice* [get_full_name $pin]]
        || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } {
     continue
   }
-  if { [behind_gate $pin] } {
+  set gate [behind_gate $pin]
+  if { $gate eq $cfg_gate } {
+    lappend cfg_registers $pin
+  } elseif { $gate ne "" } {
     lappend gated $pin
   } else {
     lappend ungated $pin
   }
+}
+if { ![llength $cfg_registers] } {
+  utl::error FLW 7198 "No register below $cfg_gate."
 }
 
 # Leaf nets of each kind of register, which may also feed clock gates
@@ -214,12 +332,20 @@ while { $round < 4 } {
 source [file join [file dirname [info script]] slice_clock.tcl]
 set insertion [slice_insertion $::env(SLICE_SLOW_LIB)]
 set slice_pins [get_pins u_slice*/clk]
-set hub_input [get_full_name [get_nets -of_objects [get_pins clk_hub*/A]]]
-set branch_inputs {}
-foreach pin [get_pins clk_pair*/A] {
-  dict set branch_inputs [get_full_name [get_nets -of_objects $pin]] 1
+# The hub tap, the east strip's chain and the configuration tap hang on one
+# trunk buffer, whose input is delayed when the slices are later
+set to_hub {}
+foreach cell [get_cells clk_trunk_hub*] {
+  if { ![string match *hubentry* [get_full_name $cell]] } {
+    lappend to_hub $cell
+  }
 }
-set branch_inputs [dict keys $branch_inputs]
+if { [llength $to_hub] != 1 } {
+  utl::error FLW 7202 "Expected one trunk buffer toward the hub, found [llength $to_hub]."
+}
+set hub_pin [get_pins [get_full_name $to_hub]/A]
+# Each branch buffer is delayed on its own, by a delay cell beside it
+set branch_pins [get_pins clk_pair*/A]
 
 set round 0
 while { $round < 12 } {
@@ -230,15 +356,77 @@ while { $round < 12 } {
     break
   }
   if { $difference > 0 } {
-    set hub_input [delay_net $hub_input clk_delay_hub_$round]
+    delay_net [get_full_name [get_nets -of_objects $hub_pin]] clk_delay_hub_$round [list $hub_pin]
   } else {
-    set next {}
-    foreach net $branch_inputs {
-      lappend next [delay_net $net clk_delay_branch_${round}_[llength $next]]
+    set index 0
+    foreach pin $branch_pins {
+      delay_net [get_full_name [get_nets -of_objects $pin]] clk_delay_branch_${round}_$index [list $pin]
+      incr index
     }
-    set branch_inputs $next
   }
   incr round
 }
+
+# Configuration data ahead of the other registers
+# Its 128 registers drive cfg_wdata across the L, about 380 um to u_slice4 and
+# u_slice5, which missed setup by 66 ps in R32's routed base and by 87 ps
+# after its repair; their own inputs come from hub registers a few microns
+# away. So their clock gate has a tap one level up the trunk (clock.tcl), and
+# the tap is delayed until they launch TOP_CFG_CLOCK_LEAD ps (slow corner)
+# before the mean of the top's other registers, and no earlier. The hold
+# repair that follows covers their inputs.
+set cfg_lead $::env(TOP_CFG_CLOCK_LEAD)
+set cfg_tap_pin [get_pins clk_cfg_tap*/A]
+set round 0
+while { 1 } {
+  estimate_parasitics -placement
+  set lead [expr { [mean_arrival [concat $gated $ungated]] - [mean_arrival $cfg_registers] }]
+  utl::info FLW 7199 "Configuration data registers [format %.0f $lead] ps before the top's registers."
+  if { $lead < $cfg_lead + $tolerance } {
+    break
+  }
+  if { $round >= 12 } {
+    utl::error FLW 7200 "Configuration data registers still [format %.0f $lead] ps ahead after $round delay cells."
+  }
+  delay_net [get_full_name [get_nets -of_objects $cfg_tap_pin]] clk_delay_cfg_$round [list $cfg_tap_pin]
+  incr round
+}
+if { $lead < $cfg_lead - $tolerance } {
+  utl::warn FLW 7201 "Configuration data registers only [format %.0f $lead] ps ahead, against $cfg_lead."
+}
+# A configuration register's output also feeds the next register of its scan
+# chain, which may be clocked up to the lead later, and the hold repair put
+# its delay cells at the output, ahead of the fork to the slices (170 ps at SS
+# on cfg_wdata[37] toward u_slice5 in a trial). So each scan input behind a
+# configuration register gets a buffer of its own first, and the hold repair
+# then delays that branch alone.
+set scan_branches 0
+foreach pin $cfg_registers {
+  set cell [get_cells -of_objects $pin]
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if { $net eq "" } {
+      continue
+    }
+    set scan {}
+    set others 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if { [get_property $load lib_pin_name] eq "SI" } {
+        lappend scan $load
+      } else {
+        incr others
+      }
+    }
+    if { [llength $scan] && $others } {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects [lindex $scan 0]]] getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $scan \
+        -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
+        -buffer_name cfg_scan_branch -net_name cfg_scan_branch
+      incr scan_branches
+    }
+  }
+}
+utl::info FLW 7204 "$scan_branches scan inputs behind configuration data registers buffered apart from the slices' loads."
 
 detailed_placement

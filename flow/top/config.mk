@@ -71,6 +71,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The configuration data's registers launch this far (ps, slow corner) ahead
+# of the top's other registers (clock_balance.tcl)
+export TOP_CFG_CLOCK_LEAD ?= 65
+# Clock nets slower than this (ps, slow corner, placement parasitics) are cut
+# in two after the tree is built (clock_balance.tcl)
+export TOP_CLOCK_SPLIT_SLEW ?= 60
 
 # Repair
 # Signal nets are repaired toward 75 ps while the sign-off limit stays at
