@@ -1083,23 +1083,75 @@ Clock tree
 
 The ``clk`` pin enters the south edge below the central channel. A trunk of
 BUFx12f buffers runs up the channel to the inner corner, where it splits up,
-down and into the hub. Each paired channel gets a branch buffer halfway
-between the trunk and the slices' clock pins on each side, and those buffers
-alone drive the slice clock pins, which sit at the middle of the service
-edges. Every slice pin and the hub tap lie five buffers from the pin. The tree
-builder makes only the tree below the hub tap and behind the top's clock
-gates, and the trunk's buffers are marked as netlist cells so that it does
-not take them for its own and skip those nets. After the tree, the
-constraints are read again, because the port delays count from the
-registers' mean clock arrival, and setup and then hold are repaired.
+down, along the middle pair's channel and toward the hub. In each paired
+channel a split buffer on the trunk feeds a branch buffer halfway to each
+side's slice pins, and that one a leaf buffer beside the pins, which sit at
+the middle of the service edges. The hub side has one trunk buffer that feeds
+three taps: the hub tap, amid the hub's registers and one repeater away; a
+chain of repeaters to the east strip, down the central channel, east along
+the channel below the hub slot and down the strip, whose registers get a tree
+of their own; and the configuration data's tap (below). ``pclk`` has a chain
+of repeaters from its port, west along the south strip and north across
+``u_slice6`` and ``u_slice7``, to the middle of the APB registers. The tree
+builder makes only the trees below the hub tap, the east strip's chain, the
+``pclk`` chain and the top's clock gates, and the trunk's buffers are marked
+as netlist cells so that it does not take them for its own and skip those
+nets. After the tree, the constraints are read again, because the port
+delays count from the registers' mean clock arrival, and setup and then hold
+are repaired.
+
+Every clock wire is meant to stay under about 60 um. ASAP7's M4 and M5 have
+about 20 ohm/um, so at the slow corner a clock wire of 150 um edges at about
+240 ps whatever drives it, and one of 70 um at about 40 ps. R32's global route
+had its slowest clock nets where that was broken: ``pclk``'s port wire (443 ps,
+about 275 um from a BUFx2-driven port to the tree's root), the southeast
+branch (173 ps, a 55 um net that the router put on M2, because the clock
+layers M4 and up serve only clock nets that drive buffers, and a net into the
+slice pins is a leaf), delay cells that stood at their drivers and drove the
+whole wire (163 ps), and the hub tree's lowest level, whose branch points
+stood at the hub's south edge and drove leaf buffers 130 um down the east
+strip (234 ps). The tree builder's H-tree stops once a branch point has 15
+leaf buffers or fewer, however far apart they stand, so after the tree
+``clock_balance.tcl`` cuts in two every clock net with four loads or more
+whose slowest load edge passes 60 ps at the slow corner on placement
+parasitics, along the longer side of its loads' box at their median, with a
+buffer of the driver's kind amid each half. The tree builder's own spacing of
+buffers (``-distance_between_buffers 50``) made those nets slower (281 ps) in
+a trial and left the port leaves 57 ps apart. On R33's global route the
+slowest clock net edges at 82 ps at the slow corner (the last link of the
+``pclk`` chain), and every other at 62 ps or less.
+
+Configuration data launch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_wdata`` runs from the 128 configuration data registers in the hub to
+all eight slices, about 380 um to the far pins of ``u_slice4`` and
+``u_slice5``; it missed setup there by 66 ps in R32's routed base and by 87 ps
+after its repair, while the registers' own inputs come from hub registers a
+few microns away. Its clock gate therefore has a tap of its own, one level
+earlier on the trunk, and ``clock_balance.tcl`` delays that tap until the
+registers launch ``TOP_CFG_CLOCK_LEAD`` (65 ps) at the slow corner before the
+mean of the top's other registers, which are balanced without them. The lead
+is bounded by hold at the near slices: the slice holds ``cfg_wdata`` for about
+190 ps after its clock pin at the slow corner (its capture registers sit
+behind the capture clock gate), and at a lead of 90 ps the hold repair put
+170 ps (slow corner) of delay cells on the shared output ahead of the fork to
+the far slices, so the far path came out no better. Each such register's
+scan branch also gets a buffer of its own before the repair, so that the hold
+repair toward the next register of the chain, clocked up to the lead later,
+delays that branch alone. At global route (R33 trials), a lead of 90 ps gave a
+worst ``cfg_wdata`` slack of -84 ps, and -81 ps with the scan branches
+buffered; 65 ps gave -43 ps and 45 ps gave -54 ps.
 
 The tree builder builds each clock gate's branch apart from the hub tap's,
 so gated and ungated registers come out a few tens of picoseconds apart, and
 the hub tap's subtree is not as deep as the slice's own tree. Before timing
 repair, ``flow/top/clock_balance.tcl`` therefore measures the tree at the
-slow corner and adds BUFx4f stages until both differences are under 10 ps:
+slow corner and adds BUFx4f stages, each amid the loads that it delays,
+until both differences are under 10 ps:
 first one stage on every leaf net of whichever kind of register is earlier,
-then stages ahead of the hub tap, or ahead of the slice branches, until the
+then stages ahead of the hub side's trunk buffer, or ahead of each slice
+branch buffer, until the
 top's registers and the slices' registers (clock pin plus the slice's mean
 insertion delay from its abstract) see one clock. On the slice of
 178.038 um with its tree, whose abstract gives 232 to 323 ps of insertion
