@@ -11,6 +11,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if { [env_var_exists_and_non_empty REPAIR_ROUTE_ODB] } {
   source_env_var_if_exists PLATFORM_TCL
   log_cmd read_db $::env(REPAIR_ROUTE_ODB)
+  # The detailed router, in a session of its own, knows no layer range but
+  # the guides', and R32's top repair left 54 nets on M8 where it could not
+  # route within them. With REPAIR_ROUTE_LAYERS set it keeps to the flow's
+  # range (its own -top_routing_layer is deprecated, DRT-0509).
+  if { [env_var_exists_and_non_empty REPAIR_ROUTE_LAYERS] } {
+    log_cmd set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   utl::teeStringBegin
   set failed [catch { log_cmd detailed_route {*}$::env(REPAIR_ROUTE_ARGS) } message]
   set route_log [utl::teeStringEnd]
@@ -751,13 +759,6 @@ set clear_margin [expr { [env_var_exists_and_non_empty REPAIR_CLEAR_MARGIN] ? $:
 set route_odb $::env(RESULTS_DIR)/6_0_repair_route.odb
 set route_pins $::env(RESULTS_DIR)/6_0_repair_route.pins
 set ::env(REPAIR_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1 {*}$additional_args]
-# The detailed router, in a session of its own, knows no layer range but the
-# guides', and R32's top repair left 54 nets on M8 where it could not route
-# within them. With REPAIR_ROUTE_LAYERS set it keeps to the flow's range.
-if { [env_var_exists_and_non_empty REPAIR_ROUTE_LAYERS] } {
-  lappend ::env(REPAIR_ROUTE_ARGS) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)
-}
 set ::env(REPAIR_ROUTE_PINS) $route_pins
 for { set attempt 1 } { 1 } { incr attempt } {
   write_db $route_odb
