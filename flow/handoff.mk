@@ -63,21 +63,27 @@ slice-repair:
 	md5sum $(SLICE_RESULTS)/6_1_fill.odb > $(SLICE_RESULTS)/6_1_fill.repair
 	$(SLICE_ORFS_ROUTED) do-6_report do-gds
 
-# The top's repair runs a second round on the first round's routed result
-# and its extracted parasitics: the first round times the nets that it makes
-# from placement, and R33's final report after one round read setup -78 ps
-# and 331 slow pins where the round had expected +20 ps and one.
+# The top's repair runs TOP_REPAIR_ROUNDS rounds, each later one on the round
+# before's routed result and extracted parasitics: a round times the nets
+# that it makes from placement, and R33's final report after one round read
+# setup -78 ps and 331 slow pins where the round had expected +20 ps and one.
+TOP_REPAIR_ROUNDS ?= 2
 TOP_REPAIR_ARGS = REPAIR_CLOCK_SLEW=$(TOP_REPAIR_CLOCK_SLEW) REPAIR_CLOCK_FEED=1 REPAIR_ROUTE_LAYERS=1 \
   REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl
 top-repair:
 	$(call REPAIR_KEEP,$(TOP_RESULTS))
 	$(TOP_ORFS) $(call REPAIR_ARGS,$(TOP_RESULTS)) $(TOP_REPAIR_ARGS) run
-	$(TOP_ORFS) do-6_report
-	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_round1.odb
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_1_fill_round1.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_round1.spef
-	$(TOP_ORFS) REPAIR_ODB=$(TOP_RESULTS)/6_1_fill_round1.odb REPAIR_SDC=$(TOP_RESULTS)/6_1_fill_round1.sdc \
-	  REPAIR_SPEF=$(TOP_RESULTS)/6_final_round1.spef RUN_LOG_NAME_STEM=6_0_repair_round2 $(TOP_REPAIR_ARGS) run
+	round=2; while [ $$round -le $(TOP_REPAIR_ROUNDS) ]; do \
+	  previous=$$((round - 1)); \
+	  $(TOP_ORFS) do-6_report || exit 1; \
+	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_round$$previous.odb || exit 1; \
+	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_1_fill_round$$previous.sdc || exit 1; \
+	  cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_round$$previous.spef || exit 1; \
+	  $(TOP_ORFS) REPAIR_ODB=$(TOP_RESULTS)/6_1_fill_round$$previous.odb REPAIR_SDC=$(TOP_RESULTS)/6_1_fill_round$$previous.sdc \
+	    REPAIR_SPEF=$(TOP_RESULTS)/6_final_round$$previous.spef RUN_LOG_NAME_STEM=6_0_repair_round$$round \
+	    $(TOP_REPAIR_ARGS) run || exit 1; \
+	  round=$$((round + 1)); \
+	done
 	md5sum $(TOP_RESULTS)/6_1_fill.odb > $(TOP_RESULTS)/6_1_fill.repair
 	$(TOP_ORFS) do-6_report do-gds
 

@@ -339,3 +339,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router violations after 6 passes (1 h 01 min)
      - 271 southeast buffers; 270 nets renamed apart from instances; repair with clock nets split at 80 ps, 324 slow pins; SIGNOFF FAIL (slack, electrical, clocks, routing, drc open; IR 0.46%, LVS pass)
      - `R32 <r32_top_southeast_bus.rst>`_
+   * - R33
+     - top
+     - clock wires kept to about 60 um and the configuration data launched 65 ps early: tree to GDS from R32's placement, two-round post-route repair, sign-off, flat timing
+     - -74 at global route (estimate), -91.6 routed, -72.2 after one repair round, -49.7 after two
+     - -460 after two rounds
+     - +8 routed, met after the repair (FF)
+     - 3 (FastRoute)
+     - 0 router violations after 42 passes (57 min); repair reroutes 0 after 8 and 27 passes
+     - slowest clock net 94.8 ps at global route (R32: 442.7); 85 slow pins; clocks, routing, DRC (first round), LVS pass; SIGNOFF OPEN on slack, electrical and record; flat timing -78.8 ps setup (slow func), -0.7 ps hold (fast func)
+     - `R33 <r33_top_clock_wires.rst>`_

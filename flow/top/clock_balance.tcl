@@ -125,29 +125,20 @@ proc load_slew { net } {
   return $worst
 }
 
+source [file join [file dirname [file dirname [info script]]] median_split.tcl]
+
 proc split_clock_net { net name } {
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set master [get_property [get_cells -of_objects $driver] ref_name]
   set items {}
-  set xs {}
-  set ys {}
   foreach pin $loads {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    lappend items [list $pin $x $y]
-    lappend xs $x
-    lappend ys $y
+    lappend items [list $pin [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set index [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
-  set items [lsort -integer -index $index $items]
-  set half [expr { [llength $items] / 2 }]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set part 0
-  foreach group [list [lrange $items 0 [expr { $half - 1 }]] [lrange $items $half end]] {
+  foreach group [median_halves $items] {
     set sum_x 0
     set sum_y 0
     set pins {}
