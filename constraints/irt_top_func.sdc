@@ -72,6 +72,15 @@ set_input_delay {*}$apb -max 50 [get_ports {scan_in[35]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$apb -max 50 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
+# With scan_en held at 0 no scan flop samples its scan input, so nothing that
+# enters at a scan input port is ever taken by a register in this mode.
+# make own-scan-ports proves it on both levels' final netlists: every scan_in
+# port reaches, through buffers alone, only scan inputs of flops whose scan
+# enable comes from scan_en (make own-scan-ports-bad is its failing run). The
+# ports' paths get two cycles, which keeps them bounded: at one, scan_in[20]
+# missed by 50 ps over its 640 um to u_slice5 (R33).
+set_multicycle_path 2 -setup -from [get_ports $core_scan_inputs]
+set_multicycle_path 1 -hold -from [get_ports $core_scan_inputs]
 
 # Resets
 # rst_n and presetn are asynchronous at the pins and pass two-flop

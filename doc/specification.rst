@@ -1260,6 +1260,16 @@ Exceptions
      - The request, acknowledge, interrupt and core reset pass two-flop
        synchronizers, and the address, data and response are held stable
        while they cross, so each crossing is bounded to one ``clk`` cycle
+   * - ``set_multicycle_path 2 -setup`` (and ``1 -hold``) from
+       ``scan_in[0]`` to ``scan_in[34]`` in ``func``
+     - With ``scan_en`` at 0 no scan flop samples its scan input.
+       ``make own-scan-ports`` proves on both levels' final netlists that
+       every ``scan_in`` port reaches, through buffers alone, only scan
+       inputs of flops, at the top and inside the slices, whose scan enable
+       comes from ``scan_en``; ``make own-scan-ports-bad`` is its failing run,
+       on a netlist with one port on a flop's functional input. Two cycles
+       keep the paths bounded; at one, ``scan_in[20]`` missed by 50 ps over
+       its 640 um to ``u_slice5`` (R33)
 
 Flow settings
 ~~~~~~~~~~~~~

@@ -28,7 +28,7 @@ OWN_SRAM_MODELS = models/fakeram7_64x256.sv models/fakeram7_256x32.sv models/fak
 OWN_CELL_MODELS = $(OWN_DIR)/models/cells.v $(OWN_DIR)/models/clock_gates.v
 
 .PHONY: own-checks own-checks-bad
-.PHONY: own-scan-flush own-scan-flush-slice own-scan-flush-top own-scan-flush-bad
+.PHONY: own-scan-flush own-scan-flush-slice own-scan-flush-top own-scan-flush-bad own-scan-ports own-scan-ports-bad
 .PHONY: own-reset-sim own-reset-sim-bad
 .PHONY: own-utilization own-utilization-bad own-channels own-channels-bad
 .PHONY: own-slvt own-slvt-slice own-slvt-top own-slvt-bad
@@ -93,6 +93,32 @@ own-scan-flush-bad: $(OWN_CELL_MODELS)
 	  tail -n 1 $$out/check.log; \
 	done; \
 	echo "scan flush failed on a cut link and on an inverted link, as it must"
+
+# Scan ports in functional mode
+# The proof behind the multicycle path on the scan ports in the functional
+# constraints: every scan_in port reaches only scan inputs of flops, in the
+# top and through the slices, whose scan enable is scan_en.
+OWN_SCAN_PORTS = $(PYTHON_EXE) scripts/own/scan_ports_func.py --block-netlist $(OWN_DIR)/netlist/irt_slice.v
+
+own-scan-ports:
+	$(call own_netlist,$(OWN_SLICE_BASE),irt_slice,$(OWN_SLICE_SCAN_ODB))
+	$(call own_netlist,$(OWN_TOP_BASE),irt_top,$(OWN_TOP_SCAN_ODB))
+	$(OWN_SCAN_PORTS) --netlist $(OWN_DIR)/netlist/irt_top.v
+
+# The top netlist with the first flop of chain 35 taking scan_in[35] on its
+# functional input and its old data on its scan input; the proof must fail.
+own-scan-ports-bad:
+	$(call own_netlist,$(OWN_SLICE_BASE),irt_slice,$(OWN_SLICE_SCAN_ODB))
+	$(call own_netlist,$(OWN_TOP_BASE),irt_top,$(OWN_TOP_SCAN_ODB))
+	@mkdir -p $(OWN_DIR)/scan-ports-bad
+	$(PYTHON_EXE) scripts/own/scan_ports_func.py --netlist $(OWN_DIR)/netlist/irt_top.v --swap-first scan_in[35] \
+	  --swapped $(OWN_DIR)/scan-ports-bad/irt_top.v
+	@if $(OWN_SCAN_PORTS) --netlist $(OWN_DIR)/scan-ports-bad/irt_top.v > $(OWN_DIR)/scan-ports-bad/check.log 2>&1; then \
+	  cat $(OWN_DIR)/scan-ports-bad/check.log; echo "the scan port proof passed a scan port on a functional input"; exit 1; \
+	fi
+	@head -n 2 $(OWN_DIR)/scan-ports-bad/check.log
+	@grep -q "^SCANPORTS FAIL" $(OWN_DIR)/scan-ports-bad/check.log
+	@echo "the scan port proof failed a scan port on a functional input, as it must"
 
 # Four-state reset simulation
 OWN_RESET = $(PYTHON_EXE) scripts/own/simulate.py reset --design designs/irt_top.json \
@@ -181,9 +207,9 @@ own-hold-bad:
 # Summaries
 # Each check runs with its log in build/own/logs; the figure is the text of
 # its last verdict line.
-OWN_CHECKS = own-scan-flush-slice own-scan-flush-top own-reset-sim own-utilization own-channels \
+OWN_CHECKS = own-scan-flush-slice own-scan-flush-top own-scan-ports own-reset-sim own-utilization own-channels \
   own-slvt-slice own-slvt-top own-hold-slice own-hold-top
-OWN_BAD_CHECKS = own-scan-flush-bad own-reset-sim-bad own-utilization-bad own-channels-bad own-slvt-bad own-hold-bad
+OWN_BAD_CHECKS = own-scan-flush-bad own-scan-ports-bad own-reset-sim-bad own-utilization-bad own-channels-bad own-slvt-bad own-hold-bad
 
 define own_summary
 	@mkdir -p $(OWN_DIR)/logs
