@@ -302,16 +302,37 @@ thinner than the 4 to 6 ps that flat timing can take from it.
 
    R33 after its two-round post-route repair, supply straps left out.
 
+Scan inputs in functional mode
+------------------------------
+
+The functional-mode scan inputs carry no data: ``scan_en`` is held low, so
+every scan flop takes its functional input. ``make own-scan-ports``
+(``scripts/own/scan_ports_func.py``) proves it on both levels' final
+netlists, and ``make own-scan-ports-bad`` is its failing run on a copy of
+the top's netlist whose first flop of chain 35 takes ``scan_in[35]`` on D:
+
+::
+
+  SCANPORTS PASS 36 scan ports reach 36 scan inputs and nothing else; every one of those flops and slices takes its scan enable from scan_en
+  swapped D and SI of \u_apb_slave.request_address[7]$_SDFFE_PN0P_, the first scan flop on scan_in[35]
+  SCANPORTS FAIL 1 loads of the scan ports that functional mode could sample, first \u_apb_slave.request_address[7]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) is not a scan input
+  the scan port proof failed a scan port on a functional input, as it must
+
+The functional constraints therefore give the paths from ``scan_in[0]`` to
+``scan_in[34]`` two cycles. On R33's layout, the timing groups of sign-off
+alone (``--only slack,exceptions,sdc,constrained``, no sign-off) then read:
+
+::
+
+  OPEN  slack        29 of 30 items passed
+          fail setup/func/SS: -0.046502 ns (at least 0), u_slice5/res_ports[52] to u_output_stage.vec_ports[372]$_DFF_P_/D; 36 of 8002 endpoints miss, by 0.4105 ns in all
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          23 of 23 items passed
+
 Next
 ----
 
-- The functional-mode scan inputs carry no data (``scan_en`` is held low,
-  so every scan flop takes its functional input), yet their nominal 50 ps
-  budget asks for 640 um of wire in a cycle. Either the budget follows the
-  wire, or a false path from the scan ports in functional mode stands on a
-  structural proof over both netlists that the ports reach only scan inputs
-  whose flops are held to their functional input by ``scan_en``; the
-  specification's rule on exceptions needs the proof first.
 - ``u_slice5``'s results into the east strip and the configuration pins
   across ``u_slice7`` are wire-bound; a third repair round (R34's trial)
   reads how far the rounds still converge.
