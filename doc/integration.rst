@@ -457,7 +457,7 @@ Open items
 The block is not signed off; the slice is (R29, and its revision R31). The
 items below are the rows of the sign-off pending list and two that lie
 outside sign-off. The figures above that come from R17, R25, R28 and R32
-will change with the next routed top.
+will change with the top that signs off.
 
 .. list-table::
    :header-rows: 1
@@ -465,34 +465,32 @@ will change with the next routed top.
    * - Item
      - Figure
      - Run
-   * - Top setup and hold
-     - Setup -86.5 ps on 39 endpoints (configuration data into
-       ``u_slice5``, ``hdr_ready[6]`` -26 ps); hold -19.9 ps at FF on one
-       scan input of ``u_slice6``, after the post-route repair
-     - R32
+   * - Top setup
+     - -46.5 ps at SS on 36 endpoints, nearly all the results of
+       ``u_slice4`` and ``u_slice5`` into the east strip's output registers,
+       after the two-round post-route repair; hold is met. The scan inputs
+       take two cycles in functional mode, proven to carry no data there
+     - R33
    * - Top slew
-     - 322 pins over 100 ps at SS, worst 290 ps at the pclk root's input
-     - R32
-   * - Port register skew and clock-pin slew
-     - 56.3 ps at SS on 1 of 726 registers, against 50 ps; that register's
-       clock pin at 66.2 ps at typical, against 60 ps. The top's routed clock
-       nets are slower than its tree's estimate
-     - R32
-   * - Top routing and DRC
-     - The routed base has no router violation; the post-route repair's
-       reroute lays 54 nets on M8 above the M7 ceiling, with one M8
-       spacing violation
-     - R32
+     - 85 pins over 100 ps at SS, worst 189 ps at a repair buffer; 34 of
+       them are configuration pins of the slices
+     - R33
    * - Recorded figures
      - Still R17's for the top
      - R17
    * - ECO revision of the top
      - Waits for a top base that signs off; the slice's revision signs off
-     - R31, R32
+     - R31, R33
+   * - Flat timing
+     - Setup -78.8 ps at slow in functional mode on the same paths as the
+       top's own misses (before the scan inputs took two cycles), and hold
+       -0.7 ps at fast inside ``u_slice7``, whose own margin at FF is 1.0 ps
+     - R33
    * - Project checks
-     - The top's were last run on R25, and flat timing on R17, where it
-       failed with the top's own misses; neither on R32
-     - R17, R25
+     - Pass on R33: scan flush through 36 of 36 chains, reset simulation,
+       channels 9.74 um, SLVT 0.0%, hold buffers 4.6% of cell area, and the
+       scan port proof
+     - R33
    * - Pin table on a routed top
      - The signal pins match R25's route, but its supply straps predate the
        column pairs (65 of 2,200 shapes differ), and the final top is not
