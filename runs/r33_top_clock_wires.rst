@@ -330,6 +330,20 @@ alone (``--only slack,exceptions,sdc,constrained``, no sign-off) then read:
   PASS  constrained  19 of 19 items passed
   PASS  sdc          23 of 23 items passed
 
+Project checks
+--------------
+
+``make own-checks`` on R33 and the slice's R29:
+
+::
+
+  own-scan-flush-top     PASS  trace 36 of 36 chains right, 2507 of 2507 scan flops in irt_top on a chain; simulation 36 of 36 chains right, 1978 shift cycles; expected lengths 87 to 807
+  own-reset-sim          PASS  1480 samples, no unknown output bit
+  own-channels           PASS  widest 9.74 um of 8 channels, limit 10 um
+  own-slvt-top           PASS  0.0% (0 of 32603 cells) against 25% in 6_final.odb
+  own-hold-top           PASS  4.6% (2046 buffers, 190.4 of 4106.7 um2), limit under 10% in 6_final.odb
+  0 failed
+
 Next
 ----
 
