@@ -349,6 +349,11 @@ Next
 
 - ``u_slice5``'s results into the east strip and the configuration pins
   across ``u_slice7`` are wire-bound; a third repair round (R34's trial)
-  reads how far the rounds still converge.
+  reads how far the rounds still converge. The results of ``u_slice4`` and
+  ``u_slice5`` cross about 460 um in the cycle after the slice's 320 ps;
+  output registers for those two links at the inner corner would split that
+  wire with the 500 ps that the output ports leave, but the plan puts every
+  output register in the east strip, so that is a change of plan, not of
+  flow.
 - Flat timing's hold miss inside ``u_slice7`` (-0.7 ps at FF) asks the slice
   for more than its 1.0 ps of hold margin at FF.
