@@ -15,7 +15,7 @@ import argparse
 import re
 import sys
 
-from scan_trace import PASS_CELLS, SCAN_FLOP, Netlist, read_netlist
+from scan_trace import PASS_CELLS, SCAN_FLOP, Netlist, bits, read_netlist
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK"}
 PORT = re.compile(r"^([^\[]+)")
@@ -45,17 +45,9 @@ class Level:
             if self.is_output(instance, pin):
                 return instance, pin
         for port, direction in self.module.ports.items():
-            if direction == "input" and any(self.netlist.find(bit) == net for bit in bits_of(self.module, port)):
+            if direction == "input" and any(self.netlist.find(bit) == net for bit in bits(self.module, port)):
                 return None, port
         return None, None
-
-
-def bits_of(module, port):
-    if port in module.ranges:
-        high, low = module.ranges[port]
-        step = 1 if high >= low else -1
-        return [f"{port}[{index}]" for index in range(high, low - step, -step)]
-    return [port]
 
 
 def pin_net(instance, pin):
@@ -125,7 +117,7 @@ def check(levels, top, block_name):
                 failures.append(f"{place} ({cell}) is not a scan input")
 
     top_level = levels[top]
-    for port in bits_of(top_level.module, "scan_in"):
+    for port in bits(top_level.module, "scan_in"):
         ports += 1
         walk(top_level, port, "", set())
     return ports, flops, failures
