@@ -466,15 +466,14 @@ will change with the top that signs off.
      - Figure
      - Run
    * - Top setup
-     - -46.5 ps at SS on 36 endpoints, nearly all the results of
-       ``u_slice4`` and ``u_slice5`` into the east strip's output registers,
-       after the two-round post-route repair; hold is met. The scan inputs
-       take two cycles in functional mode, proven to carry no data there
-     - R33
+     - -33.9 ps at SS on 27 endpoints, all results of ``u_slice4`` and
+       ``u_slice5`` into the east strip's output registers, after the
+       three-round post-route repair; hold is met. The scan inputs take two
+       cycles in functional mode, proven to carry no data there
+     - R34
    * - Top slew
-     - 85 pins over 100 ps at SS, worst 189 ps at a repair buffer; 34 of
-       them are configuration pins of the slices
-     - R33
+     - 27 pins over 100 ps at SS, worst 169 ps at a repair buffer
+     - R34
    * - Recorded figures
      - Still R17's for the top
      - R17

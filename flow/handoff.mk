@@ -67,7 +67,8 @@ slice-repair:
 # before's routed result and extracted parasitics: a round times the nets
 # that it makes from placement, and R33's final report after one round read
 # setup -78 ps and 331 slow pins where the round had expected +20 ps and one.
-TOP_REPAIR_ROUNDS ?= 2
+# Each round gained about 20 ps of setup (R33, R34).
+TOP_REPAIR_ROUNDS ?= 3
 TOP_REPAIR_ARGS = REPAIR_CLOCK_SLEW=$(TOP_REPAIR_CLOCK_SLEW) REPAIR_CLOCK_FEED=1 REPAIR_ROUTE_LAYERS=1 \
   REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl
 top-repair:

@@ -349,3 +349,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 0 router violations after 42 passes (57 min); repair reroutes 0 after 8 and 27 passes
      - slowest clock net 94.8 ps at global route (R32: 442.7); 85 slow pins; clocks, routing, DRC (first round), LVS pass; SIGNOFF OPEN on slack, electrical and record; flat timing -78.8 ps setup (slow func), -0.7 ps hold (fast func)
      - `R33 <r33_top_clock_wires.rst>`_
+   * - R34
+     - top
+     - R33 with a third post-route repair round: sign-off
+     - -33.9 after three rounds
+     - -398 after three rounds
+     - met (FF)
+     - 3 (FastRoute)
+     - the round's reroute 0 after 21 passes (52 min)
+     - 346 cells changed by the third round; 27 slow pins; SIGNOFF OPEN on slack and electrical (and record)
+     - `R34 <r34_top_third_repair.rst>`_
