@@ -744,8 +744,9 @@ clocks, and:
   net goes onto a new net too, so that the twin's wire is estimated rather
   than missing from the extracted net, and every clock net is judged before
   the first split. At 55 ps the top's trunk was split as well, and after the
-  reroute ``u_slice6``'s clock came 156 ps late (R32); the top's clock is
-  the next fix, before the route;
+  reroute ``u_slice6``'s clock came 156 ps late (R32). Since R33 the top's
+  clock wires are short before the route, and no top clock net reaches
+  80 ps;
 * buffers every output port whose driver stands more than 40 um from the
   pin with a BUFx4 beside the pin. The placer leaves a port buffer anywhere
   on the line from its driver to its pin, and on R27's slice 36 of the 96
@@ -780,6 +781,16 @@ Routing the whole level again, as the stage did first, moved the slack by
 round that repaired to -13.2 ps came back at -35.7 ps. The same round with
 the kept wires comes back at -13.19 ps, with two slow pins against 25
 (records of R24 and R27).
+
+At the top a round's reroute is far larger (R33's first round removed the
+wires of 2,478 nets), and its own estimate of the nets that it makes is far
+from their routes: each round ended at +0.7 to +20 ps on its estimate and
+came back 50 to 90 ps worse. So ``make top-repair`` runs
+``TOP_REPAIR_ROUNDS`` rounds (3), each later one on the round before's routed
+result and extracted parasitics, with fewer changes each time (2,593, 756
+and 346 cells): setup went -91.6, -72.2, -52.9 and -33.9 ps, and the slow
+pins 799, 331, 85 and 27 (R33, R34). The top's router session keeps to M2 to
+M7 (``REPAIR_ROUTE_LAYERS``), since R32's repair left 54 nets on M8.
 
 Top floorplan and constraints
 -----------------------------
