@@ -788,8 +788,9 @@ from their routes: each round ended at +0.7 to +20 ps on its estimate and
 came back 50 to 90 ps worse. So ``make top-repair`` runs
 ``TOP_REPAIR_ROUNDS`` rounds (3), each later one on the round before's routed
 result and extracted parasitics, with fewer changes each time (2,593, 756
-and 346 cells): setup went -91.6, -72.2, -52.9 and -33.9 ps, and the slow
-pins 799, 331, 85 and 27 (R33, R34). The top's router session keeps to M2 to
+and 346 cells): setup went -91.6 ps on the routed top and -72.2, -52.9
+and -33.9 ps after each round, and the pins over 100 ps at sign-off 331, 85
+and 27 after each round (R33, R34). The top's router session keeps to M2 to
 M7 (``REPAIR_ROUTE_LAYERS``), since R32's repair left 54 nets on M8.
 
 Top floorplan and constraints
