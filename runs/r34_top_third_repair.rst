@@ -66,3 +66,32 @@ and then -33.9 ps (the fourth round's), against the repair's own estimate of
    :width: 600
 
    R34 after its three-round post-route repair, supply straps left out.
+
+A fourth round (R35)
+--------------------
+
+R35 is R34 with one round more, from R34's routed result, to read whether
+the rounds still pay:
+
+::
+
+  Repair before: setup WNS -33.9 ps, TNS -397.5 ps, hold WNS 24.9 ps, slew violations 27, capacitance violations 0
+  Repair after the port buffers: setup WNS 20.0 ps, TNS 0.0 ps, hold WNS 25.0 ps, slew violations 17, capacitance violations 0
+  [INFO FLW-7170] Repair: 188 cells new, resized or moved, 0 removed, 351 nets changed, 14 with a pin whose access point moved; wires removed from 316 nets, kept on 34398.
+
+Its reroute took 48 min. Sign-off (``build/signoff/irt_top_r35``):
+
+::
+
+  OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 19 pins over; worst wire54555/A 0.1687 ns (at most 0.1), wire54551/A 0.1651 ns (at most 0.1)
+  OPEN  slack        29 of 30 items passed
+          fail setup/func/SS: -0.029083 ns (at least 0), u_slice5/res_ports[44] to u_output_stage.vec_ports[364]$_DFF_P_/D; 28 of 8002 endpoints miss, by 0.4146 ns in all
+
+The fourth round gains 4.8 ps of setup where each earlier one gained about
+20 ps, its total negative slack is worse (-414.6 ps against -397.5 ps in
+the flow's report), and the two slowest pins are the same buffers at the
+same edges as in R34. The rounds have converged: what is left is the wire
+of ``u_slice5``'s and ``u_slice4``'s results into the east strip, which the
+repair cannot shorten, and buffers whose input wire it cannot split. The
+flow keeps three rounds.

@@ -359,3 +359,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - the round's reroute 0 after 21 passes (52 min)
      - 346 cells changed by the third round; 27 slow pins; SIGNOFF OPEN on slack and electrical (and record)
      - `R34 <r34_top_third_repair.rst>`_
+   * - R35
+     - top
+     - R34 with a fourth post-route repair round: sign-off
+     - -29.1 after four rounds
+     - -415 after four rounds (flow's report)
+     - met (FF)
+     - 3 (FastRoute)
+     - the round's reroute 0 after 25 passes (48 min)
+     - 188 cells changed by the fourth round; 19 slow pins; the rounds have converged, the flow keeps three; SIGNOFF OPEN on slack and electrical (and record)
+     - `R34 <r34_top_third_repair.rst>`_
