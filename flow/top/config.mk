@@ -97,7 +97,16 @@ export HOLD_SLACK_MARGIN = 15
 # detailed router, and the post-route repair works on extracted parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_grt_post.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
+# FastRoute's layer assignment prefers the low layers: R33's routed top had
+# the long results of u_slice5 into the east strip largely on M2 and M3
+# (46 and 36 ohm/um against 12 on M6 and M7), while M5 to M7 were 7 to 11%
+# used. The post-route repair's buffers were timed on M4/M5 estimates and then
+# routed low, so each round moved the misses rather than ending them (R34).
+# The resistance-aware mode takes the 30% of nets with the least slack (and the
+# clock nets) to the upper layers; the repair's route of its new nets uses the
+# same arguments. At global route it took R33's tree from -74 to -63 ps of
+# setup and -541 to -331 ps in all (R36).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose -resistance_aware -critical_nets_percentage 30
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
