@@ -753,17 +753,38 @@ The bad-input targets write a spoiled copy of the database with
 Flat timing and the ECO count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make flat-timing`` reads the top's final netlist and parasitics with the
-slice's final netlist and parasitics in each of the eight instances, in one
-timing session a corner, and times both modes at the slow and the fast
-corner with the top's sign-off constraints. It fails on a negative setup or
-hold slack, or when any of the four sessions gives no result line.
-``make flat-timing-bad`` runs the same session with the clock cut to 600 ps
-and passes only when the timing fails and its result line says so.
+``make flat-timing`` links the top's final netlist with the slice's final
+netlist in each of the eight instances as one flat design (each slice's cells
+named ``u_slice<N>/<name>``), reads one flat file of parasitics, and times
+both modes at the slow and the fast corner with the top's sign-off
+constraints, one corner a session. It fails on a negative setup or hold
+slack, when any of the four sessions gives no result line, or when any pin
+with a load lacks parasitics.
 
-On the routed top of R17 with the slice of R14, flat timing gives the top's
-own misses, since the top had no repair after its tree, and the bad run
-fails as it must.
+The flat file of parasitics comes from ``scripts/flat_spef.py`` (``make
+flat-parasitics``). The top's extracted parasitics end at each slice pin and
+the slice's begin at its port, so a net across a slice's boundary is two
+pieces. Read as they are (the slice's file once for each instance, then the
+top's), OpenROAD does not join them: on R34, 2,812 drivers had no parasitics
+and 1,878 only a part, among them every slice clock pin's leaf net, whose
+loads inside the slice then took no wire. The script writes every net once,
+each net across a boundary as one network, the top's piece and each slice
+port's piece joined at the pin (3,174 nets and 3,704 port pieces on R34; 66
+slice ports have no wire inside the slice, an unused header bit among them).
+Coupling capacitance is written to ground at the net's own node, as the
+session takes it without coupling. After reading, the session lists every
+driver without parasitics and every load missing from a driver's network and
+looks each up in the database: a driver whose net has no load (the tree's
+dummy loads and unused inputs, 1,516 on R34) needs none; any other fails the
+run.
+
+``make flat-timing-bad`` runs two sessions that must fail: one that reads the
+files as they are, which must fail on the annotation (5,900 pins with loads
+lack parasitics on R34), and one with the clock cut to 600 ps, which must
+fail on timing.
+
+Flat timing on R34 (the top after three post-route repair rounds, on the
+slice of R29), with the functional multicycle on the scan inputs:
 
 .. list-table::
    :header-rows: 1
@@ -772,23 +793,30 @@ fails as it must.
      - Setup WNS (ps)
      - Hold WNS (ps)
    * - slow, func
-     - -1,155.2
-     - -54.6
+     - -33.4
+     - +34.6
    * - slow, shift
-     - +259.1
-     - -54.6
+     - +555.8
+     - +34.6
    * - fast, func
-     - -777.7
-     - -82.3
+     - +254.1
+     - +2.0
    * - fast, shift
-     - +477.9
-     - -82.3
+     - +762.1
+     - +13.9
 
-The session reports 2,931 drivers without parasitics and 1,871 with only
-part of them, so the flat figures are not complete. Which nets they are
-(slice nets whose names differ between the slice's netlist and its SPEF, or
-the top's) was not examined. The hold misses are 13 to 40 ps worse than in the
-top's own timing (-42 ps), and where they lie was not examined.
+The slow functional miss is the top's own (results of ``u_slice5`` and
+``u_slice4`` into the east strip; sign-off reads -33.9 ps on the slices'
+abstracts). Before the flat file, the same sessions read hold -0.7 ps at fast
+inside each slice, on the configuration data into an SRAM's write data: the
+slice clock pin's leaf net had parasitics only up to the pin, so the
+launching branch lost the 1.6 ps of wire that it has in the slice's own
+timing. With the net whole the margin is +2.0 ps, where the slice alone
+keeps +1.0 ps.
+
+Earlier figures (R17 with the slice of R14: setup -1,155.2 ps and hold
+-82.3 ps at fast) were read without the boundary nets' parasitics and are
+not comparable.
 
 ``make slice-eco-count`` and ``make top-eco-count`` time a routed base with
 the ECO revision's targets, 10 ps of hold uncertainty and 75 ps of

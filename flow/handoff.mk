@@ -113,21 +113,40 @@ FLAT_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CO
   FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
   FLAT_TOP_NETLIST=$(CURDIR)/$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef \
   RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl
+# One flat file of parasitics, in which each net across a slice's boundary is
+# one network from its driver to its loads on both sides (scripts/flat_spef.py)
+FLAT_PARASITICS = $(FLAT_DIR)/flat.spef
 
-.PHONY: flat-timing flat-timing-bad
-flat-timing:
+.PHONY: flat-timing flat-timing-bad flat-parasitics
+flat-parasitics:
+	mkdir -p $(FLAT_DIR)
+	python3 scripts/flat_spef.py $(TOP_FINAL)/6_final.spef $(SLICE_RESULTS)/6_final.spef $(FLAT_PARASITICS)
+
+flat-timing: flat-parasitics
 	@for corner in slow fast; do for mode in func shift; do \
-	  $(FLAT_RUN) WORK_HOME=$(FLAT_DIR) CORNERS=$$corner FLAT_MODE=$$mode FLAT_SDC=$(CURDIR)/constraints/irt_top_$$mode.sdc \
+	  $(FLAT_RUN) WORK_HOME=$(FLAT_DIR) FLAT_SPEF=$(FLAT_PARASITICS) \
+	    CORNERS=$$corner FLAT_MODE=$$mode FLAT_SDC=$(CURDIR)/constraints/irt_top_$$mode.sdc \
 	    RUN_LOG_NAME_STEM=flat_$${corner}_$$mode run > /dev/null 2>&1; \
 	  grep -h "^FLAT " $(FLAT_DIR)/logs/asap7/irt_slice/base/flat_$${corner}_$$mode.log || echo "FLAT $$corner $$mode no result"; \
 	done; done | tee $(FLAT_DIR).summary
 	@! grep -q "FAIL\|ERROR\|no result" $(FLAT_DIR).summary
 
-# The same session with the clock at 600 ps must fail
-flat-timing-bad:
+# The same session with the clock at 600 ps must fail, and so must one that
+# reads the slice's and the top's files as they are, on the annotation
+flat-timing-bad: flat-parasitics
 	mkdir -p $(FLAT_DIR)_bad
+	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad CORNERS=fast FLAT_MODE=func FLAT_SDC=$(CURDIR)/constraints/irt_top_func.sdc \
+	    RUN_LOG_NAME_STEM=flat_no_boundary run > /dev/null 2>&1; then \
+	  echo "flat timing passed on the files as they are"; exit 1; \
+	elif grep -q "^FLAT annotation: [1-9][0-9]* pins with loads" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_boundary.log; then \
+	  grep -h "^FLAT annotation: " $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_boundary.log; \
+	  echo "flat timing failed on the files as they are, with nets across the boundary in pieces, as it must"; \
+	else \
+	  echo "flat timing did not check the annotation"; exit 1; \
+	fi
 	sed 's/-period 1000 /-period 600 /' constraints/irt_top_func.sdc > $(FLAT_DIR)_bad/irt_top_fast_clock.sdc
-	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_fast_clock.sdc \
+	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad FLAT_SPEF=$(FLAT_PARASITICS) \
+	    CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_fast_clock.sdc \
 	    RUN_LOG_NAME_STEM=flat_bad run > /dev/null 2>&1; then \
 	  echo "flat timing passed a 600 ps clock"; exit 1; \
 	elif grep -q "^FLAT FAIL" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_bad.log; then \

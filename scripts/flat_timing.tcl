@@ -11,25 +11,118 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier irt_top
 
-# Parasitics, one copy of the slice's for each instance
-set slices [get_cells u_slice?]
+# The design is linked flat, its slices' cells named u_slice<N>/<name> and
+# each net across a slice's boundary one net with the top's name, and read
+# with the one flat file of parasitics of scripts/flat_spef.py, in which each
+# such net is one network. Linked with its hierarchy instead, and read with
+# the slice's file once for each instance and then the top's, those nets stay
+# in pieces (OpenROAD's hierarchical mode does not join them), and the
+# annotation check below fails.
+if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+  link_design irt_top
+  set slices [lsort -unique [lmap cell [get_cells -quiet u_slice*] {
+    lindex [split [get_full_name $cell] /] 0
+  }]]
+} else {
+  link_design -hier irt_top
+  set slices [lmap cell [get_cells u_slice?] { get_full_name $cell }]
+}
 if {[llength $slices] != 8} {
   puts "FLAT ERROR: [llength $slices] slice instances, 8 expected"
   exit 1
 }
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
+} else {
+  foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
 }
-read_spef $::env(FLAT_TOP_SPEF)
 
 # Port budgets count from the propagated clock, as at sign-off
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-report_parasitic_annotation
+# Every driver with loads, and every load that the report lists under a
+# driver annotated in part, must have parasitics. A driver whose net has no
+# load (the tree's dummy loads, clkload*, and unused inputs) needs none. The
+# report's names are looked up in the database: in the design linked flat a
+# slice's cell is named u_slice<N>/<name>, with any divider inside <name>
+# escaped.
+set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "flat"}]
+set annotation_file $::env(LOG_DIR)/${stem}_annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation_file
+set handle [open $annotation_file]
+set annotation [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "FLAT ERROR: no annotation report in $annotation_file"
+  exit 1
+}
+set block [ord::get_db_block]
+proc flat_db_name { name } {
+  if {[regexp {^(u_slice\d+)/(.+)$} $name -> slice rest]} {
+    return "$slice/[string map {/ \\/} $rest]"
+  }
+  return $name
+}
+set missing {}
+set loadless 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set net "NULL"
+  set bterm [$block findBTerm $name]
+  set split [string last / $name]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } elseif {$split > 0} {
+    set inst [$block findInst [flat_db_name [string range $name 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      puts "FLAT ERROR: no cell for the annotation report's line: $line"
+      exit 1
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL"} {
+      puts "FLAT ERROR: no pin for the annotation report's line: $line"
+      exit 1
+    }
+    set net [$iterm getNet]
+  } else {
+    puts "FLAT ERROR: unparsed line of the annotation report: $line"
+    exit 1
+  }
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach other [$net getBTerms] {
+      if {[$other getIoType] eq "OUTPUT"} { incr loads }
+    }
+  }
+  if {$loads == 0} {
+    incr loadless
+  } else {
+    lappend missing $name
+  }
+}
+puts "FLAT annotation: $unannotated drivers without parasitics, $partial in part; $loadless of them drive no load"
+puts "FLAT annotation: [llength $missing] pins with loads lack parasitics"
+if {[llength $missing] > 0} {
+  puts "FLAT annotation missing: [lrange $missing 0 19]"
+  puts "FLAT FAIL"
+  exit 1
+}
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_clock_skew -digits 1
