@@ -74,7 +74,9 @@ slice-eco-views: $(ECO_SLICE_RESULTS)/6_final.gds
 	    RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
-# Top, on the revised slice's views and GDS
+# Top, on the revised slice's views and GDS. Its reroute keeps to M2 to M7
+# (REPAIR_ROUTE_LAYERS), as the base's repair does: a trial on R34 without it
+# left 31 nets on M8.
 ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/top/config.mk \
   WORK_HOME=$(abspath $(ECO_TOP_WORK)) NUM_CORES=$(ECO_TOP_THREADS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   SLICE_LEF=$(ECO_VIEWS_RESULTS)/irt_slice.lef SLICE_SLOW_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_slow.lib \
@@ -85,7 +87,7 @@ top-eco: slice-eco-views
 	  test -f $(ECO_TOP_BASE)/$$file || { echo "irt_top: no routed base $(ECO_TOP_BASE)/$$file"; exit 1; }; \
 	done
 	rm -rf $(ECO_TOP_RESULTS)
-	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) run
+	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) REPAIR_ROUTE_LAYERS=1 run
 	$(ECO_TOP_ORFS) do-6_report do-gds
 
 # The top's levels check needs the revised slice's own sign-off first
