@@ -793,6 +793,33 @@ and -33.9 ps after each round, and the pins over 100 ps at sign-off 331, 85
 and 27 after each round (R33, R34). The top's router session keeps to M2 to
 M7 (``REPAIR_ROUTE_LAYERS``), since R32's repair left 54 nets on M8.
 
+The rounds converged at about -30 ps (R35) because of where their new nets
+were routed, not because of the repair. FastRoute's layer assignment prefers
+the low layers: R33's global route left M5 to M7 at 7 to 11% of their tracks
+while M2 held 40%, and a round's buffers, timed on M4 and M5, were routed in
+part on M2 and M3 (46 and 36 ohm/um against 20 on M4 and M5 and 12 on M6 and
+M7). On R34 the path that failed worst had +41.2 ps on the routed base and
+lost it to the buffers that the rounds added to it. Since R36 the top's
+global route, and the repair's route of its new nets, run in FastRoute's
+resistance-aware mode (``-resistance_aware -critical_nets_percentage 30``),
+which routes the 30% of nets with the least slack, and the clock nets, with
+the layers' resistance in their cost.
+
+Last violations
+~~~~~~~~~~~~~~~
+
+The detailed router can end with a few violations that its later passes do
+not clear, all so far on the line x = 219.9 um, the central channel's east
+side, where the southeast column's slices and the notch begin: R36's route
+ended with a short against ``u_slice7``'s M6 obstruction and a spacing on M2
+beside the notch, and a trial of the top's ECO on R34 with three spacings on
+M4 beside the notch. After the
+top's last repair round, ``make top-clean`` (``flow/route_clean.tcl``) reads
+the router's report, removes the wires of every net that it names and of
+every net on a cell within 2 um of a violation, routes them again from a
+global route of their own and writes the database back. It does nothing on a
+route without violations and fails if its own route leaves any.
+
 Top floorplan and constraints
 -----------------------------
 

@@ -76,7 +76,8 @@ slice-eco-views: $(ECO_SLICE_RESULTS)/6_final.gds
 
 # Top, on the revised slice's views and GDS. Its reroute keeps to M2 to M7
 # (REPAIR_ROUTE_LAYERS), as the base's repair does: a trial on R34 without it
-# left 31 nets on M8.
+# left 31 nets on M8. Violations that its route leaves are routed again
+# (flow/route_clean.tcl), as at the base: the same trial left three.
 ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_ROOT)/flow/top/config.mk \
   WORK_HOME=$(abspath $(ECO_TOP_WORK)) NUM_CORES=$(ECO_TOP_THREADS) FLOW_VARIANT=$(ECO_VARIANT) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   SLICE_LEF=$(ECO_VIEWS_RESULTS)/irt_slice.lef SLICE_SLOW_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_slow.lib \
@@ -88,6 +89,9 @@ top-eco: slice-eco-views
 	done
 	rm -rf $(ECO_TOP_RESULTS)
 	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) REPAIR_ROUTE_LAYERS=1 run
+	$(ECO_TOP_ORFS) CLEAN_ODB=$(ECO_TOP_RESULTS)/6_1_fill.odb CLEAN_SDC=$(ECO_TOP_RESULTS)/6_1_fill.sdc \
+	  CLEAN_DRC=$(abspath $(ECO_TOP_WORK))/reports/asap7/irt_top/$(ECO_VARIANT)/repair_route_drc.rpt \
+	  RUN_SCRIPT=$(ECO_ROOT)/flow/route_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
 	$(ECO_TOP_ORFS) do-6_report do-gds
 
 # The top's levels check needs the revised slice's own sign-off first

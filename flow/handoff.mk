@@ -55,7 +55,7 @@ TOP_REPAIR_CLOCK_SLEW ?= 80
 # it: at 15 ps an SRAM write-data input of R27 came back 2.8 ps short at FF.
 REPAIR_HOLD_MARGIN ?= 25
 
-.PHONY: slice-repair top-repair
+.PHONY: slice-repair top-repair top-clean
 slice-repair:
 	$(call REPAIR_KEEP,$(SLICE_RESULTS))
 	$(SLICE_ORFS_ROUTED) $(call REPAIR_ARGS,$(SLICE_RESULTS)) REPAIR_CLOCK_SLEW=$(SLICE_REPAIR_CLOCK_SLEW) \
@@ -85,8 +85,16 @@ top-repair:
 	    $(TOP_REPAIR_ARGS) run || exit 1; \
 	  round=$$((round + 1)); \
 	done
+	$(MAKE) --no-print-directory top-clean
 	md5sum $(TOP_RESULTS)/6_1_fill.odb > $(TOP_RESULTS)/6_1_fill.repair
 	$(TOP_ORFS) do-6_report do-gds
+
+# The nets that the last round's detailed route left in violation, and those
+# around them, routed again (flow/route_clean.tcl); nothing when it left none
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/irt_top/base
+top-clean:
+	$(TOP_ORFS) CLEAN_ODB=$(TOP_RESULTS)/6_1_fill.odb CLEAN_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
+	  CLEAN_DRC=$(TOP_REPORTS)/repair_route_drc.rpt RUN_SCRIPT=$(CURDIR)/flow/route_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
 
 slice-signoff: slice-final
 	signoff run signoff/irt_slice.toml -j 8
