@@ -481,10 +481,11 @@ will change with the top that signs off.
      - Waits for a top base that signs off; the slice's revision signs off
      - R31, R33
    * - Flat timing
-     - Setup -78.8 ps at slow in functional mode on the same paths as the
-       top's own misses (before the scan inputs took two cycles), and hold
-       -0.7 ps at fast inside ``u_slice7``, whose own margin at FF is 1.0 ps
-     - R33
+     - Setup -33.4 ps at slow in functional mode, the top's own miss (results
+       of ``u_slice5`` and ``u_slice4`` into the east strip); hold met at
+       both corners (+2.0 ps at fast), with each net across a slice's
+       boundary whole in the flat parasitics
+     - R34
    * - Project checks
      - Pass on R33: scan flush through 36 of 36 chains, reset simulation,
        channels 9.74 um, SLVT 0.0%, hold buffers 4.6% of cell area, and the
