@@ -160,6 +160,11 @@ and M3 in the central channel and along the hub's north edge, where M4 to
 M7 have tracks free; that is to be judged at global route before the next
 detailed route.
 
+.. figure:: images/r36_top_round1.png
+   :width: 600
+
+   R36 after its first post-route repair round, supply straps left out.
+
 The last violations
 -------------------
 
@@ -197,3 +202,38 @@ fixed: its reroute did not keep to M2-M7 (``REPAIR_ROUTE_LAYERS`` is now
 set for the top's revision, as for the base's repair), and it had no step
 for the router's last violations (``make top-eco`` now ends with the same
 clean-up as the base). The miss in setup and slew is R34's own.
+
+Fewer tracks on M2 and M3, judged at global route
+-------------------------------------------------
+
+Since the rounds' nets take M2 and M3 in the central channel and along the
+hub's north edge, one global route of R36's tree was tried with those layers
+given less of their capacity (adjustment 0.7 on M2 and 0.5 on M3, against
+0.2 and 0.1), to push the long runs up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, global-route parasitics)
+     - R36
+     - M2 0.7, M3 0.5
+   * - Setup WNS (``hdr_ready[5]``)
+     - -62.9 ps
+     - -183.3 ps
+   * - Setup TNS
+     - -330.7 ps
+     - -3,973.2 ps
+   * - Overflow
+     - 4
+     - 1,926 (1,245 on M6, 358 on M2, 312 on M4)
+   * - Wire length
+     - 782,395 um
+     - 881,807 um
+
+The horizontal layers at the hub's north edge and in the channels have no
+room for the nets that M2 would give up, so they detour; the idea was not
+taken further. The rounds' repeaters stand about 25 um apart on the failing
+paths (18 buffers over 400 um on R34's), closer than the optimum spacing even
+on M4 and M5, since each step adds buffers to a chain and none removes them;
+a chain rebuffered for the upper layers is the next idea to judge at
+placement and global route.
