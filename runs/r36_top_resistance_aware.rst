@@ -170,9 +170,10 @@ The last violations
 
 ``make top-clean`` (``flow/route_clean.tcl``) was tried on R36's routed base
 with its two violations: it removed the wires of the two named nets and of
-the 74 others on cells within 2 um of them, and routed them again. Its
-detailed route still passes over the whole top (about 40 min at four
-threads).
+the 74 others on cells within 2 um of them, and routed them again; the
+route ended with no violation. Its detailed route still passes over the
+whole top, from 1,031 violations after its first pass to none, and took
+88 min at four threads beside two other routes.
 
 The top's ECO on R34, a trial
 -----------------------------
