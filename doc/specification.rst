@@ -723,7 +723,7 @@ The flow repairs toward the ECO revision from the start. Repair of slew uses a
 15 ps margin, which covers the 5 ps step to a 10 ps uncertainty and the 4 to
 6 ps by which hold inside a block read worse in flat timing. That figure came
 from flat sessions that left the nets across the slices' boundaries in
-pieces; with them joined (see the verification plan, Flat timing and the ECO
+pieces; with them joined (see Verification, Flat timing and the ECO
 count) hold inside a slice reads 1 ps better flat than alone on R34.
 
 Post-route repair
