@@ -136,11 +136,22 @@ timing at SS on extracted parasitics; slew counted against 100 ps):
      - 331
      - -68.4 ps, -1,183.6 ps
      - 348
+   * - After round 2
+     - -52.9 ps, -465.1 ps
+     - 85
+     - -33.8 ps, -359.1 ps
+     - 70
 
-The first round changed 2,732 cells (R33: 2,593) and again ended at +20.2 ps
-on its own estimate. The routed base gains 10 ps, the first round's result
-4 ps: the resistance-aware route does not reach the nets that the rounds
-make. The worst path after round 1 (``u_slice5/res_ports[33]`` to
+The first round changed 2,732 cells (R33: 2,593), the second 719 (R33:
+756), and each again ended at +20.2 ps on its own estimate. The routed base
+gains 10 ps and the first round's result 4 ps, but the second round's 19 ps:
+after two rounds R36 stands where R34 stood after three (-33.9 ps). The
+second round's route again ended with two violations beside the notch (M2
+and M4 spacings at x = 219.83 to 219.89 um). A third round was running when
+the session ended, and the base was not signed off.
+
+The gain is small where the rounds begin: the resistance-aware route does not
+reach most of the nets that a round makes. The worst path after round 1 (``u_slice5/res_ports[33]`` to
 ``vec_ports[353]``, -68.4 ps) has two stages of 103.5 and 82.9 ps on the
 round's new nets; the first, ``net58149`` from the central channel at
 (216.8, 258.1) to the hub at (251.5, 196.0), is 100.9 um long, all of it on

@@ -372,10 +372,10 @@ through an SRAM rests on its typical-only view, so it is an estimate.
    * - R36
      - top
      - resistance-aware global route (30% of nets by slack, and the clocks) for the top and the repair's new nets, on R33's tree: route, repair rounds
-     - -62.9 at global route (estimate; R33 -73.7), -81.7 routed (R33 -91.6), -68.4 after one repair round (R33 -72.2)
-     - -331 at global route (R33 -541), -1,184 after one round
+     - -62.9 at global route (estimate; R33 -73.7), -81.7 routed (R33 -91.6), -68.4 after one repair round (R33 -72.2), -33.8 after two (R33 -52.9)
+     - -331 at global route (R33 -541), -1,184 after one round, -359 after two
      - +12 routed, met after the first round
      - 4 (FastRoute)
-     - 2 router violations after 81 min (a short against u_slice7's M6 obstruction, an M2 spacing), cleared by the new clean-up stage's reroute
-     - the mode takes only nets with negative slack, and a round's nets have +20 ps on its own estimate, so they are routed as before; fewer M2/M3 tracks judged at global route and rejected (overflow 1,926); not signed off
+     - 2 router violations after 81 min (a short against u_slice7's M6 obstruction, an M2 spacing), cleared by the new clean-up stage's reroute; the second round's route left 2 (beside the notch)
+     - the mode takes only nets with negative slack, and a round's nets have +20 ps on its own estimate, so they are routed as before; after two rounds R36 equals R34 after three; fewer M2/M3 tracks judged at global route and rejected (overflow 1,926); not signed off
      - `R36 <r36_top_resistance_aware.rst>`_
