@@ -716,6 +716,7 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congesti
 # its window (DRT-1231), the nets on the named cell and on every cell within
 # REPAIR_CLEAR_MARGIN (um) of it lose their wires, the global route runs
 # again for them, and the detailed route starts over from the checkpoint.
+source [file join [file dirname [info script]] clear_wires.tcl]
 proc repair_clear_around { block pin margin } {
   set split [string last / $pin]
   set inst_name [string range $pin 0 [expr { $split - 1 }]]
@@ -737,21 +738,7 @@ proc repair_clear_around { block pin margin } {
   set y_low [expr { [$box yMin] - $bloat }]
   set x_high [expr { [$box xMax] + $bloat }]
   set y_high [expr { [$box yMax] + $bloat }]
-  set cleared 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if { [$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-         || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high } {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
+  set cleared [clear_wires_in_box $block $x_low $y_low $x_high $y_high]
   utl::info FLW 7176 "Repair: $pin had no access point; wires removed from $cleared nets around it."
 }
 

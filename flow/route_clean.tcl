@@ -17,6 +17,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
+source [file join [file dirname [info script]] clear_wires.tcl]
 
 proc clean_violations { path } {
   set violations {}
@@ -86,27 +87,10 @@ foreach violation $violations {
   foreach name $names {
     incr cleared [clean_net $block $name]
   }
-  set x_low [expr { [ord::microns_to_dbu $x1] - $margin }]
-  set y_low [expr { [ord::microns_to_dbu $y1] - $margin }]
-  set x_high [expr { [ord::microns_to_dbu $x2] + $margin }]
-  set y_high [expr { [ord::microns_to_dbu $y2] + $margin }]
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      continue
-    }
-    set box [$inst getBBox]
-    if { [$box xMax] < $x_low || [$box xMin] > $x_high
-         || [$box yMax] < $y_low || [$box yMin] > $y_high } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
+  # The slices are passed over: their pins' nets are cleared only when named
+  incr cleared [clear_wires_in_box $block \
+    [expr { [ord::microns_to_dbu $x1] - $margin }] [expr { [ord::microns_to_dbu $y1] - $margin }] \
+    [expr { [ord::microns_to_dbu $x2] + $margin }] [expr { [ord::microns_to_dbu $y2] + $margin }] 1]
 }
 utl::info FLW 7185 "Clean: [llength $violations] violations; wires removed from $cleared nets."
 
