@@ -249,3 +249,47 @@ paths (18 buffers over 400 um on R34's), closer than the optimum spacing even
 on M4 and M5, since each step adds buffers to a chain and none removes them;
 a chain rebuffered for the upper layers is the next idea to judge at
 placement and global route.
+
+Estimate against extraction
+---------------------------
+
+The top times every net that it has not routed on M4 and M5 (19.8 ohm/um,
+0.180 fF/um). Against R36's extracted parasitics after the first round
+(13,355 signal nets of 20 um or more, each net's length per layer from the
+database and its total resistance and capacitance from the SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net length
+     - Nets
+     - Extracted R / estimate (median)
+     - Extracted C / estimate (median)
+     - Resistance per um (median)
+   * - 20 to 50 um
+     - 9,770
+     - 1.73
+     - 1.03
+     - 34.2 ohm/um
+   * - 50 to 100 um
+     - 3,265
+     - 1.06
+     - 0.88
+     - 21.0 ohm/um
+   * - over 100 um
+     - 320
+     - 0.96
+     - 1.00
+     - 18.9 ohm/um
+
+Fitted per layer, the platform's values hold within about 15% on M2 to M5
+(M2 35 ohm/um against 46, M3 39 against 36); capacitance matches. So the
+layers' values are right, and what the estimate misses is which layers a
+net gets: the short nets, which are most of a repaired chain (buffers 20 to
+30 um apart on the failing paths), are routed on M2 and M3 at 1.7 times the
+resistance that the repair assumed for them, and only the nets over 50 um
+match the M4/M5 estimate. This is the gap between a round's own figure
+(+20 ps) and its routed result. The estimate of the post-route repair's new
+nets, and of the top's repairs before the route, is to be set from these
+figures (the platform's average, 32.3 ohm/um, is near the short nets'),
+which is the next run's change, judged first on the rounds.
