@@ -76,7 +76,10 @@ takes long nets to the upper layers. The post-route repair's global route of
 its new nets uses the same arguments, so the nets that a round adds are
 routed the same way.
 
-At global route, on R33's clock tree database:
+R36 starts from R33's clock tree database, which was synthesized before the
+functional constraints gave the scan inputs two cycles; a build from the
+committed files redoes the top from synthesis. At global route, on that
+database:
 
 .. list-table::
    :header-rows: 1
