@@ -139,9 +139,15 @@ top-clean:
 slice-signoff: slice-final
 	signoff run signoff/irt_slice.toml -j 8
 
+# The top's stages run in a make of their own: the slice's views are named by
+# the file that slice-abstract writes, and this make read it before that (on
+# an empty build folder the stages got no slice views and synthesis stopped).
 top-final: slice-final
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final
-	$(MAKE) --no-print-directory top-views
+	$(MAKE) --no-print-directory top-final-stages
+
+.PHONY: top-final-stages
+top-final-stages: top-views
 	$(TOP_ORFS) cts
 	if [ ! $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ]; then $(MAKE) --no-print-directory top-grt; fi
 	$(TOP_ORFS) finish
