@@ -732,6 +732,9 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congesti
 # its window (DRT-1231), the nets on the named cell and on every cell within
 # REPAIR_CLEAR_MARGIN (um) of it lose their wires, the global route runs
 # again for them, and the detailed route starts over from the checkpoint.
+# R40's first round stopped so twice, 40 minutes in each time, on the scan
+# pins of two violation-log entries, so a round gives up only after five
+# attempts.
 source [file join [file dirname [info script]] clear_wires.tcl]
 proc repair_clear_around { block pin margin } {
   set split [string last / $pin]
@@ -778,7 +781,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     set pins [read -nonewline $file]
     close $file
   }
-  if { $pins eq "" || $attempt >= 3 } {
+  if { $pins eq "" || $attempt >= 5 } {
     utl::error FLW 7174 "Repair: detailed route failed on attempt $attempt: $message"
   }
   foreach pin $pins {
