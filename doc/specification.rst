@@ -789,7 +789,8 @@ clocks, and:
 The detailed route runs in a session of its own. When it stops on a pin
 that has no access point in its window (DRT-1231), the wires on the cells
 within 2 um of that pin are removed and the route starts again, at most
-three times. The routed database, its constraints and parasitics are kept
+five times: R40's first round stopped so twice, each time 40 minutes in, on
+scan pins of the violation log's entries. The routed database, its constraints and parasitics are kept
 beside the stage's results, so a rerun starts from the route again.
 
 Routing the whole level again, as the stage did first, moved the slack by
