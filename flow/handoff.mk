@@ -84,6 +84,9 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/irt_top/base
 # on from the first one that changed. 6_1_fill.repaired lists the checksums
 # of every database that the repair wrote as 6_1_fill.odb: any other
 # 6_1_fill.odb is a new route, which becomes the routed copy.
+# 6_1_fill_roundN.clear collects the pins on which a round's detailed route
+# stopped (DRT-1231) under the same checksum, so that a rerun of an
+# unfinished round clears around them at once (flow/post_route_repair.tcl).
 TOP_REPAIR_SCRIPTS = flow/post_route_repair.tcl flow/clear_wires.tcl flow/unique_names.tcl
 top_sum = md5sum < $(1) | cut -d' ' -f1
 top-repair:
@@ -105,8 +108,11 @@ top-repair:
 	    echo "irt_top: repair round $$round kept, its inputs unchanged"; \
 	  else \
 	    rm -f $$kept.stamp; \
+	    if [ -f $$kept.clear ] && [ "$$(head -n 1 $$kept.clear)" != "# $$stamp" ]; then rm -f $$kept.clear; fi; \
+	    [ -f $$kept.clear ] || echo "# $$stamp" > $$kept.clear; \
 	    echo "irt_top: repair round $$round"; \
-	    $(TOP_ORFS) REPAIR_ODB=$$odb REPAIR_SDC=$$sdc REPAIR_SPEF=$$spef RUN_LOG_NAME_STEM=$$stem $(TOP_REPAIR_ARGS) run || exit 1; \
+	    $(TOP_ORFS) REPAIR_ODB=$$odb REPAIR_SDC=$$sdc REPAIR_SPEF=$$spef RUN_LOG_NAME_STEM=$$stem $(TOP_REPAIR_ARGS) \
+	      REPAIR_CLEAR_FILE=$$kept.clear run || exit 1; \
 	    $(call top_sum,$(TOP_RESULTS)/6_1_fill.odb) >> $(TOP_RESULTS)/6_1_fill.repaired; \
 	    $(TOP_ORFS) do-6_report || exit 1; \
 	    cp $(TOP_RESULTS)/6_1_fill.odb $$kept.odb && cp $(TOP_RESULTS)/6_1_fill.sdc $$kept.sdc \

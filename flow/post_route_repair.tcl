@@ -720,21 +720,14 @@ if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 
-# The global router routes only the nets without wires and takes the kept
-# wires off its capacity. Its incremental mode is not used because a cell
-# that had moved under it left its net without a segment at the pin
-# (GRT-0703, R23).
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-
 # Pins without access
 # Should the detailed router stop on a pin without an access point inside
 # its window (DRT-1231), the nets on the named cell and on every cell within
 # REPAIR_CLEAR_MARGIN (um) of it lose their wires, the global route runs
 # again for them, and the detailed route starts over from the checkpoint.
-# R40's first round stopped so twice, 40 minutes in each time, on the scan
-# pins of two violation-log entries, so a round gives up only after five
-# attempts.
+# R40's first round stopped so three times, each 40 minutes in, on scan
+# pins of the violation log and the register file, so a round gives up only
+# after five attempts.
 source [file join [file dirname [info script]] clear_wires.tcl]
 proc repair_clear_around { block pin margin } {
   set split [string last / $pin]
@@ -762,6 +755,42 @@ proc repair_clear_around { block pin margin } {
 }
 
 set clear_margin [expr { [env_var_exists_and_non_empty REPAIR_CLEAR_MARGIN] ? $::env(REPAIR_CLEAR_MARGIN) : 2.0 }]
+# Pins that stopped an earlier run of the same round
+# REPAIR_CLEAR_FILE names a file that collects the pins of every DRT-1231
+# stop. The router stops on the same pins again when the same round runs
+# again at the same thread count, so a rerun clears around them before its
+# first attempt and routes as the earlier run's next attempt would have; a
+# cell that is no longer there is passed over. Lines that begin with # are
+# notes.
+set clear_file [expr { [env_var_exists_and_non_empty REPAIR_CLEAR_FILE] ? $::env(REPAIR_CLEAR_FILE) : "" }]
+if { $clear_file ne "" && [file exists $clear_file] } {
+  set file [open $clear_file]
+  set known {}
+  foreach line [split [read $file] "\n"] {
+    if { [string match "#*" [string trim $line]] } {
+      continue
+    }
+    lappend known {*}$line
+  }
+  close $file
+  foreach pin $known {
+    set inst_name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    if { $inst_name ne "PIN" && [$block findInst $inst_name] eq "NULL" } {
+      utl::warn FLW 7181 "Repair: $pin from $clear_file has no cell; passed over."
+      continue
+    }
+    repair_clear_around $block $pin $clear_margin
+  }
+  utl::info FLW 7182 "Repair: [llength $known] pins from earlier stops of this round cleared around before the first attempt."
+}
+
+# The global router routes only the nets without wires and takes the kept
+# wires off its capacity. Its incremental mode is not used because a cell
+# that had moved under it left its net without a segment at the pin
+# (GRT-0703, R23).
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
 set route_odb $::env(RESULTS_DIR)/6_0_repair_route.odb
 set route_pins $::env(RESULTS_DIR)/6_0_repair_route.pins
 set ::env(REPAIR_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1 {*}$additional_args]
@@ -783,6 +812,11 @@ for { set attempt 1 } { 1 } { incr attempt } {
   }
   if { $pins eq "" || $attempt >= 5 } {
     utl::error FLW 7174 "Repair: detailed route failed on attempt $attempt: $message"
+  }
+  if { $clear_file ne "" } {
+    set file [open $clear_file a]
+    puts $file $pins
+    close $file
   }
   foreach pin $pins {
     repair_clear_around $block $pin $clear_margin
