@@ -789,8 +789,12 @@ clocks, and:
 The detailed route runs in a session of its own. When it stops on a pin
 that has no access point in its window (DRT-1231), the wires on the cells
 within 2 um of that pin are removed and the route starts again, at most
-five times: R40's first round stopped so twice, each time 40 minutes in, on
-scan pins of the violation log's entries. The routed database, its constraints and parasitics are kept
+five times: R40's first round stopped so three times, each 40 minutes in,
+on scan pins of the violation log and the register file. At a fixed thread
+count the router stops on the same pins when the same round runs again, so
+the top's rounds keep the pins of every stop beside the round
+(``6_1_fill_roundN.clear``, under the round's checksum), and a rerun of an
+unfinished round clears around them before its first attempt. The routed database, its constraints and parasitics are kept
 beside the stage's results, so a rerun starts from the route again.
 
 Routing the whole level again, as the stage did first, moved the slack by
