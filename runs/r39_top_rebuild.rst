@@ -184,7 +184,84 @@ where R39's base stood.
 
 R40 routed and filled, before its repair rounds (``build/top_hdr``).
 
-R39 is not the design of the current RTL. Its repair rounds, clean-up, GDS and sign-off are
-the next step; ``make top-repair`` keeps each finished round by the
-checksum of its inputs, so a later run goes on from the first round whose
-inputs changed.
+R40's first repair round
+------------------------
+
+``make top-repair`` (commits 40596de and before, 8 threads) on R40's routed
+base. The round's own estimate after its repairs read setup +5.2 ps, hold
++18.5 ps and no slow pin; it changed 3,145 cells and removed the wires of
+2,770 nets, keeping 30,073.
+
+The round's detailed route stopped three times on DRT-1231, each time about
+40 minutes in (at the start of the router's third pass), on scan pins that
+the round had not touched: ``u_violation_log.g_entry[10].u_entry.q[26]/SI``,
+``u_violation_log.g_entry[14].u_entry.q[6]/SE`` and
+``u_register_file.g_port[7].u_port_b.q[14]/SE``. The third stop ended the
+round at the stage's limit of three attempts. Two flow changes came of it:
+a round now gives up only after five attempts, and the top's rounds keep
+the pins of every stop beside the round under the round's checksum
+(``6_1_fill_roundN.clear``), so that a rerun of the same round clears
+around them before its first attempt instead of meeting them again 40
+minutes in each. The rerun cleared around the three pins (183, 142 and 102
+nets lost their wires), passed the third pass without a stop, and routed in
+113 minutes to 7 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - R40 (flow's final report, SS and FF, extracted)
+     - Routed base
+     - After round 1
+   * - Setup WNS at SS
+     - -173.5 ps
+     - -88.9 ps
+   * - Setup TNS
+     - -962.6 ps
+     - -692.8 ps
+   * - Failing endpoints
+     - 24
+     - 34
+   * - Hold WNS
+     - +5.4 ps
+     - +17.5 ps
+   * - Pins over 100 ps
+     - 807
+     - 317
+   * - Router violations
+     - 4
+     - 7
+   * - Instances
+     - 39,429
+     - 42,162
+
+The round's estimate (+5.2 ps) and its result (-88.9 ps) are 94 ps apart,
+where R39's first round was 54 ps apart the other way (-94.9 ps estimated,
+-40.8 ps routed). The worst path after the round is the configuration bus
+into ``u_slice5`` (``u_register_file.u_cfg_data.q[24]`` through 18 buffers
+and an inverter to the slice's pin, 885 ps from the register's output): two of its repeaters now drive long nets, one of 20 fF
+whose far end sees a 133 ps edge and one of 23 fF at 81 ps, nets that the
+round timed at the calibrated resistance of nets of 20 to 50 um and that
+the router took the long way round, as it took bit 35 in the routed base.
+The configuration bus's long nets, not the slices' results, now lead; the
+estimate that serves the short nets of a round does not serve them.
+
+.. image:: images/r40_top_round1.png
+   :width: 600
+
+R40 after its first repair round (``6_1_fill_round1.odb``).
+
+Not yet signed off. The second round was running when the session's runs
+ended; ``make top-repair`` keeps round 1 by its checksum and goes on from
+round 2.
+
+Clean rebuild
+-------------
+
+A ``make signoff`` from a fresh clone on an empty build folder stopped at the
+top's synthesis: the make that runs the whole chain had read the file that
+names the slice's views before ``slice-abstract`` wrote it, so the top's
+stages got no slice views. The top's stages now run in a make of their own
+(``top-final-stages``). With that change the clean rebuild reproduced the
+signed-off slice exactly (``SIGNOFF PASS irt_slice``, setup +8.3 ps, hold
++1.0 ps, as R29) and went through the top's synthesis and into its
+placement before the session's runs were stopped; it is not a release run.

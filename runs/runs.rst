@@ -422,10 +422,10 @@ through an SRAM rests on its typical-only view, so it is an estimate.
    * - R40
      - top
      - R39 with a copy of the link state at each header link (current RTL): route
-     - +4 placed, -185 at global route (configuration bit 35 into ``u_slice5``/``u_slice4``; top's own paths +10), -173.5 routed
-     - -659 at global route, -963 routed
-     - -7 at global route, +5.4 routed
+     - +4 placed, -185 at global route (configuration bit 35 into ``u_slice5``/``u_slice4``; top's own paths +10), -173.5 routed, -88.9 after one round (configuration bit 24 into ``u_slice5``)
+     - -659 at global route, -963 routed, -693 after one round
+     - -7 at global route, +5.4 routed, +17.5 after one round
      - 103 (FastRoute)
-     - 4 router violations after 79 min
-     - the header links' paths left the worst list; repair rounds, clean-up and sign-off to follow
+     - 4 router violations after 79 min; 7 after the first round's route (113 min, after three DRT-1231 stops in an earlier run of the round)
+     - the header links' paths left the worst list; 807 pins over 100 ps routed, 317 after one round; the round estimated +5.2 ps, so its estimate misses the configuration bus's long nets; second round, clean-up and sign-off to follow
      - `R39 <r39_top_rebuild.rst>`_
