@@ -82,6 +82,20 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 set_multicycle_path 2 -setup -from [get_ports $core_scan_inputs]
 set_multicycle_path 1 -hold -from [get_ports $core_scan_inputs]
 
+# Configuration commands
+# The register file loads cfg_select, cfg_table, cfg_index, cfg_word and
+# cfg_wdata (the configuration data registers and the staging words) one
+# cycle before it pulses cfg_write or cfg_read, and a slice samples them only
+# with that pulse, so their paths into the slices have two cycles. The
+# assertion on the configuration command timing in irt_top checks that none
+# of them changes in the cycle before a pulse, in every bench run, and
+# tb/bench_bad_command.sh sees it fail with the pulse one cycle earlier. The
+# hold check stays on the launching edge. The strobes themselves keep one
+# cycle.
+set command_fields [get_pins {u_slice*/cfg_select u_slice*/cfg_table[*] u_slice*/cfg_index[*] u_slice*/cfg_word[*] u_slice*/cfg_wdata[*]}]
+set_multicycle_path 2 -setup -through $command_fields
+set_multicycle_path 1 -hold -through $command_fields
+
 # Resets
 # rst_n and presetn are asynchronous at the pins and pass two-flop
 # synchronizers, so only the wire to the first stage is bounded.

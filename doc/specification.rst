@@ -174,9 +174,14 @@ every slice, and a read-back selects one slice. The slice registers every
        32-bit words 0 to 3
 
 ``cfg_read`` is used with tables 0 to 4 only. The top issues a command only
-when every selected slice has ``cfg_ready`` high, and after issuing one it
-waits four cycles before it looks at ``cfg_ready`` again, because the slice's
-``cfg_ready`` falls two cycles after the pulse.
+when every selected slice has ``cfg_ready`` high. It loads ``cfg_select``,
+``cfg_table``, ``cfg_index``, ``cfg_word`` and ``cfg_wdata`` at the issue and
+pulses ``cfg_write`` or ``cfg_read`` one cycle later, so that every field is
+stable for a cycle before the pulse and through it (see Configuration
+command timing). After issuing a command it waits five cycles before it
+looks at its ``slices_ready`` register again: the pulse follows the issue by
+a cycle, the slice's ``cfg_ready`` falls two cycles after the pulse, and
+``slices_ready`` follows ``cfg_ready`` by a cycle.
 
 Each command takes one cycle in which the slice accepts no header. The slice
 drops ``hdr_ready`` in the cycle after it samples the command, so no header is
@@ -1214,27 +1219,38 @@ a trial and left the port leaves 57 ps apart. On R33's global route the
 slowest clock net edges at 82 ps at the slow corner (the last link of the
 ``pclk`` chain), and every other at 62 ps or less.
 
-Configuration data launch
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Configuration command timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``cfg_wdata`` runs from the 128 configuration data registers in the hub to
-all eight slices, about 380 um to the far pins of ``u_slice4`` and
-``u_slice5``; it missed setup there by 66 ps in R32's routed base and by 87 ps
-after its repair, while the registers' own inputs come from hub registers a
-few microns away. Its clock gate therefore has a tap of its own, one level
-earlier on the trunk, and ``clock_balance.tcl`` delays that tap until the
-registers launch ``TOP_CFG_CLOCK_LEAD`` (65 ps) at the slow corner before the
-mean of the top's other registers, which are balanced without them. The lead
-is bounded by hold at the near slices: the slice holds ``cfg_wdata`` for about
-190 ps after its clock pin at the slow corner (its capture registers sit
-behind the capture clock gate), and at a lead of 90 ps the hold repair put
-170 ps (slow corner) of delay cells on the shared output ahead of the fork to
-the far slices, so the far path came out no better. Each such register's
-scan branch also gets a buffer of its own before the repair, so that the hold
-repair toward the next register of the chain, clocked up to the lead later,
-delays that branch alone. At global route (R33 trials), a lead of 90 ps gave a
-worst ``cfg_wdata`` slack of -84 ps, and -81 ps with the scan branches
-buffered; 65 ps gave -43 ps and 45 ps gave -54 ps.
+``cfg_wdata`` runs from the 128 configuration data registers and the four
+upper staging words in the hub to all eight slices, about 380 um to the far
+pins of ``u_slice4`` and ``u_slice5``. Loaded on the same edge as the
+``cfg_write`` pulse, it missed setup there by 66 ps in R32's routed base and
+by 87 ps after its repair, and in R40 it led the top's misses after the
+first repair round: ``cfg_wdata[24]`` into ``u_slice5`` by 89 ps, 885 ps
+from the register through 18 buffers and an inverter, with ``cfg_select``
+into ``u_slice4`` at -18 ps. Until R40 the registers' clock gate had a tap
+delayed to launch them 65 ps ahead of the top's other registers
+(``TOP_CFG_CLOCK_LEAD``), bounded by hold at the near slices, which gave
+-43 ps at global route against -84 ps with a lead of 90 ps.
+
+Since R41 the register file loads ``cfg_select``, ``cfg_table``,
+``cfg_index``, ``cfg_word`` and ``cfg_data`` at the issue and pulses
+``cfg_write`` or ``cfg_read`` from a second register one cycle later. A
+slice samples the fields only in the cycle of a pulse (its capture clock
+gate and its command registers take ``cfg_write`` or ``cfg_read`` AND
+``cfg_select``), so they are stable for a full cycle before every sampling
+edge, and the top's functional constraints give their paths into the slices
+two cycles for setup, with the hold check on the launching edge. A
+simulation assertion in the top checks, in every cycle of a pulse once a
+reset has been seen, that none of the fields changed on the edge before,
+and ``tb/bench_bad_command.sh`` sees it stop a run whose pulse comes in the
+cycle after the load. The strobes ``cfg_write`` and ``cfg_read`` keep one
+cycle. The staging words change only when an APB write decodes, dozens of
+cycles away from any pulse. The lead is 0 since R41, as it would only cost
+hold. Commands are five cycles apart instead of four, and the table write
+lands one cycle later; no interface timing changes, since APB completes a
+write at the issue as before and a read-back waits for its word.
 
 The tree builder builds each clock gate's branch apart from the hub tap's,
 so gated and ungated registers come out a few tens of picoseconds apart, and

@@ -467,6 +467,19 @@ cycle late, and passes only when the ``routes`` run stops on that assertion
 (it did, at 365 ns, when the script was added; about 7 minutes, most of it
 the build).
 
+Configuration command timing
+----------------------------
+
+The top's functional constraints give the paths of ``cfg_select``,
+``cfg_table``, ``cfg_index``, ``cfg_word`` and ``cfg_wdata`` into the slices
+two cycles, on the ground that the register file loads them one cycle
+before it pulses ``cfg_write`` or ``cfg_read``. A simulation assertion in
+the top checks, in every cycle in which either strobe is high once a reset
+has been seen, that none of the fields changed on the edge before, in every
+bench run. ``tb/bench_bad_command.sh`` builds the bench on a register file
+that pulses in the cycle after the load, as before R41, and passes only when
+the ``routes`` run stops on that assertion.
+
 Mutants
 -------
 
@@ -554,7 +567,7 @@ edge. Its address, data and enable come from the command registers and the
 clear counter, so the row stored is the same. A read that ends on the rising
 edge after the write sees the new row, but the command bubble keeps every
 header read off that edge, and a read-back never follows a write that closely,
-because the top spaces commands by four cycles and the APB handshake alone
+because the top spaces commands by five cycles and the APB handshake alone
 takes several more.
 
 Project checks

@@ -2,8 +2,9 @@
 // from the pclk side, is captured and decoded, and is answered by an
 // acknowledge that stays high until the request falls. Table commands and
 // settings writes become one-cycle configuration commands to the slices,
-// issued only while every slice reports ready and at least four cycles apart,
-// because a slice drops cfg_ready two cycles after the command pulse.
+// issued only while every slice reports ready and at least five cycles apart,
+// because the pulse follows the issue by a cycle, a slice drops cfg_ready two
+// cycles after the pulse and slices_ready follows cfg_ready by a cycle.
 module irt_register_file
   import irt_pkg::*;
 (
@@ -45,7 +46,7 @@ module irt_register_file
   localparam logic [21:0] PORT_A_MASK = 22'h3F_1F7F;
   localparam logic [22:0] MC_CTRL_MASK = 23'h7F_1F03;
   localparam logic [12:0] WIN_GRANULE_MASK = 13'h1F1F;
-  localparam logic [2:0] COMMAND_GAP = 3'd4;
+  localparam logic [2:0] COMMAND_GAP = 3'd5;
 
   typedef enum logic [2:0] {
     RELEASE,
@@ -392,6 +393,13 @@ module irt_register_file
   // Only the low 128 bits need a register of their own. The upper half of a
   // table row is taken straight from the staging words, which stay stable
   // while a command is in flight.
+  // The data, select, table, row and word registers load at the issue, and
+  // the cfg_write or cfg_read pulse follows one cycle later, so every slice
+  // samples them two cycles after they change. The top's constraints give
+  // those paths two cycles (they cross the L to u_slice4 and u_slice5, and
+  // cfg_wdata[24] missed setup there by 89 ps after R40's first repair
+  // round), and an assertion in irt_top checks that none of them changes in
+  // the cycle before a pulse.
   logic [127:0] cfg_data;
 
   irt_gated_register #(
@@ -407,13 +415,20 @@ module irt_register_file
 
   assign cfg_wdata = {stage[7], stage[6], stage[5], stage[4], cfg_data};
 
+  logic issued_write;
+  logic issued_read;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      issued_write <= 1'b0;
+      issued_read <= 1'b0;
       cfg_write <= 1'b0;
       cfg_read <= 1'b0;
     end else begin
-      cfg_write <= issue & ~command_readback;
-      cfg_read <= issue & command_readback;
+      issued_write <= issue & ~command_readback;
+      issued_read <= issue & command_readback;
+      cfg_write <= issued_write;
+      cfg_read <= issued_read;
     end
   end
 

@@ -139,6 +139,34 @@ module irt_top (
     .cfg_wdata         (cfg_wdata)
   );
 
+  // Configuration command timing
+  // The register file loads cfg_select, cfg_table, cfg_index, cfg_word and
+  // cfg_wdata one cycle before it pulses cfg_write or cfg_read, and the top's
+  // constraints give their paths into the slices two cycles on that ground.
+  // No slice samples a command in a cycle whose inputs changed on the edge
+  // before, once a reset has been seen.
+`ifdef VERILATOR
+  logic         command_reset_seen = 1'b0;
+  logic [7:0]   last_cfg_select;
+  logic [2:0]   last_cfg_table;
+  logic [7:0]   last_cfg_index;
+  logic [1:0]   last_cfg_word;
+  logic [255:0] last_cfg_wdata;
+
+  always @(posedge clk) begin
+    last_cfg_select <= cfg_select;
+    last_cfg_table <= cfg_table;
+    last_cfg_index <= cfg_index;
+    last_cfg_word <= cfg_word;
+    last_cfg_wdata <= cfg_wdata;
+    if (!core_reset_n)
+      command_reset_seen <= 1'b1;
+    else if (command_reset_seen && (cfg_write || cfg_read))
+      assert (cfg_select == last_cfg_select && cfg_table == last_cfg_table && cfg_index == last_cfg_index
+              && cfg_word == last_cfg_word && cfg_wdata == last_cfg_wdata);
+  end
+`endif
+
   // Violation log
   irt_violation_log u_violation_log (
     .clk           (clk),

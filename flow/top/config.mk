@@ -72,8 +72,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The configuration data's registers launch this far (ps, slow corner) ahead
-# of the top's other registers (clock_balance.tcl)
-export TOP_CFG_CLOCK_LEAD ?= 65
+# of the top's other registers (clock_balance.tcl). None since R41: their
+# paths into the slices have two cycles, and a lead would only cost hold.
+export TOP_CFG_CLOCK_LEAD ?= 0
 # Clock nets slower than this (ps, slow corner, placement parasitics) are cut
 # in two after the tree is built (clock_balance.tcl)
 export TOP_CLOCK_SPLIT_SLEW ?= 60
