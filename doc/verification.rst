@@ -478,7 +478,12 @@ the top checks, in every cycle in which either strobe is high once a reset
 has been seen, that none of the fields changed on the edge before, in every
 bench run. ``tb/bench_bad_command.sh`` builds the bench on a register file
 that pulses in the cycle after the load, as before R41, and passes only when
-the ``routes`` run stops on that assertion.
+the ``routes`` run stops on that assertion (at 739 ns). Both this script and
+``tb/bench_bad_link.sh`` build and run the bench through
+``tb/bench_assert_stop.sh``, which passes only when the run stops on the one
+assertion of the top that it names by the text of its line; given the
+spoiled link copies and the configuration command's assertion, it fails, as
+it must, since the run stops on the link state's assertion instead.
 
 Mutants
 -------

@@ -18,13 +18,6 @@ if [ "$(diff rtl/irt_register_file.sv "$out/irt_register_file.sv" | grep -c '^>'
   echo "the pulse registers were not found in rtl/irt_register_file.sv"
   exit 1
 fi
-tb/bench_build.sh "$out" rtl/irt_register_file.sv "$out/irt_register_file.sv" || exit 1
-
-timeout 300 "$out/obj/bench" +test=routes +period_ns=1 > "$out/run.log" 2>&1
-grep -m 3 'Assertion failed' "$out/run.log"
-if ! grep -q 'irt_top.sv:[0-9]*: Assertion failed' "$out/run.log"; then
-  tail -n 5 "$out/run.log"
-  echo "the routes run did not stop on the configuration command assertion"
-  exit 1
-fi
+tb/bench_assert_stop.sh "$out" rtl/irt_register_file.sv "$out/irt_register_file.sv" "configuration command" \
+  'assert \(cfg_select ==' || exit 1
 echo "the routes run stops on the configuration command assertion with the early pulse, as it must"

@@ -16,13 +16,6 @@ if cmp -s rtl/irt_top.sv "$out/irt_top.sv"; then
   echo "the copy's set term was not found in rtl/irt_top.sv"
   exit 1
 fi
-tb/bench_build.sh "$out" rtl/irt_top.sv "$out/irt_top.sv" || exit 1
-
-timeout 300 "$out/obj/bench" +test=routes +period_ns=1 > "$out/run.log" 2>&1
-grep -m 3 'Assertion failed' "$out/run.log"
-if ! grep -q 'irt_top.sv:[0-9]*: Assertion failed' "$out/run.log"; then
-  tail -n 5 "$out/run.log"
-  echo "the routes run did not stop on the link state assertion"
-  exit 1
-fi
+tb/bench_assert_stop.sh "$out" rtl/irt_top.sv "$out/irt_top.sv" "link state" \
+  'assert \(hdr_link_up ==' || exit 1
 echo "the routes run stops on the link state assertion with late copies, as it must"
