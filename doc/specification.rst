@@ -1387,7 +1387,17 @@ Synthesis maps to LVT and RVT, with flops and clock buffers in LVT, and keeps
 SLVT out of the top. The stock adder map is off, because it built the log's
 drop counter as a 1.5 ns ripple of half adders. The platform's list of barred
 cells is replaced so that scan flops and clock gates can be used, and DFFHQx4,
-which has no scan twin, is barred. Before routing, wire delay is estimated
+which has no scan twin, is barred. Since R41b the top also bars BUFx2, BUFx3
+and BUFx4 from its repairs. The resizer chained them a few microns apart on
+the long wires across the L: the results of ``u_slice5`` spent about 590 of
+their 698 ps to the east strip in the intrinsic delay of 16 buffers, most of
+them BUFx3 driving 1 to 5 fF, and each repair stage added to the chain (7
+stages after global placement, 11 after the placement's repair, 14 after the
+tree's, 17 after R40's first post-route round). With BUFx4f the smallest
+buffer, R41b's placement needs 8 stages there and 11% fewer cells, and its
+routed base read -9.4 ps against R41's -27.4 ps. The flow's own insertions
+that name their cell keep it (the port buffers, the scan branches behind the
+configuration registers and the southeast strip's buffers). Before routing, wire delay is estimated
 with the RC of M4 and M5, because the top's buses run for hundreds of microns
 above M3, where the platform's average suits short nets. Repair follows the
 ECO revision's needs. Slew is repaired to 75 ps (a 25% margin) and hold with

@@ -429,3 +429,23 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 4 router violations after 79 min; 7 after the first round's route (113 min, after three DRT-1231 stops in an earlier run of the round)
      - the header links' paths left the worst list; 807 pins over 100 ps routed, 317 after one round; the round estimated +5.2 ps, so its estimate misses the configuration bus's long nets; second round, clean-up and sign-off to follow
      - `R39 <r39_top_rebuild.rst>`_
+   * - R41
+     - top
+     - R40 with the configuration fields loaded a cycle ahead of the command (two-cycle paths into the slices) and no configuration clock lead: route, first repair round
+     - +9 placed, -33 at global route (the violation log's own cycle), -27.4 routed (R40: -173.5)
+     - -1,215 at global route, -694 routed
+     - -8 at global route, +9.7 routed, -32.2 after one round
+     - 95 (FastRoute)
+     - 1 router violation after 87 min, none after the first round
+     - the configuration bus left the worst list; 811 pins over 100 ps routed, 346 after one round (-30.6 ps, TNS -145.3 ps: no better than routed); second round stopped for R41b
+     - `R41 <r41_top_command_timing.rst>`_
+   * - R41b
+     - top
+     - R41 with BUFx2, BUFx3 and BUFx4 barred from the top's repairs: global route, then route behind R41's round
+     - +35 placed (own paths +111), -19 at global route (``vec_credit`` into the credit registers), -9.4 routed
+     - 0 placed, -48 at global route, -10.8 routed
+     - +13 at the tree, +4 at global route, +4.4 routed
+     - 2 (FastRoute)
+     - 1 router violation (M6 short at ``u_slice7``); 884 pins over 100 ps routed; 36,425 instances
+     - 22,203 cells placed (R41: 24,941); the results of ``u_slice5`` need 8 stages where R41's need 11, and are needed by 414 ps at global route (R41: 293 ps)
+     - `R41 <r41_top_command_timing.rst>`_

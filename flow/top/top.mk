@@ -22,8 +22,13 @@ SLICE_GDS ?= $(TOP_REPO)/build/slice/results/asap7/irt_slice/base/6_final.gds
 
 # The platform's list bars the scan flops and clock gates, and it overrides
 # a design's own list, so ours goes on the command line. DFFHQx4 has no scan
-# twin.
-TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+# twin. BUFx2, BUFx3 and BUFx4 are barred from the top's repairs: the
+# resizer chained them a few microns apart on the long wires across the L,
+# and the results of u_slice5 spent about 590 of their 698 ps in the
+# intrinsic delay of 16 such buffers (R40); without them R41b's placement
+# needs 8 stages there instead of 11, and its routed base read -9.4 ps where
+# R41's read -27.4 ps. Insertions that name their cell keep it.
+TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_*
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \

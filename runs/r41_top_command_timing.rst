@@ -1,0 +1,172 @@
+R41: configuration fields a cycle ahead of the command, and R41b: no weak buffers in the top's repairs
+======================================================================================================
+
+R40's first repair round left two classes of setup misses at SS
+(``build/me`` analysis of its round-1 database, flow's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst
+     - Path
+   * - Configuration data and select into ``u_slice4`` and ``u_slice5``
+     - 23
+     - -88.9 ps
+     - ``u_register_file.u_cfg_data.q[24]`` to ``u_slice5/cfg_wdata[24]``:
+       launched at 457 ps (the configuration tap's delay chain), 885 ps from
+       the register through 18 buffers and an inverter; ``cfg_select`` into
+       ``u_slice4`` at -18.2 ps
+   * - Results of ``u_slice5`` into the east strip's output registers
+     - 11
+     - -33.8 ps
+     - ``u_slice5/res_ports[15]`` to ``vec_ports[335]``: 698 ps from the slice
+       pin to the register through 16 buffers
+
+R41: the configuration fields
+-----------------------------
+
+Cause. The register file loaded ``cfg_data`` and pulsed ``cfg_write`` on the
+same edge, so the 256-bit bus from the hub to the far slices, about 380 um,
+had one cycle, and its registers were clocked 65 ps early to help it, which
+the hold at the near slices bounded (Specification, Configuration command
+timing).
+
+Change (commit b6a2bc1). The register file pulses ``cfg_write`` or
+``cfg_read`` from a second register one cycle after it loads
+``cfg_select``, ``cfg_table``, ``cfg_index``, ``cfg_word`` and ``cfg_data``,
+and spaces commands by five cycles. The top's functional constraints give
+those fields two cycles into the slices, with the hold check on the
+launching edge. A simulation assertion in the top checks in every cycle of a
+pulse that none of the fields changed on the edge before, and
+``tb/bench_bad_command.sh`` sees it stop the ``routes`` run at 739 ns with
+the pulse one cycle earlier. Bench (16 of 16), coverage and mutants pass
+(``signoff run signoff/irt_top.toml --only lock,design,bench,coverage,mutants``).
+The configuration clock lead goes to 0. On R40's round-1 database the
+multicycle takes ``cfg_wdata[24]`` into ``u_slice5`` from -88.9 ps to
++911.2 ps, with hold into ``u_slice0`` at +241.8 ps, and leaves the results
+of ``u_slice5`` as the worst class.
+
+R41 is R40 with that change, built from committed files in
+``build/top41`` (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's timing at SS)
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Notes
+   * - Placement
+     - +9 ps
+     - 0
+     - -5 ps
+     - top's own paths +66 ps; results of ``u_slice5`` needed by 351 ps
+       (budget 320)
+   * - Clock tree
+     - -25 ps
+     - -37 ps
+     - -16 ps
+     - top's own paths +1 ps
+   * - Global route (estimate)
+     - -33 ps
+     - -1,215 ps
+     - -8 ps
+     - overflow 95; the worst is the violation log's own cycle
+       (``violation[2]`` launched at 531 ps into the entries clocked at
+       429 ps); results of ``u_slice5`` needed by 293 ps
+   * - Routed base
+     - -27.4 ps
+     - -694.0 ps
+     - +9.7 ps
+     - 811 pins over 100 ps (the worst, 314 ps, on ``cfg_wdata`` nets into
+       ``u_slice6`` and ``u_slice7``); 1 router violation (an M6 short at
+       ``u_slice1``), routed in 87 min
+
+The configuration bus left the worst list: R40's base read -173.5 ps routed,
+R41's -27.4 ps.
+
+.. image:: images/r41_top_routed.png
+   :width: 600
+
+R41 routed and filled, before its repair rounds (``build/top41``).
+
+R41b: the weakest buffers barred from the top's repairs
+-------------------------------------------------------
+
+Cause. The results path of ``u_slice5`` above spends about 590 of its 698 ps
+in the intrinsic delay of 16 buffers, most of them BUFx3 driving 1 to 5 fF,
+on nets of 4 to 40 um (their routed wire adds about 105 ps in all, 40 ps of
+it on one 100 um net). The chain grows at every stage that repairs it: on
+R41 the same path has 7 stages after global placement, 11 after the
+placement's repair, 14 after the clock tree's and 17 after the first
+repair round on R40, and no stage removes a buffer that an earlier one put
+in (the post-route rounds skip buffer removal). A trial on R41's placement
+that took every buffer out and ran the slew repair again built the path
+with 20 stages and left it at -120 ps, on the same estimate where the
+unbuffered wire read +129 ps. Most buffers of the chains are the two
+weakest that the top allowed, BUFx2 and BUFx3, a few microns apart.
+
+Change. The top bars BUFx2, BUFx3 and BUFx4 from every repair
+(``TOP_DONT_USE``), so its long wires are buffered with BUFx4f and up; the
+flow's own insertions that name a cell keep theirs. R41b is R41 with that
+change, in ``build/top41b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's timing at SS)
+     - R41
+     - R41b
+   * - Placement
+     - +9 ps, own paths +66 ps, 24,941 cells; ``u_slice5`` results needed
+       by 351 ps, 11 stages to ``vec_ports[335]`` (+146 ps, ideal clocks)
+     - +35 ps, own paths +111 ps, 22,203 cells; needed by 513 ps, 8 stages
+       (+306 ps)
+   * - Clock tree
+     - -25 ps, TNS -37 ps, hold -16 ps
+     - -15 ps, TNS -24 ps, hold +13 ps
+   * - Global route
+     - -33 ps, TNS -1,215 ps, hold -8 ps, overflow 95; ``u_slice5``
+       results needed by 293 ps
+     - -19 ps, TNS -48 ps on 4 endpoints (``vec_credit`` into the credit
+       registers), hold +4 ps, overflow 2; needed by 414 ps
+
+Every figure improves, and the cells fall by 11% at placement. R41b was
+routed behind R41's first repair round, at the lower priority (1 h 43 min at
+8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed base (flow's final report at SS)
+     - R41
+     - R41b
+   * - Setup WNS
+     - -27.4 ps
+     - -9.4 ps
+   * - Setup TNS
+     - -694.0 ps
+     - -10.8 ps
+   * - Hold WNS (repair's view)
+     - +9.7 ps
+     - +4.4 ps
+   * - Pins over 100 ps
+     - 811
+     - 884
+   * - Router violations
+     - 1 (M6 short at ``u_slice1``)
+     - 1 (M6 short at ``u_slice7``)
+   * - Instances
+     - not recorded
+     - 36,425
+
+R41's first repair round estimated +9.2 ps setup and +25 ps hold after its
+repairs, routed with no violation, and came back at -30.6 ps (TNS
+-145.3 ps on 14 endpoints), hold -32.2 ps on 2 endpoints and 346 pins over
+100 ps, with 42,033 instances: no better than its routed base. Its second
+round was stopped, and R41b's first round took the threads. The change goes
+into the committed flow (``TOP_DONT_USE`` in ``flow/top/top.mk``), so that
+R41b is what ``make signoff`` builds.
