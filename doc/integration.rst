@@ -466,14 +466,18 @@ will change with the top that signs off.
      - Figure
      - Run
    * - Top setup
-     - -33.9 ps at SS on 27 endpoints, all results of ``u_slice4`` and
-       ``u_slice5`` into the east strip's output registers, after the
-       three-round post-route repair; hold is met. The scan inputs take two
-       cycles in functional mode, proven to carry no data there
-     - R34
+     - -9.4 ps at SS (TNS -10.8 ps) on the routed base, before its repair
+       rounds; the last top run through sign-off, R34 (older RTL), missed by
+       33.9 ps on results of ``u_slice4`` and ``u_slice5`` into the east
+       strip. The scan inputs take two cycles in functional mode, proven to
+       carry no data there, and so do the configuration command's fields
+       into the slices (loaded a cycle ahead of the pulse, backed by a
+       simulation assertion)
+     - R41b, R34
    * - Top slew
-     - 27 pins over 100 ps at SS, worst 169 ps at a repair buffer
-     - R34
+     - 884 pins over 100 ps at SS on the routed base, which the repair
+       rounds buffer; R34 had 27 after its three rounds
+     - R41b, R34
    * - Recorded figures
      - Still R17's for the top
      - R17

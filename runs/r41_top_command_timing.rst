@@ -170,3 +170,8 @@ repairs, routed with no violation, and came back at -30.6 ps (TNS
 round was stopped, and R41b's first round took the threads. The change goes
 into the committed flow (``TOP_DONT_USE`` in ``flow/top/top.mk``), so that
 R41b is what ``make signoff`` builds.
+
+.. image:: images/r41b_top_routed.png
+   :width: 600
+
+R41b routed and filled, before its repair rounds (``build/top41b``).
