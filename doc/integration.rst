@@ -466,8 +466,9 @@ will change with the top that signs off.
      - Figure
      - Run
    * - Top setup
-     - -9.4 ps at SS (TNS -10.8 ps) on the routed base, before its repair
-       rounds; the last top run through sign-off, R34 (older RTL), missed by
+     - Met at SS after the first repair round (+4.1 ps; routed base
+       -9.4 ps); hold 7.7 ps short at FF on three endpoints in the east
+       strip; the last top run through sign-off, R34 (older RTL), missed by
        33.9 ps on results of ``u_slice4`` and ``u_slice5`` into the east
        strip. The scan inputs take two cycles in functional mode, proven to
        carry no data there, and so do the configuration command's fields
@@ -475,8 +476,9 @@ will change with the top that signs off.
        simulation assertion)
      - R41b, R34
    * - Top slew
-     - 884 pins over 100 ps at SS on the routed base, which the repair
-       rounds buffer; R34 had 27 after its three rounds
+     - 527 pins over 100 ps at SS after the first repair round (884
+       routed), which the later rounds buffer; R34 had 27 after its three
+       rounds
      - R41b, R34
    * - Recorded figures
      - Still R17's for the top

@@ -175,3 +175,58 @@ R41b is what ``make signoff`` builds.
    :width: 600
 
 R41b routed and filled, before its repair rounds (``build/top41b``).
+
+R41b's first repair round
+-------------------------
+
+``make top-repair`` on R41b's routed base (8 threads, with ``TOP_DONT_USE``
+as committed). The round's own estimate read setup +4.8 ps (the credit
+inputs ``vec_credit`` into their registers stopped at +4.6 ps after VT
+swaps, RSZ-0062), hold +24.2 ps and no slow pin; it changed 2,502 cells and
+removed the wires of 2,175 nets, keeping 27,647. Its detailed route took
+78 min and left one violation (an M2 spacing to an obstruction at
+x = 219.88 um, beside the notch). The flow's final report at the round's
+end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's final report
+     - R41b routed
+     - R41b after round 1
+     - R41 after round 1
+   * - Setup WNS (SS)
+     - -9.4 ps
+     - +4.1 ps
+     - -30.6 ps
+   * - Setup TNS
+     - -10.8 ps
+     - 0
+     - -145.3 ps
+   * - Hold WNS (FF)
+     - +1.8 ps
+     - -7.7 ps on 3 endpoints (TNS -16.4 ps)
+     - -32.2 ps on 2 endpoints
+   * - Pins over 100 ps
+     - 884
+     - 527
+     - 346
+   * - Instances
+     - 36,425
+     - 38,713
+     - 42,033
+
+Setup is met after one round, for the first time on the top since the
+configuration bus and the results of ``u_slice5`` led the misses. The worst
+hold path runs between two output registers in the east strip
+(``vec_ports[192]`` to ``vec_status[23]``) whose leaf the round's clock-net
+split had moved. The second round started at once for the hold misses and
+the slow pins; it was stopped when the session ended, so it reruns from
+round 1's kept result (``6_1_fill_round1.*`` with its stamp). Clean-up,
+sign-off, flat timing and the project checks follow.
+
+.. image:: images/r41b_top_round1.png
+   :width: 600
+
+R41b after its first repair round (``build/top41b``).
+

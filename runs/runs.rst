@@ -441,11 +441,11 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - `R41 <r41_top_command_timing.rst>`_
    * - R41b
      - top
-     - R41 with BUFx2, BUFx3 and BUFx4 barred from the top's repairs: global route, then route behind R41's round
-     - +35 placed (own paths +111), -19 at global route (``vec_credit`` into the credit registers), -9.4 routed
-     - 0 placed, -48 at global route, -10.8 routed
-     - +13 at the tree, +4 at global route, +4.4 routed
+     - R41 with BUFx2, BUFx3 and BUFx4 barred from the top's repairs (current flow): route, first repair round
+     - +35 placed (own paths +111), -19 at global route (``vec_credit`` into the credit registers), -9.4 routed, +4.1 after one round
+     - 0 placed, -48 at global route, -10.8 routed, 0 after one round
+     - +13 at the tree, +4 at global route, +1.8 routed (FF), -7.7 after one round (3 endpoints in the east strip)
      - 2 (FastRoute)
-     - 1 router violation (M6 short at ``u_slice7``); 884 pins over 100 ps routed; 36,425 instances
+     - 1 router violation routed (M6 short at ``u_slice7``), 1 after the first round's route (78 min); 884 pins over 100 ps routed, 527 after one round; 36,425 instances routed, 38,713 after one round; second round stopped at the session's end
      - 22,203 cells placed (R41: 24,941); the results of ``u_slice5`` need 8 stages where R41's need 11, and are needed by 414 ps at global route (R41: 293 ps)
      - `R41 <r41_top_command_timing.rst>`_
