@@ -293,15 +293,16 @@ odd length inverts from end to end. No chain crosses between the clocks.
    * - 32, 33, 34
      - ``clk``
      - The top's ``clk`` flops, west to east
-     - 742, 743, 743
+     - 810 each (R41b)
    * - 35
      - ``pclk``
      - The APB bridge and the last stages of its synchronizers
      - 87
 
-Loading every chain therefore takes at least 743 shift cycles. The scan flush
-passed all 36 chains on R17's top and all four chains on R29's slice and
-its revision R31.
+Loading every chain therefore takes at least 810 shift cycles. The scan flush
+passed all 36 chains on R33's top (87 to 807 flops a chain, before the link
+state copies of R40 added 10 flops to the top) and all four chains on R29's
+slice and its revision R31.
 
 Ordering and link start
 -----------------------
@@ -341,7 +342,9 @@ straps and budgets above serve both. The same pin check runs on either.
      - 75 ps
    * - Instances changed
      -
-     - At most 3%, with setup slack kept nonnegative
+     - At most 3% of the base's instances that have a signal pin (fill,
+       taps and other physical cells are not counted), with setup slack
+       kept nonnegative
    * - Netlist, GDS, SPEF and Liberty
      - Views of the base
      - New views from the ECO database

@@ -761,7 +761,9 @@ reset.
 
 A core reset (``rst_n``) clears every pipeline, queue, credit counter,
 setting, staging word and the log. ``hdr_ready``, ``vec_valid`` and
-``vec_link_up`` are low from the fourth ``clk`` edge after ``rst_n`` falls.
+``vec_link_up`` fall at the fourth ``clk`` edge after ``rst_n`` falls (two
+synchronizer flops, the reset register, then their own registers), so they
+are sampled low from the fifth edge on.
 Every header that was accepted, and whose vector had not appeared on
 ``vec_valid`` before ``vec_link_up`` fell, is dropped. After ``rst_n`` rises, each slice writes
 zero to every row of its tables, one row per cycle, and ``vec_link_up`` rises

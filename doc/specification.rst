@@ -312,9 +312,12 @@ We size the core for 52% utilization, counting standard cells, taps and SRAMs
 over the core area. The first synthesis of the slice (``SKID_DEPTH`` 12) gave
 12,508 standard cells, and the queue was then set to 16 entries. The planned
 size is about 14,000 cells a slice and about 9,000 at the top, and sign-off
-allows twice that (28,000 and 18,000). With 16 entries and whole-drive LVT
-and RVT cells (see Synthesis and repair below), synthesis gives 14,019 cells
-of 1,916 um2 with 2,925 flops, and the size below is derived from it.
+allows twice that (28,000 and 18,000). The first outline was sized from a
+synthesis of the RTL before freeze, with 16 entries and whole-drive LVT and
+RVT cells (see Synthesis and repair below), which gave 14,019 cells of
+1,916 um2 with 2,925 flops. The table below is that derivation. The current
+RTL synthesizes to 14,022 cells of 1,926 um2 with 2,940 flops (R29), and the
+outline at RTL freeze is sized from a routed slice instead (see below).
 
 .. list-table::
    :header-rows: 1
@@ -356,11 +359,44 @@ Outline at RTL freeze
 
 The RTL is frozen as of the routed slice R14. Any later change needs a
 reason from a timing or layout report, the design review or a failing test.
-Two changes have been made since, one in the slice and one in the top's
-violation log (see Hub). In R14 the group table's read address missed
-setup by 96 ps at the slow corner on 13 endpoints, at the end of about
-1,010 ps of multicast range check, group subtraction and wire in cycle 1. The
-table now samples the address at the end of cycle 2, and the multicast vector
+Seven changes have been made since, each for the reason below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Described in
+   * - The violation log registers the result links on entry
+     - The top's worst placed path, -61 ps at the log's entries (R11)
+     - Hub
+   * - The slice reads the group table a cycle later
+     - The group table's read address, -96 ps (R14)
+     - This section
+   * - The slice's group table collision assertion waits for a first reset
+     - The gate-level simulation, which starts every register at random,
+       stopped on it at 1 ns (simulation only)
+     - Design review, M2
+   * - R2 holds the route bits as decoded and masks them by the violation
+       as they leave
+     - R18's worst path, the header decode into R2 (``u_input/header[106]``
+       to ``u_input/lookup[56]``) with about 500 ps of wire
+     - Slice pipeline
+   * - The violation log's copy of the result links has no reset
+     - The copy's reset gates, placed in the east strip, -139 ps at global
+       route (R37)
+     - Hub
+   * - Each header link has its own copy of the link state
+     - ``vec_link_up`` to ``hdr_ready[5]``, -25.1 ps routed (R39)
+     - Slice floorplan and constraints, Port budgets
+   * - The configuration fields are loaded a cycle before the command pulse
+     - ``cfg_wdata[24]`` into ``u_slice5``, -89 ps after the first repair
+       round (R40)
+     - Configuration command timing
+
+In R14 the group table's read address missed setup by 96 ps at the slow
+corner on 13 endpoints, at the end of about 1,010 ps of multicast range
+check, group subtraction and wire in cycle 1. The table now samples the address at the end of cycle 2, and the multicast vector
 is formed from its row in cycle 3 (see Slice pipeline). Group table writes and
 read-backs use the table a cycle later as well, so the write boundary and the
 timing at every port are unchanged.
@@ -411,9 +447,9 @@ table, so only the width grows.
      - Northeast quarter, W/2 by H/2
      - 219.888 by 200.07
 
-The slice flow uses this outline from R18 on, whose routed slice measures
-52.1%. The top was last routed (R17) on the 178.038 um slice of R14, and takes
-the outline in this table when it is next placed on R18's views.
+The slice flow has used this outline since R18, whose routed slice measured
+52.1%. The top took the outline in this table in R20, on R18's views, and
+has been built on the signed-off slice of R29 since R30.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -686,11 +722,15 @@ Constraint files
    * - ``flow/slice/irt_slice_flow.sdc``
      - Synthesis, placement and repair
      - 1,000 ps
-     - Free, at 750 ps
+     - Free, input delay -9,000 ps
 
 All three source ``constraints/irt_slice_ports.sdc`` for the limits, derates,
 drivers and port budgets. The flow leaves ``scan_en`` free, so that the shift
-paths from each QN to the next SI get their hold repair at both corners. Setup
+paths from each QN to the next SI get their hold repair at both corners. Its
+input delay of -9,000 ps gives the ``scan_en`` tree the 10 ns that it has in
+shift mode, since it changes only with the shift clock, while its hold is
+still repaired at 1 ns. With a 1 ns target the repair strung 20 buffers along
+the SE pins, and the routed slice read -96 ps on them (R26). Setup
 uncertainty is 30 ps and hold uncertainty 5 ps. Cells and nets take a 5%
 derate early and late, and the SRAMs, which have only a typical view, take
 10%. The limit on transition is 100 ps.
@@ -713,16 +753,34 @@ Threshold voltages follow a plan by stage and cell kind:
 
    * - Cells
      - Synthesis and placement
-     - From the clock tree on
-   * - Flops, latches, clock gates, clock buffers and inverters
+     - Repair after the clock tree
+     - Global route, post-route repair and ECO
+   * - Flops, latches, clock gates and clock inverters
      - LVT (RVT where synthesis picks it)
-     - unchanged, never SLVT
+     - unchanged, SLVT barred
+     - unchanged, SLVT barred
+   * - Clock buffers
+     - none
+     - built by the tree builder with SLVT barred
+     - not resized
    * - Logic and buffers
      - LVT and RVT
      - LVT and RVT, and SLVT where setup repair needs it
+     - as after the tree
    * - Delay cells (HB)
      - barred
-     - RVT, for hold only
+     - every Vt, for hold
+     - barred
+
+The SLVT keep-out (``SLICE_SLVT_KEEP_OUT`` in ``flow/slice/slice.mk``) names
+the flops, latches, clock gates and clock inverters. It does not name the
+clock buffers, which stay out of SLVT because the tree is built while every
+SLVT cell is barred, the SRAM clock pins and the post-route repair's clock
+splits get twins of existing tree buffers, and the resizer leaves clock nets
+alone. The repair after the tree frees the HB cells in L, R and SL
+(``flow/slice/cts_post.tcl``). The routed stages run with
+``SLICE_DONT_USE_ROUTED``, which bars every fractional drive (``*xp*``) again
+and the HB cells with them, so their hold repair uses buffers.
 
 SLVT leaks about ten times as much as LVT, so it is kept to the cones that
 miss setup, and the project's SLVT check holds the share under 25% of the
@@ -971,10 +1029,11 @@ the core, so the script sets their places directly rather than through
 ``place_macro``. Rows under the slices are cut with a 1.08 um margin.
 
 The L covers 131,979 um2, of which the slices take 93,767. The rows outside
-the slices cover 32,666 um2 and hold the top's 24,482 cells after placement
-(3,234 um2, repeaters included) and 8,521 taps and end caps (R30), so the
-top's cells fill about 10% of their area and the channels are sized by
-routing, not by area. The hub slot alone is 11,721 um2.
+the slices cover 32,666 um2 and hold the top's 22,203 cells after placement,
+repeaters included, and 8,521 taps and end caps (R41b). The placed design
+area is 98,040 um2, so the top's cells and taps take about 4,270 um2, 13% of
+their rows, and the channels are sized by routing, not by area. The hub slot
+alone is 11,721 um2.
 
 Pins
 ~~~~
@@ -1040,9 +1099,9 @@ and the register file's state flops, which it recodes. The cells move into
 the box keeping their rank in x and in y from global placement, so they
 spread evenly and keep their order. The box spans the slot's height less one
 row at each end, and its width gives its cells a third of its area, so that
-the repeaters, clock buffers and hold buffers that come later still fit. For
-the slice of 178.038 by 57.24 um the box is about 55 by 56.7 um (1,650
-registers and clock gates, about 5,500 cells in all, 1,040 to 1,170 um2).
+the repeaters, clock buffers and hold buffers that come later still fit. On
+R41b the box is about 65 by 56.7 um and takes 1,844 registers and clock gates
+by name and 5,070 more cells by their loads, 1,231 um2 in all.
 A second box for the violation log, at the east end of the slot beside the
 output registers that feed it, was tried and left the log's worst path
 18 ps worse. Moving the one box 36 um east, to clear the corner where the
@@ -1129,8 +1188,11 @@ the same net, and the pin's whole current then ran along 0.288 um of M6
 (R25: 1.78% on VDD, 2.26% on VSS, worst on VSS over the east column, whose
 pattern lands 1.5 um further off). So each slice column has one more VDD and
 VSS pair, straddling its centre line, which puts a via array 0.32 um from
-every pin midpoint. On R25's routed top with its grid rebuilt this way the
-drop is 0.31% on VDD and 0.50% on VSS, worst at the hub's clock buffers.
+every pin midpoint. A trial on R25's routed top with its grid rebuilt this
+way read 0.31% on VDD and 0.50% on VSS, worst at the hub's clock buffers, and
+chose the grid. R32 is the first top routed on it, and its sign-off measures
+0.46% on VDD and 0.46% on VSS. The check passes again on R33 and R34, and has
+not yet run on a top of the current RTL.
 
 Signals route on M2 to M7, with M1 for cell pins only. Only M7 crosses the
 slices, and it runs vertically, so every horizontal route between the columns
@@ -1161,20 +1223,21 @@ climbs and descends vertical stripes of about 6 um in turn, as in the slice.
      - ``clk``
      - ``scan_in[4i+j]`` to chain ``j`` of ``u_slice``\ *i* to
        ``scan_out[4i+j]``
-     - 731 or 732 each
+     - 735 each (R29)
    * - 32, 33, 34
      - ``clk``
      - ``scan_in[k]`` through the top's ``clk`` flops, west to east, to
        ``scan_out[k]``
-     - 742, 743, 743
+     - 810 each (R41b)
    * - 35
      - ``pclk``
      - ``scan_in[35]`` through the APB bridge's registers and the last
        stages of its synchronizers to ``scan_out[35]``
      - 87
 
-The top has 2,321 flops, of which 2,315 are scan flops. Every chain inverts
-at each flop, because SDFH has only a QN output.
+In R41b's synthesis the top has 2,523 flops, of which 2,517 are scan flops,
+and the six first stages stay plain. Every chain inverts at each flop,
+because SDFH has only a QN output.
 
 Clock tree
 ~~~~~~~~~~
@@ -1248,32 +1311,44 @@ and ``tb/bench_bad_command.sh`` sees it stop a run whose pulse comes in the
 cycle after the load. The strobes ``cfg_write`` and ``cfg_read`` keep one
 cycle. The staging words change only when an APB write decodes, dozens of
 cycles away from any pulse. The lead is 0 since R41, as it would only cost
-hold. Commands are five cycles apart instead of four, and the table write
-lands one cycle later; no interface timing changes, since APB completes a
-write at the issue as before and a read-back waits for its word.
+hold. The top leaves five idle cycles between issues instead of four, and the
+table write lands one cycle later. No interface timing changes, since APB
+completes a write at the issue as before and a read-back waits for its word.
+
+The slice's own constraints still count ``cfg_select`` among the command
+strobes, with their 450 ps budget (see the slice's Port budgets), because it
+meets them at the capture clock gate. The two budgets do not conflict. The
+slice is timed as if ``cfg_select`` could change in any cycle, which is
+stricter than it needs. The top times the real case, in which the field has
+been stable for a cycle when the strobe comes, so ``cfg_select`` may reach a
+slice pin later than 450 ps and still be safe.
 
 The tree builder builds each clock gate's branch apart from the hub tap's,
 so gated and ungated registers come out a few tens of picoseconds apart, and
 the hub tap's subtree is not as deep as the slice's own tree. Before timing
 repair, ``flow/top/clock_balance.tcl`` therefore measures the tree at the
-slow corner and adds BUFx4f stages, each amid the loads that it delays,
-until both differences are under 10 ps:
-first one stage on every leaf net of whichever kind of register is earlier,
-then stages ahead of the hub side's trunk buffer, or ahead of each slice
-branch buffer, until the
-top's registers and the slices' registers (clock pin plus the slice's mean
-insertion delay from its abstract) see one clock. On the slice of
-178.038 um with its tree, whose abstract gives 232 to 323 ps of insertion
-at the slow corner, two stages ahead of the hub tap took the boundary from
-63 ps to 6 ps.
+slow corner and adds BUFx4f stages, each amid the loads that it delays.
+First it puts one stage a round on every leaf net of whichever kind of
+register is earlier, for at most six rounds or until the two kinds are
+within 10 ps. Then it adds stages ahead of the hub side's trunk buffer, or
+ahead of each slice branch buffer, until the top's registers and the slices'
+registers (clock pin plus the slice's mean insertion delay from its
+abstract) see one clock. On R41b, with the slice of R29, six rounds took the
+gated registers from 68 ps to 29 ps ahead of the ungated ones, and two
+stages ahead of the hub side's trunk buffer took the boundary from 47 ps to
+9 ps at the slow corner. The gated registers carry no port paths, so what
+remains of their difference costs only setup and hold margin inside the top.
 
 Between those two steps the port registers are balanced among themselves.
 Sign-off holds every register on a port path within 50 ps of their mean
 clock arrival, and the hub tap's tree spread the east strip's leaves over
 80 ps (R22, 21 of 726 registers over at FF in R25). Each leaf net of ungated
 port registers that is more than 35 ps earlier than the latest gets one
-stage a round. On R28's tree three rounds took the leaves from 89 ps apart
-to 35 ps at the slow corner. ``flow/top/clock_report.tcl`` (``make top-clock-report``)
+stage a round, for at most four rounds. On R28's tree three rounds took the
+leaves from 89 ps apart to 35 ps at the slow corner. On R41b four rounds took
+them from 134 ps to 78 ps, on placement parasitics, with two leaves delayed
+once more after the last measure. Sign-off's port skew check on the routed
+top judges the result at each corner. ``flow/top/clock_report.tcl`` (``make top-clock-report``)
 gives the arrival at every level at each corner and fails where the
 boundary skew passes 30 ps, and ``make top-clock-report-wrong`` shows it
 failing on a slice view without its tree.
@@ -1379,6 +1454,17 @@ Exceptions
        on a netlist with one port on a flop's functional input. Two cycles
        keep the paths bounded; at one, ``scan_in[20]`` missed by 50 ps over
        its 640 um to ``u_slice5`` (R33)
+   * - ``set_multicycle_path 2 -setup`` (and ``1 -hold``) through the slice
+       pins ``cfg_select``, ``cfg_table``, ``cfg_index``, ``cfg_word`` and
+       ``cfg_wdata`` in ``func``
+     - The register file loads these fields one cycle before it pulses
+       ``cfg_write`` or ``cfg_read``, and a slice samples them only with a
+       pulse, so they are stable for a cycle before every sampling edge. The
+       hold check stays on the launching edge, and the strobes keep one
+       cycle. A simulation assertion in the top checks in every bench run
+       that no field changes on the edge before a pulse, and
+       ``tb/bench_bad_command.sh`` sees it stop a run with the pulse one
+       cycle earlier (see Configuration command timing)
 
 Flow settings
 ~~~~~~~~~~~~~
@@ -1397,7 +1483,11 @@ tree's, 17 after R40's first post-route round). With BUFx4f the smallest
 buffer, R41b's placement needs 8 stages there and 11% fewer cells, and its
 routed base read -9.4 ps against R41's -27.4 ps. The flow's own insertions
 that name their cell keep it (the port buffers, the scan branches behind the
-configuration registers and the southeast strip's buffers). Before routing, wire delay is estimated
+configuration registers and the southeast strip's buffers). ``TOP_DONT_USE``
+also bars every fractional drive (``*x1p*``, ``*xp*``), and the HB delay
+cells with them. Only the hold repair after the tree frees the HB cells
+(``flow/top/post_cts.tcl``), so the post-route rounds and the top's ECO
+repair hold with buffers alone. Before routing, wire delay is estimated
 with the RC of M4 and M5, because the top's buses run for hundreds of microns
 above M3, where the platform's average suits short nets. Repair follows the
 ECO revision's needs. Slew is repaired to 75 ps (a 25% margin) and hold with
@@ -1526,8 +1616,9 @@ for the headers and ``hdr_ready``, 750 ps for the configuration bus and
 
 The slice's constraints now also give the command strobes (``cfg_write``,
 ``cfg_read``, ``cfg_select``) an earlier budget of 450 ps, because they feed
-its capture clock gate. An output budget below is the period less the
-slice's output delay and its own 30 ps of uncertainty, which is the latest
+its capture clock gate. Since R41 the top times ``cfg_select`` as a
+two-cycle field (see Configuration command timing). An output budget below
+is the period less the slice's output delay and its own 30 ps of uncertainty, which is the latest
 time at which the slice checks that it presents the output. The placement
 of R22, on the abstract of R18's routed slice at the outline of RTL freeze,
 measures the budgets as below, at the slow corner with ideal clocks, the
@@ -1654,6 +1745,11 @@ swap counts as a resize. The ceiling is 3% of the base's count, rounded down.
      - 34,318
      - 1,029
 
+The slice's revision (R31) is made on R29, which is R27's route repaired
+again with 36 more output port buffers, about 20,810 instances and a
+ceiling of 624 of its own. The sign-off configuration keeps R27's count,
+which is one change stricter, and R31 changed 132 instances.
+
 The top's figure is to be counted again on its routed base, since the
 post-route repair adds cells. The ceilings stand as goals in each level's
 ECO sign-off configuration, against the frozen check's cells added, resized
@@ -1681,11 +1777,21 @@ adds the revision's constraint file, and then:
 * repairs slew to 73.5 ps (a 2% margin under the limit, because the new nets
   are timed from placement until they are routed), setup to a 5 ps margin
   and hold to 15 ps beyond the 10 ps uncertainty, and slew once more;
+* buffers beside its pin each input port with a load over 73.5 ps
+  (``REPAIR_INPUT_SLEW``), since the port's edge comes from the driver that
+  the constraints give it and no cell inside can make it faster. In R31's
+  first try the input buffer of ``cfg_wdata[94]``, 16.9 um from its pin,
+  read 75.2 ps;
 * leaves the clock nets alone, where the base's repair splits the slow ones;
 * gives a resized cell that no longer fits in its place its old cell back,
   locks every base cell and legalizes only the new cells;
-* reroutes only the nets that changed and keeps every other wire, places
-  fill, and writes the final report and the GDS of the variant.
+* reroutes only the nets that changed and keeps every other wire, and places
+  fill. At the top the route keeps to M2 to M7 (``REPAIR_ROUTE_LAYERS``), as
+  in the base's repair, because a trial on R34 without it left 31 nets on M8;
+* at the top, routes again the nets at any violation that the reroute leaves
+  (``flow/route_clean.tcl``, as after the base's last round), since the same
+  trial left three;
+* writes the final report and the GDS of the variant.
 
 ``make top-eco`` first writes the revised slice's LEF and its slow, typical
 and fast Liberty views, one corner per session as for the base, into a folder

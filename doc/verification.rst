@@ -206,7 +206,10 @@ comes back. A freed entry is returned after a delay that each run chooses (1 to
 2 cycles for full rate, up to 24 otherwise). A vector that leaves without a
 credit granted fails the run.
 
-These checks hold in every run:
+These checks hold in every run. An output that the bench reads at a falling
+edge counts as sampled at the next rising edge. The outputs fall at the
+fourth ``clk`` edge of a core reset (interface document, Resets), so the
+bench sees them low from the fifth.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +220,10 @@ These checks hold in every run:
      - ``vec_link_up`` rises 256 to 270 cycles after ``rst_n`` rises, and
        falls only while ``rst_n`` is low
    * - Outputs in reset
-     - ``hdr_ready``, ``vec_valid`` and ``vec_link_up`` are low from the fifth
-       ``clk`` edge after ``rst_n`` falls, and ``hdr_ready`` and
-       ``vec_valid`` are low whenever ``vec_link_up`` is low
+     - ``hdr_ready``, ``vec_valid`` and ``vec_link_up`` are sampled low at
+       every ``clk`` edge from the fifth after ``rst_n`` falls, and
+       ``hdr_ready`` and ``vec_valid`` are low whenever ``vec_link_up`` is
+       low
    * - Queue depth
      - a link never takes a header while it holds 16 without a vector
    * - No spurious stall
@@ -403,7 +407,7 @@ interface does not say at which edge the read then removes that entry. The
 bench takes the next edge, which is the read's edge for the rule on a read and
 a new entry. Writes to read-only registers are checked for having no effect,
 whatever ``apb_pslverr`` they give. A vector or a header taken in the first
-five edges of a core reset, after ``vec_link_up`` has fallen, counts as
+four edges of a core reset, after ``vec_link_up`` has fallen, counts as
 dropped.
 
 The bench does not check scan, or the cycle of a configuration access's
@@ -572,8 +576,8 @@ edge. Its address, data and enable come from the command registers and the
 clear counter, so the row stored is the same. A read that ends on the rising
 edge after the write sees the new row, but the command bubble keeps every
 header read off that edge, and a read-back never follows a write that closely,
-because the top spaces commands by five cycles and the APB handshake alone
-takes several more.
+because the top leaves five idle cycles between command issues and the APB
+handshake alone takes several more.
 
 Project checks
 --------------
@@ -596,7 +600,9 @@ are all reported as FAIL.
 On the routed top of R17 and the slice of R14 that it is built on, every check
 passes but utilization: the slice's 60.2% is over the bar of 54%. The slice
 of R18 measures 52.1% and passes. On the signed-off slice (R29) and its
-ECO revision (R31) every slice check passes. The figures are:
+ECO revision (R31) every slice check passes, and on R33, the last top with
+a record of its project checks, every top check passes. R33 is older than
+the top's last three RTL changes (after R37, R39 and R40). The figures are:
 
 .. list-table::
    :header-rows: 1
@@ -607,22 +613,29 @@ ECO revision (R31) every slice check passes. The figures are:
      - 4 of 4 chains, 2,930 scan flops, 732 to 733 flops a chain; R24, R27,
        R29 and R31: 4 of 4 chains, 2,940 scan flops, 735 a chain, 1,738
        shift cycles
-   * - Scan flush, top (R17)
-     - 36 of 36 chains, 2,315 of the top's own scan flops, 87 to 743 a chain
-   * - Four-state reset simulation
+   * - Scan flush, top (R17, R33)
+     - R17: 36 of 36 chains, 2,315 of the top's own scan flops, 87 to 743 a
+       chain. R33: 36 of 36 chains, 2,507 scan flops, 87 to 807 a chain,
+       1,978 shift cycles
+   * - Four-state reset simulation (R33's RTL)
      - 1,480 samples, no unknown output bit
    * - Utilization
      - 60.2% (R14, fail), 52.1% (R18), 53.0% (R24), 52.6% (R27, R29), 52.7% (R31)
-   * - Channels (R17, R25)
+   * - Channels (R17, R25, R33)
      - widest 9.74 um of 8
    * - SLVT share
      - slice 0.1% (R14), 0.4% (R24), 1.4% (R27 to R31, SLVT open after the tree),
-       top 0.0% (R17, R25)
+       top 0.0% (R17, R25, R33)
    * - Hold-buffer share
      - slice 8.4% (R14), 9.4% (R24, 3,156 buffers), 1.8% (R26 before its
        repair), 8.0% (R27 and R29, 3,097 buffers), 8.2% (R31, 3,168
-       buffers), top 5.3% (R17, 1,926
-       buffers), 3.5% (R25, 1,324 buffers)
+       buffers), top 5.3% (R17, 1,926 buffers), 3.5% (R25, 1,324 buffers),
+       4.6% (R33, 2,046 buffers)
+
+The four-state reset simulation has not been run on the current RTL, in
+which the violation log's copy of the result links has no reset (since R38),
+each header link has its own copy of the link state (since R40) and the
+command fields load a cycle before the pulse (since R41).
 
 .. list-table::
    :header-rows: 1
@@ -678,8 +691,8 @@ the slice netlist.
 
 The expected length of each chain comes from the stitching rule rather than
 from the chain itself. The slice's N scan flops are cut into four groups, so
-chain j holds floor((j+1)N/4) - floor(jN/4) flops (731, 731, 731 and 732 for
-N = 2,925). Top chain 4i+j is chain j of slice i. Top chains 32 to 35 carry
+chain j holds floor((j+1)N/4) - floor(jN/4) flops (735 each for the
+2,940 of R29). Top chain 4i+j is chain j of slice i. Top chains 32 to 35 carry
 the top's own scan flops, and each must hold at least one, with every scan flop
 of the top on one of them. SDFH has only a QN output, so a chain inverts
 exactly when its length is odd, and nothing else on a link may invert.

@@ -221,12 +221,63 @@ configuration bus and the results of ``u_slice5`` led the misses. The worst
 hold path runs between two output registers in the east strip
 (``vec_ports[192]`` to ``vec_status[23]``) whose leaf the round's clock-net
 split had moved. The second round started at once for the hold misses and
-the slow pins; it was stopped when the session ended, so it reruns from
-round 1's kept result (``6_1_fill_round1.*`` with its stamp). Clean-up,
-sign-off, flat timing and the project checks follow.
+the slow pins; it was stopped when the session ended, so it was run again
+from round 1's kept result (``6_1_fill_round1.*`` with its stamp), which the
+repair took up unchanged.
 
 .. image:: images/r41b_top_round1.png
    :width: 600
 
 R41b after its first repair round (``build/top41b``).
 
+
+R41b's second repair round
+--------------------------
+
+The round split three clock nets whose slowest load edged over 80 ps,
+among them the feed of the leaf that the first round had moved
+(``repair_clock_feed_clk_split_0_3_147796``, 151.4 ps). Its estimate read
+setup +1.1 ps and hold +25.0 ps after repair and no slow pin. It changed
+877 cells and removed the wires of 809 nets, keeping 31,300, and its
+detailed route took 91 min beside the release run's slice (three
+violations left, each a spacing to the notch's obstruction at
+x = 219.888 um on M2, M4 and M6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's final report
+     - After round 1
+     - After round 2
+   * - Setup WNS (SS)
+     - +4.1 ps
+     - +5.7 ps
+   * - Setup TNS
+     - 0
+     - 0
+   * - Hold WNS (FF)
+     - -7.7 ps on 3 endpoints
+     - -3.7 ps on 2 endpoints (TNS -6.5 ps)
+   * - Pins over 100 ps
+     - 527
+     - 52
+   * - Instances
+     - 38,713
+     - 39,433
+
+The hold path is still the scan hop from ``vec_ports[192]`` (east strip's
+tree, clock at 286 ps at FF) to ``vec_status[23]`` (hub tree, 352 ps). The
+capture side runs through two of the rounds' clock twins, and the first
+of them hangs on a routed net that edges at 65 ps at FF and adds 21 ps of
+wire. The round timed that net from its own estimate, because the split had
+replaced it, which is where its +25 ps went. The third round splits no
+clock net, so it sees the routed clock as it is.
+
+::
+
+  Startpoint: u_output_stage.vec_ports[192]$_DFF_P_
+  Endpoint: u_output_stage.vec_status[23]$_DFF_P_
+    286.23 ^ u_output_stage.vec_ports[192]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+    339.70 v u_output_stage.vec_status[23]$_DFF_P_/SI (SDFHx4_ASAP7_75t_L)
+    352.04 ^ u_output_stage.vec_status[23]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
+    -3.75   slack (VIOLATED)
