@@ -139,17 +139,17 @@ draws 5 mW for each 64x256 SRAM and 2 mW for every other SRAM.
      - R29
    * - Top, routed on the present grid
      - 1%
-     - 0.46% on VDD, 0.46% on VSS
-     - R32
+     - 0.42% (R41b); 0.46% on VDD and on VSS (R32)
+     - R41b, R32
    * - Top, R25's route on the old grid
      - 1%
      - 1.78% on VDD, 2.26% on VSS
      - R25
 
 R32 is the first top routed on the grid with an M7 pair over each slice
-column; the top does not sign off yet on other items, so its figure may
-still move a little with the next routed top. The recorded power is 280 mW on the
-sustained workload at the typical corner (R17).
+column, and every top since passes on it. Sign-off's power on the sustained
+workload at the typical corner is 283 mW (R41b), of which the SRAM models
+take about 274 mW.
 
 Clocks
 ------
@@ -160,28 +160,28 @@ Clocks
    * - Pin
      - Edge, offset, layer
      - Period (func, shift)
-     - Mean arrival at the port registers, SS / TT / FF (ps)
+     - Mean arrival at the top's registers, SS / TT / FF (ps)
    * - ``clk``
      - South, 215.004 um, M5
      - 1,000 ps, 10,000 ps
-     - 549 / 434 / 370
+     - 459 / 347 / 284
    * - ``pclk``
      - South, 314.124 um, M5
      - 10,000 ps, 10,000 ps
-     - 156 / 120 / 101
+     - 188 / 148 / 125
 
-The arrivals are the insertion delay from the pin, read by sign-off on R25.
-The constraints set no source latency. Every port budget counts from the mean
-clock arrival at the block's own port registers, so the budgets hold as
-written only when those registers see the same edge as the neighbour's
-registers. The station's tree must therefore reach ``clk`` earlier than its
-own registers by the insertion delay at each corner, or take the difference
-out of the budgets. At SS that is 549 ps on ``clk``. Sign-off holds every port
-register within 50 ps of the mean at each corner. R25 measured 50.5 ps at FF,
-and R28 balanced the leaves to within 35 ps at SS before its route. The
-top's tree balances the slices' registers against its own at SS (R28: 0 ps
-apart). The clock report allows 30 ps between them at each corner, which the
-final top has yet to show.
+The arrivals are the insertion delay from the pin to the top's registers,
+read by sign-off on R41b, and are the same in both modes. The constraints
+set no source latency. Every port budget counts from this mean, so the
+budgets hold as written only when the neighbour's registers see the same
+edge. The station's tree must therefore reach ``clk`` earlier than its own
+registers by the insertion delay at each corner (459 ps at SS, 284 ps at
+FF), or take the difference out of the budgets. Sign-off holds every
+register on a port path within 50 ps of the mean at each corner. R34 met it
+(25.2 ps), and R41b does not (83.7 ps at SS, 66.1 ps at FF), because its
+tree's balance delayed the port leaves to the latest of them. The top's
+tree balances the slices' registers against its own at SS (R41b: 9 ps apart
+at the tree).
 
 ``clk`` and ``pclk`` are asynchronous to each other and are expected from a
 BUFx4. Both must run whenever a reset is asserted.
@@ -457,10 +457,10 @@ It passes only when the check fails on all four.
 Open items
 ----------
 
-The block is not signed off; the slice is (R29, and its revision R31). The
-items below are the rows of the sign-off pending list and two that lie
-outside sign-off. The figures above that come from R17, R25, R28 and R32
-will change with the top that signs off.
+The slice is signed off in both revisions (R29, R31). The top is not, and
+the rows below are the sign-off pending list and the items that lie outside
+sign-off. R42 changes the top's clock balance and routing, so the clock
+figures above and the pin table's check will be taken again on it.
 
 .. list-table::
    :header-rows: 1
@@ -468,40 +468,55 @@ will change with the top that signs off.
    * - Item
      - Figure
      - Run
-   * - Top setup
-     - Met at SS after the first repair round (+4.1 ps; routed base
-       -9.4 ps); hold 7.7 ps short at FF on three endpoints in the east
-       strip; the last top run through sign-off, R34 (older RTL), missed by
-       33.9 ps on results of ``u_slice4`` and ``u_slice5`` into the east
-       strip. The scan inputs take two cycles in functional mode, proven to
-       carry no data there, and so do the configuration command's fields
-       into the slices (loaded a cycle ahead of the pulse, backed by a
-       simulation assertion)
-     - R41b, R34
-   * - Top slew
-     - 527 pins over 100 ps at SS after the first repair round (884
-       routed), which the later rounds buffer; R34 had 27 after its three
-       rounds
-     - R41b, R34
+   * - Top port skew
+     - 83.7 ps at SS, 73.4 ps at TT, 66.1 ps at FF against 50 ps (182 of
+       733 port registers over at SS). The balance delays the port leaves
+       to the latest of them, the link-state copies at the header links and
+       output registers on hub leaves, instead of to the mean
+     - R41b
+   * - Top routing
+     - One M4 spacing of 13 nm to the notch's obstruction (the last
+       vertical tracks before the notch); the clean-up's reroute left four
+       of the same kind
+     - R41b
+   * - Top setup and hold
+     - Met at every corner at sign-off (+23.7 ps at SS, +21.2 ps at FF),
+       with no pin over its transition limit. The scan inputs and the
+       configuration command's fields take two cycles in functional mode,
+       each backed by a proof or a simulation assertion
+     - R41b
+   * - Flat timing
+     - Setup -14.5 ps at slow in functional mode on the credit inputs into
+       the east strip, whose registers the balance clocked three stages
+       late; hold met at both corners (+34.4 ps), shift mode passes
+     - R41b
+   * - Project checks
+     - All pass on R41b: scan flush through 36 of 36 chains, reset
+       simulation on the current RTL, scan port proof, channels 9.74 um,
+       SLVT 0.0%, hold buffers 5.1% of cell area
+     - R41b
    * - Recorded figures
-     - Still R17's for the top
+     - Still R17's for the top, recorded again once the top signs off
      - R17
    * - ECO revision of the top
-     - Waits for a top base that signs off; the slice's revision signs off
-     - R31, R33
-   * - Flat timing
-     - Setup -33.4 ps at slow in functional mode, the top's own miss (results
-       of ``u_slice5`` and ``u_slice4`` into the east strip); hold met at
-       both corners (+2.0 ps at fast), with each net across a slice's
-       boundary whole in the flat parasitics
-     - R34
-   * - Project checks
-     - Pass on R33: scan flush through 36 of 36 chains, reset simulation,
-       channels 9.74 um, SLVT 0.0%, hold buffers 4.6% of cell area, and the
-       scan port proof
-     - R33
-   * - Pin table on a routed top
-     - The signal pins match R25's route, but its supply straps predate the
-       column pairs (65 of 2,200 shapes differ), and the final top is not
-       built
-     - R25
+     - Waits for a top base that signs off. Counted on R41b's second round,
+       it needs about 196 changes against a ceiling of 927; the stage ran
+       once as a trial on R34 (245 instances changed)
+     - R41b, R34
+   * - Top ECO ceiling
+     - 1,029 in the sign-off configuration, counted on R28's tree; to be
+       counted again on the base that signs off (927 on R41b's second
+       round by the same rule)
+     - R28, R41b
+   * - Pin table
+     - Matches R41b's second round: 2,204 pin shapes, signal pins and
+       supply straps
+     - R41b
+   * - Hand-off views of the top
+     - Written and checked for the base once it signs off, and for the ECO
+       revision after it
+     - none yet
+   * - Release run
+     - The slice and R41b's routed top were rebuilt identically from a
+       fresh clone; the run starts again on R42
+     - release run, part 1

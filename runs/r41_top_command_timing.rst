@@ -273,6 +273,58 @@ wire. The round timed that net from its own estimate, because the split had
 replaced it, which is where its +25 ps went. The third round splits no
 clock net, so it sees the routed clock as it is.
 
+R41b's third repair round
+-------------------------
+
+The round saw hold 1.1 ps short (the final report had read 3.7 ps) and 52
+slow pins, repaired them to hold +25.1 ps and setup +2.7 ps on its own
+estimate, changed 217 cells and removed the wires of 204 nets, keeping
+32,631. Its detailed route took 56 min and left one violation, again a
+spacing to the notch's obstruction (M4, x = 219.888 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's final report
+     - Routed
+     - Round 1
+     - Round 2
+     - Round 3
+   * - Setup WNS (SS)
+     - -9.4 ps
+     - +4.1 ps
+     - +5.7 ps
+     - +3.7 ps
+   * - Setup TNS
+     - -10.8 ps
+     - 0
+     - 0
+     - 0
+   * - Hold WNS (FF)
+     - +1.8 ps
+     - -7.7 ps
+     - -3.7 ps
+     - +20.6 ps
+   * - Pins over 100 ps
+     - 884
+     - 527
+     - 52
+     - 0
+   * - Router violations
+     - 1
+     - 1
+     - 3
+     - 1
+   * - Instances
+     - 36,425
+     - 38,713
+     - 39,433
+     - 39,617
+
+Nothing is left to repair after the third round (``scripts/repair_met.py``),
+so the rounds end there and the clean-up routes the nets at the last
+violation again.
+
 ::
 
   Startpoint: u_output_stage.vec_ports[192]$_DFF_P_
@@ -281,3 +333,106 @@ clock net, so it sees the routed clock as it is.
     339.70 v u_output_stage.vec_status[23]$_DFF_P_/SI (SDFHx4_ASAP7_75t_L)
     352.04 ^ u_output_stage.vec_status[23]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_L)
     -3.75   slack (VIOLATED)
+
+R41b's sign-off
+---------------
+
+The clean-up's reroute of the 118 nets around the third round's violation
+ended with four violations of the same kind (below), so the flow stopped
+there (FLW-7186), and R41b was reported, streamed and signed off on its
+third round's route (``build/top``; 8 threads, 58 min).
+
+::
+
+  SIGNOFF FAIL irt_top (not signed off): 24 passed; failed: routing, slack, clocks, electrical, levels; open: record
+  fail pending/*: nothing fails under the pending row irt_top:slack: remove the row
+  fail pending/*: nothing fails under the pending row irt_top:electrical: remove the row
+  fail port_skew/func/SS/clk: 0.083657 ns (at most 0.05), hdr_link_up[0]$_SDFF_PN0_/CLK at 0.5424, mean 0.4587; 182 of 733 port registers over
+  fail port_skew/func/FF/clk: 0.066067 ns (at most 0.05), hdr_link_up[0]$_SDFF_PN0_/CLK at 0.3502, mean 0.2841; 3 of 733 port registers over
+  fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: net55757 and obstruction
+  fail irt_slice: build/signoff/irt_slice/report.json says PASS, but changed since: rtl/irt_register_file.sv, rtl/irt_violation_log.sv, rtl/irt_top.sv
+
+Setup and hold are met at every corner in both modes for the first time on
+the top, and every pin is under its transition limit, so the two pending
+rows on slack and slew go. The levels item asks for a sign-off of the slice
+newer than the top's last RTL change; the slice itself is unchanged (the
+release run rebuilt it identical to R29 and signed it off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - R34 (older RTL)
+     - R41b
+   * - Setup WNS, SS (func)
+     - -33.9 ps
+     - +23.7 ps
+   * - Hold WNS, FF (func)
+     - met
+     - +21.2 ps
+   * - Pins over their limit
+     - 27
+     - 0
+   * - Port skew, SS / TT / FF
+     - 25.2 ps
+     - 83.7 / 73.4 / 66.1 ps
+   * - Mean clock arrival of the top's registers, SS / TT / FF
+     - 502 / 389 / 325 ps
+     - 459 / 347 / 284 ps
+   * - Static IR drop
+     - 0.44%
+     - 0.42%
+   * - Router violations
+     - 0
+     - 1
+   * - Power (typical, workload)
+     - 281 mW
+     - 283 mW
+
+Port skew. Sign-off holds every register on a port path within 50 ps of
+the mean clock arrival of the top's registers, the reference that the port
+budgets count from. The tree's balance (``flow/top/clock_balance.tcl``)
+instead delays each port leaf to the latest port leaf, and on R41b the
+latest were the new link-state copies at the header links (R40), which the
+tree hangs on the hub tree's farthest leaves (``hdr_link_up[0]`` at
+x = 59 um, ``hdr_link_up[4]`` at x = 48 um), and a few output registers of
+the east strip that hang on hub leaves. Four rounds gave 35 leaves up to
+three delay stages (the east strip's ``vec_ports`` and ``res_credit``
+registers reach the pin through ``clk_port_0``, ``_1`` and ``_2``), which
+put the output stage 40 to 60 ps after the mean at SS. A trial of the
+balance with the mean as its target (at the tree, placement parasitics,
+``build/me`` copy of R41b's placement) leaves the port leaves from -13 to
++107 ps around the mean: the east strip's own leaves sit 27 to 36 ps after
+it without any delay stage, the output registers on hub leaves 48 to 54 ps,
+and the two link-state copies 79 and 123 ps. So the late leaves need an
+earlier tap, not only the target changed, and the rework goes into R42 at
+the clock tree.
+
+Notch spacing. Every route of R41b left one to three spacings of 13 nm to
+the notch's obstruction on its west edge (x = 219.888 um, y = 217 to
+237 um), on M2, M4 and M6, as R36's route and R34's ECO trial did. The last
+vertical tracks before the notch are M3 at x = 219.861 um and M5 at
+219.852 um, and a via on them lands its M2 or M4 enclosure at 219.875 um.
+The router does not clear these by itself, and the clean-up's reroute made
+new ones nearby. A keep-off strip of 28 nm on every routing layer along the
+notch's west edge takes those two tracks out; it is on trial in the
+clean-up on R41b's third round.
+
+Flat timing and the project checks ran on R41b. Flat timing fails at slow
+in functional mode by 14.5 ps (TNS -25.1 ps) on ``vec_credit[0]`` into
+``res_credit[0]``, whose path carries three hold cells (HB4xp67, 110 ps
+each at SS) in front of a register clocked through the three port delay
+stages, and passes hold at both corners (+34.4 ps) and shift mode. The
+project checks all pass, each also failing on its spoiled input: scan flush
+through 36 of 36 chains (2,517 scan flops, 87 to 810 a chain, 1,984 shift
+cycles), the four-state reset simulation on the current RTL (1,480
+samples), the scan port proof, utilization, channels (9.74 um), SLVT 0.0%
+at the top and hold buffers 5.1% of cell area (2,500 buffers). On the
+second round's database the ECO revision's targets would need about 196
+changes (153 nets over 75 ps at SS, 2 hold endpoints at FF with 10 ps of
+uncertainty) against a ceiling of 927 (``make top-eco-count``).
+
+.. image:: images/r41b_top_final.png
+   :width: 600
+
+R41b as signed off, after its third repair round (``build/top``).

@@ -441,11 +441,11 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - `R41 <r41_top_command_timing.rst>`_
    * - R41b
      - top
-     - R41 with BUFx2, BUFx3 and BUFx4 barred from the top's repairs (current flow): route, first repair round
-     - +35 placed (own paths +111), -19 at global route (``vec_credit`` into the credit registers), -9.4 routed, +4.1 after one round
-     - 0 placed, -48 at global route, -10.8 routed, 0 after one round
-     - +13 at the tree, +4 at global route, +1.8 routed (FF), -7.7 after one round (3 endpoints in the east strip)
+     - R41 with BUFx2, BUFx3 and BUFx4 barred from the top's repairs (current flow): route, three repair rounds, sign-off
+     - +35 placed (own paths +111), -19 at global route (``vec_credit`` into the credit registers), -9.4 routed, +4.1, +5.7 and +3.7 after the rounds (flow), +23.7 at sign-off
+     - 0 placed, -48 at global route, -10.8 routed, 0 after each round
+     - +13 at the tree, +1.8 routed (FF), -7.7, -3.7 and +20.6 after the rounds, +21.2 at sign-off
      - 2 (FastRoute)
-     - 1 router violation routed (M6 short at ``u_slice7``), 1 after the first round's route (78 min); 884 pins over 100 ps routed, 527 after one round; 36,425 instances routed, 38,713 after one round; second round stopped at the session's end
-     - 22,203 cells placed (R41: 24,941); the results of ``u_slice5`` need 8 stages where R41's need 11, and are needed by 414 ps at global route (R41: 293 ps)
+     - 1 router violation routed, 1, 3 and 1 after the rounds (each a spacing to the notch's obstruction); the clean-up's reroute left 4, so sign-off ran on the third round's route; 884 pins over 100 ps routed, 527, 52 and 0 after the rounds; 39,617 instances
+     - SIGNOFF FAIL on port skew (83.7 ps at SS, 182 of 733 port registers) and the notch spacing; slack and slew pass; flat timing -14.5 ps (``vec_credit``), every project check passes
      - `R41 <r41_top_command_timing.rst>`_
