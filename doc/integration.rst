@@ -472,12 +472,15 @@ figures above and the pin table's check will be taken again on it.
      - 83.7 ps at SS, 73.4 ps at TT, 66.1 ps at FF against 50 ps (182 of
        733 port registers over at SS). The balance delays the port leaves
        to the latest of them, the link-state copies at the header links and
-       output registers on hub leaves, instead of to the mean
+       output registers on hub leaves, instead of to the mean. The
+       reworked balance puts them from -10 to +34 ps around the mean at the
+       tree on a copy of R41b; R42 follows
      - R41b
    * - Top routing
      - One M4 spacing of 13 nm to the notch's obstruction (the last
        vertical tracks before the notch); the clean-up's reroute left four
-       of the same kind
+       of the same kind. With a keep-off strip along the notch the clean-up
+       leaves none on a copy of R41b
      - R41b
    * - Top setup and hold
      - Met at every corner at sign-off (+23.7 ps at SS, +21.2 ps at FF),

@@ -1329,26 +1329,38 @@ the hub tap's subtree is not as deep as the slice's own tree. Before timing
 repair, ``flow/top/clock_balance.tcl`` therefore measures the tree at the
 slow corner and adds BUFx4f stages, each amid the loads that it delays.
 First it puts one stage a round on every leaf net of whichever kind of
-register is earlier, for at most six rounds or until the two kinds are
+register is earlier, for at most twelve rounds or until the two kinds are
 within 10 ps. Then it adds stages ahead of the hub side's trunk buffer, or
 ahead of each slice branch buffer, until the top's registers and the slices'
 registers (clock pin plus the slice's mean insertion delay from its
 abstract) see one clock. On R41b, with the slice of R29, six rounds took the
 gated registers from 68 ps to 29 ps ahead of the ungated ones, and two
 stages ahead of the hub side's trunk buffer took the boundary from 47 ps to
-9 ps at the slow corner. The gated registers carry no port paths, so what
-remains of their difference costs only setup and hold margin inside the top.
+9 ps at the slow corner.
 
-Between those two steps the port registers are balanced among themselves.
-Sign-off holds every register on a port path within 50 ps of their mean
-clock arrival, and the hub tap's tree spread the east strip's leaves over
-80 ps (R22, 21 of 726 registers over at FF in R25). Each leaf net of ungated
-port registers that is more than 35 ps earlier than the latest gets one
-stage a round, for at most four rounds. On R28's tree three rounds took the
-leaves from 89 ps apart to 35 ps at the slow corner. On R41b four rounds took
-them from 134 ps to 78 ps, on placement parasitics, with two leaves delayed
-once more after the last measure. Sign-off's port skew check on the routed
-top judges the result at each corner. ``flow/top/clock_report.tcl`` (``make top-clock-report``)
+After those two steps the port registers are balanced against the mean of
+the top's registers, which is the reference that the port budgets count
+from, and sign-off holds every register on a port path within 50 ps of it
+at each corner. Each leaf net of ungated port registers that is more than
+20 ps earlier than that mean gets one stage a round, for at most 16 rounds.
+Until R41b the leaves were delayed to the latest port leaf instead (at most
+four rounds), which put R41b's east strip 40 to 60 ps after the mean at SS
+and failed sign-off at 83.7 ps. Two kinds of port register also sat on
+leaves that no delay can make earlier. The link-state copies at the header
+links (R40) hung on the hub tree's farthest leaves, 79 to 123 ps after the
+mean at the tree, so each now has a chain of its own from the nearest slice
+leaf buffer, which starts about 220 ps early and is delayed to the mean.
+And 20 output registers that straddled the east strip's west edge hung on
+the hub tree, 48 to 54 ps after the mean, so every register that reaches
+into the strip now goes on the strip's tree. In a trial at the tree on a
+copy of R41b's placement (placement parasitics) the port leaves then
+lie from 10 ps before to 34 ps after the mean, where R41b's lay 134 ps
+apart before its balance and 78 ps apart after it. With the far leaves gone
+from the hub tree, its gated and ungated registers come out 1 ps apart
+without a delay stage (68 ps on R41b), and the global route of that trial
+reads setup +41 ps (TNS 0) and hold +4 ps at SS with 1,324 fewer cells,
+where R41b's read -19 ps (TNS -48 ps).
+``flow/top/clock_report.tcl`` (``make top-clock-report``)
 gives the arrival at every level at each corner and fails where the
 boundary skew passes 30 ps, and ``make top-clock-report-wrong`` shows it
 failing on a slice view without its tree.

@@ -400,13 +400,13 @@ the east strip that hang on hub leaves. Four rounds gave 35 leaves up to
 three delay stages (the east strip's ``vec_ports`` and ``res_credit``
 registers reach the pin through ``clk_port_0``, ``_1`` and ``_2``), which
 put the output stage 40 to 60 ps after the mean at SS. A trial of the
-balance with the mean as its target (at the tree, placement parasitics,
-``build/me`` copy of R41b's placement) leaves the port leaves from -13 to
+balance with the mean as its target (at the tree, placement parasitics, on a
+copy of R41b's placement) leaves the port leaves from -13 to
 +107 ps around the mean: the east strip's own leaves sit 27 to 36 ps after
 it without any delay stage, the output registers on hub leaves 48 to 54 ps,
 and the two link-state copies 79 and 123 ps. So the late leaves need an
 earlier tap, not only the target changed, and the rework goes into R42 at
-the clock tree.
+the clock tree (below).
 
 Notch spacing. Every route of R41b left one to three spacings of 13 nm to
 the notch's obstruction on its west edge (x = 219.888 um, y = 217 to
@@ -415,8 +415,10 @@ vertical tracks before the notch are M3 at x = 219.861 um and M5 at
 219.852 um, and a via on them lands its M2 or M4 enclosure at 219.875 um.
 The router does not clear these by itself, and the clean-up's reroute made
 new ones nearby. A keep-off strip of 28 nm on every routing layer along the
-notch's west edge takes those two tracks out; it is on trial in the
-clean-up on R41b's third round.
+notch's west edge takes those two tracks out. On a copy of R41b's third
+round the clean-up with the strip rerouted the same 118 nets in 40 min and
+left no violation (FLW-7187), and sign-off's routing check passes on it
+(``--only routing``).
 
 Flat timing and the project checks ran on R41b. Flat timing fails at slow
 in functional mode by 14.5 ps (TNS -25.1 ps) on ``vec_credit[0]`` into
@@ -436,3 +438,48 @@ uncertainty) against a ceiling of 927 (``make top-eco-count``).
    :width: 600
 
 R41b as signed off, after its third repair round (``build/top``).
+
+Fixes for R42
+-------------
+
+Three changes to the top's tree and one to the clean-up follow from the
+above, and each was judged on a copy of R41b's placement or route:
+
+- The port leaves are balanced against the mean of the top's registers,
+  after the slices are balanced against the top, since that step moves the
+  mean (``flow/top/clock_balance.tcl``).
+- Each link-state copy at a header link gets a chain of its own from the
+  nearest slice leaf buffer, which the balance then delays to the mean,
+  instead of a far leaf of the hub tree (``flow/top/clock.tcl``).
+- A register that reaches into the east strip goes on the strip's tree.
+- The clean-up lays the keep-off strip along the notch before its reroute
+  (``flow/route_clean.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the tree and global route (flow, SS)
+     - R41b
+     - Trial with the tree changes
+   * - Gated against ungated registers, before balance
+     - -68 ps (-29 ps after six rounds)
+     - +1 ps
+   * - Port leaves around the mean of the top's registers
+     - 134 ps apart before balance, 78 ps apart after it (all toward the
+       latest)
+     - -217 to +35 ps before balance, -10 to +34 ps after it
+   * - Hold buffers at the tree
+     - about 1,733
+     - 1,413
+   * - Global route setup WNS / TNS
+     - -19 ps / -48 ps
+     - +41 ps / 0
+   * - Global route hold WNS
+     - +4 ps
+     - +4 ps
+   * - Cells at global route
+     - 27,896
+     - 26,572
+
+R42 runs the top from the tree on with these changes, and the release run
+starts again on its commit.

@@ -156,7 +156,10 @@ lassign [clock_chain [$pclk_net getName] pclk_chain [lmap iterm $pclk_iterms { $
 # Sinks of the top's own tree
 # Every sink of clk but the slices is a register or clock gate of the top,
 # built into a tree below the hub tap by the tree builder. The configuration
-# data's clock gate has a tap of its own (below).
+# data's clock gate has a tap of its own (below). A register that reaches into
+# the east strip goes on the strip's tree: on R41b, 20 output registers that
+# straddled its west edge hung on the hub tree's far leaves, 48 to 54 ps after
+# the mean of the top's registers.
 set cfg_gate u_register_file.u_cfg_data.u_clock_gate.u_cell
 set strip_x [expr { $half_width + $slice_width }]
 set top_sinks {}
@@ -166,7 +169,7 @@ foreach iterm [$clock_net getITerms] {
   if { ![[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal] } {
     if { [[$iterm getInst] getName] eq $cfg_gate } {
       lappend cfg_sinks $iterm
-    } elseif { [[[$iterm getInst] getBBox] xMin] >= $strip_x } {
+    } elseif { [[[$iterm getInst] getBBox] xMax] > $strip_x } {
       lappend east_sinks $iterm
     } else {
       lappend top_sinks $iterm
@@ -176,6 +179,23 @@ foreach iterm [$clock_net getITerms] {
 if { [llength $cfg_sinks] != 1 } {
   utl::error FLW 7197 "Expected one clock pin of $cfg_gate on clk, found [llength $cfg_sinks]."
 }
+
+# Link-state copies at the header links
+# Each header link's copy of the link state stands at the west edge, about
+# 150 um from the hub, and on the hub tree's farthest leaves it came 79 to
+# 123 ps after the mean of the top's registers at the tree (R41b). So each
+# gets a chain of its own from the nearest slice leaf buffer (below), which
+# clock_balance.tcl then delays to the mean.
+set link_sinks {}
+set hub_sinks {}
+foreach iterm $top_sinks {
+  if { [string match hdr_link_up* [[$iterm getInst] getName]] } {
+    lappend link_sinks $iterm
+  } else {
+    lappend hub_sinks $iterm
+  }
+}
+set top_sinks $hub_sinks
 
 # Slice branches
 # Each pair of rows shares one channel, where its slices' clock pins face
@@ -207,6 +227,29 @@ for {set pair 0} {$pair < 3} {incr pair} {
   }
   dict set splits $pair [clock_buffer clk_trunk_split$pair $branches [top_microns [list $trunk_x $y] $dbu]]
 }
+
+foreach iterm $link_sinks {
+  lassign [clock_centre [list $iterm]] link_x link_y
+  set nearest ""
+  foreach leaf [$block getInsts] {
+    if { ![string match clk_leaf_pair* [$leaf getName]] } {
+      continue
+    }
+    lassign [clock_centre [list [$leaf findITerm Y]]] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $link_x) + abs($leaf_y - $link_y) }]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest $leaf
+      set nearest_distance $distance
+      set nearest_xy [list $leaf_x $leaf_y]
+    }
+  }
+  lassign [clock_chain $::clock_net_name clk_link [list [$iterm getName]] \
+    [list $nearest_xy [list $link_x [lindex $nearest_xy 1]] [list $link_x $link_y]]] link_input
+  set input [[$block findInst [file dirname $link_input]] findITerm A]
+  $input disconnect
+  $input connect [[$nearest findITerm Y] getNet]
+}
+utl::info FLW 7206 "[llength $link_sinks] link-state registers clocked from the slice leaf buffers."
 
 # Hub tap, east strip tap and the configuration data's tap
 # The hub tap stands amid its registers, with one repeater between it and

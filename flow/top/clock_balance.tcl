@@ -230,9 +230,11 @@ foreach kind {ungated gated} {
   dict set leaves $kind $nets
 }
 
-# The earlier kind is delayed, one buffer a leaf net a round
+# The earlier kind is delayed, one buffer a leaf net a round. Six rounds left
+# the gated registers 29 ps early on R41b, which pulled the mean of the top's
+# registers, the port budgets' reference, away from the port registers.
 set round 0
-while { $round < 6 } {
+while { $round < 12 } {
   estimate_parasitics -placement
   set difference [expr { [mean_arrival $gated] - [mean_arrival $ungated] }]
   utl::info FLW 7160 "Gated registers [format %.0f $difference] ps after the ungated ones."
@@ -245,77 +247,6 @@ while { $round < 6 } {
     dict set next [delay_net $net clk_balance_${round}_[dict size $next] $pins] {}
   }
   dict set leaves $kind $next
-  incr round
-}
-
-# Port registers against each other
-# The tree builder balances the hub tap's tree by its own estimate, and the
-# east strip's leaves came out 80 ps apart (R22), so the port registers at FF
-# spread past the 50 ps that sign-off allows around their mean. A leaf of port
-# registers that is earlier than the latest by more than the window gets one
-# buffer a round.
-set port_window 35
-set inputs {}
-foreach port [all_inputs] {
-  if { ![string match *clk [get_full_name $port]] } {
-    lappend inputs $port
-  }
-}
-set port_pins {}
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_property $path endpoint]
-  if { [get_property $pin is_port] } {
-    continue
-  }
-  set cell [get_cells -of_objects $pin]
-  if { ![string match u_slice* [get_full_name $cell]] } {
-    dict set port_pins [get_full_name $cell]/CLK 1
-  }
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_pins -quiet [get_full_name [get_property $path startpoint]]]
-  if { ![llength $pin] } {
-    continue
-  }
-  set cell [get_cells -of_objects $pin]
-  if { ![string match u_slice* [get_full_name $cell]] } {
-    dict set port_pins [get_full_name $cell]/CLK 1
-  }
-}
-set port_leaves {}
-foreach name [dict keys $port_pins] {
-  set pin [get_pins -quiet $name]
-  if { [llength $pin] && [lsearch -exact $ungated $pin] >= 0 } {
-    dict lappend port_leaves [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-utl::info FLW 7166 "[dict size $port_pins] port registers, [dict size $port_leaves] leaves of ungated ones."
-
-set round 0
-while { $round < 4 } {
-  estimate_parasitics -placement
-  set latest 0
-  set means {}
-  dict for {net pins} $port_leaves {
-    set mean [mean_arrival $pins]
-    dict set means $net $mean
-    set latest [expr { max($latest, $mean) }]
-  }
-  set next {}
-  set delayed 0
-  dict for {net pins} $port_leaves {
-    if { [dict get $means $net] < $latest - $port_window } {
-      dict set next [delay_net $net clk_port_${round}_$delayed $pins] $pins
-      incr delayed
-    } else {
-      dict set next $net $pins
-    }
-  }
-  utl::info FLW 7167 "Port leaves within [format %.0f [expr { $latest - [tcl::mathfunc::min {*}[dict values $means]] }]] ps, $delayed delayed."
-  if { !$delayed } {
-    break
-  }
-  set port_leaves $next
   incr round
 }
 
@@ -355,6 +286,79 @@ while { $round < 12 } {
       incr index
     }
   }
+  incr round
+}
+
+# Port registers against the mean
+# The port budgets count from the mean clock arrival of the top's registers,
+# and sign-off holds every register on a port path within 50 ps of it at each
+# corner. A leaf of port registers that is earlier than that mean by more
+# than the window gets one buffer a round, after the slices are balanced
+# against the top, which moves that mean. R41b delayed them to the latest
+# port leaf instead (134 ps apart at first): its east strip came out 40 to
+# 60 ps after the mean at SS, and the credit inputs into it needed hold cells.
+set port_window 20
+set inputs {}
+foreach port [all_inputs] {
+  if { ![string match *clk [get_full_name $port]] } {
+    lappend inputs $port
+  }
+}
+set port_pins {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if { ![string match u_slice* [get_full_name $cell]] } {
+    dict set port_pins [get_full_name $cell]/CLK 1
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_pins -quiet [get_full_name [get_property $path startpoint]]]
+  if { ![llength $pin] } {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if { ![string match u_slice* [get_full_name $cell]] } {
+    dict set port_pins [get_full_name $cell]/CLK 1
+  }
+}
+set port_leaves {}
+foreach name [dict keys $port_pins] {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] && [lsearch -exact $ungated $pin] >= 0 } {
+    dict lappend port_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+utl::info FLW 7166 "[dict size $port_pins] port registers, [dict size $port_leaves] leaves of ungated ones."
+
+set round 0
+while { 1 } {
+  estimate_parasitics -placement
+  set reference [mean_arrival [concat $gated $ungated]]
+  set means {}
+  dict for {net pins} $port_leaves {
+    dict set means $net [expr { [mean_arrival $pins] - $reference }]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set next {}
+  set delayed 0
+  dict for {net pins} $port_leaves {
+    if { [dict get $means $net] < -$port_window && $round < 16 } {
+      dict set next [delay_net $net clk_port_${round}_$delayed $pins] $pins
+      incr delayed
+    } else {
+      dict set next $net $pins
+    }
+  }
+  utl::info FLW 7167 "Port leaves from [format %.0f $earliest] to [format %.0f $latest] ps around the mean of the top's registers, $delayed delayed."
+  if { !$delayed } {
+    break
+  }
+  set port_leaves $next
   incr round
 }
 
