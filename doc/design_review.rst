@@ -120,11 +120,10 @@ passed yet.
      - Every clock gate's enable includes the reset.
      - Run: four-state simulation (project checks), no control output
        unknown after any of the three resets, 1,480 samples: pass on R33's
-       RTL. Open on the current RTL, in which the violation log's copy of the
-       result links lost its reset (R38), each header link gained a copy of
-       the link state (R40) and the command fields load a cycle before the
-       pulse (R41). It closes when ``make own-reset-sim`` passes on the
-       current RTL
+       RTL and again on R41b, the current RTL, in which the violation log's
+       copy of the result links has no reset (R38), each header link has a
+       copy of the link state (R40) and the command fields load a cycle
+       before the pulse (R41)
    * - N1
      - The platform's dont-use list bars the scan flops, clock gates and
        small hold cells.

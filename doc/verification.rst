@@ -632,10 +632,12 @@ the top's last three RTL changes (after R37, R39 and R40). The figures are:
        buffers), top 5.3% (R17, 1,926 buffers), 3.5% (R25, 1,324 buffers),
        4.6% (R33, 2,046 buffers)
 
-The four-state reset simulation has not been run on the current RTL, in
-which the violation log's copy of the result links has no reset (since R38),
-each header link has its own copy of the link state (since R40) and the
-command fields load a cycle before the pulse (since R41).
+On R41b, the current RTL, every check passes again: the top's scan flush
+through 36 of 36 chains (2,517 scan flops, 87 to 810 a chain, 1,984 shift
+cycles), the four-state reset simulation (1,480 samples, no unknown output
+bit), the scan port proof, channels (9.74 um), the top's SLVT share (0.0%)
+and its hold buffers (5.1% of cell area, 2,500 buffers), and each fails on
+its spoiled input.
 
 .. list-table::
    :header-rows: 1
