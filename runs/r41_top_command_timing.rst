@@ -417,8 +417,9 @@ The router does not clear these by itself, and the clean-up's reroute made
 new ones nearby. A keep-off strip of 28 nm on every routing layer along the
 notch's west edge takes those two tracks out. On a copy of R41b's third
 round the clean-up with the strip rerouted the same 118 nets in 40 min and
-left no violation (FLW-7187), and sign-off's routing check passes on it
-(``--only routing``).
+left no violation (FLW-7187), and sign-off's routing and DRC checks pass
+on it (``--only routing,drc``; the routing item that fails is the pending
+row, which names nothing left to fail there).
 
 Flat timing and the project checks ran on R41b. Flat timing fails at slow
 in functional mode by 14.5 ps (TNS -25.1 ps) on ``vec_credit[0]`` into
