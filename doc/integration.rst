@@ -489,9 +489,11 @@ figures above and the pin table's check will be taken again on it.
        each backed by a proof or a simulation assertion
      - R41b
    * - Flat timing
-     - Setup -14.5 ps at slow in functional mode on the credit inputs into
-       the east strip, whose registers the balance clocked three stages
-       late; hold met at both corners (+34.4 ps), shift mode passes
+     - Passes at both corners in both modes: setup +8.7 ps at slow and
+       hold +2.0 ps at fast, both inside a slice, with the port budgets
+       counted from the top's own reference register as at sign-off (from
+       the mean of all registers, slices' included, it read -14.5 ps on the
+       credit inputs); to be run on R42
      - R41b
    * - Project checks
      - All pass on R41b: scan flush through 36 of 36 chains, reset

@@ -824,10 +824,30 @@ looks each up in the database: a driver whose net has no load (the tree's
 dummy loads and unused inputs, 1,516 on R34) needs none; any other fails the
 run.
 
-``make flat-timing-bad`` runs two sessions that must fail: one that reads the
-files as they are, which must fail on the annotation (5,900 pins with loads
-lack parasitics on R34), and one with the clock cut to 600 ps, which must
-fail on timing.
+The port budgets count from the same register as at the top's sign-off.
+The top's constraints take their reference with ``at_mean_arrival``, the
+register nearest the mean clock arrival of the design's registers. Sign-off
+times the top with each slice a macro, so that mean is the one of the top's
+own 2,432 registers (458.7 ps at slow on R41b). In the design linked flat
+the slices' 23,520 registers count as well and the mean moves to 491.7 ps,
+and the register nearest it was a slice's configuration register at
+528.6 ps: every port budget then counted from a clock about 70 ps later
+than the one that the neighbours are timed against. The session therefore
+reads the top's constraints with ``at_mean_arrival`` replaced by the
+script's own choice among the registers outside the slices, made the same
+way, and prints both means and the chosen register on its ``FLAT
+reference`` lines. On R41b at slow in functional mode this moves the worst
+setup slack from -14.5 ps (the credit inputs ``vec_credit`` into
+``res_credit``, launched from the late reference) to +8.7 ps, inside a
+slice (``u_input/port_select`` to ``u_input/lookup``); hold stays
++34.4 ps.
+
+``make flat-timing-bad`` runs three sessions that must fail: one that reads
+the files as they are, which must fail on the annotation (5,900 pins with
+loads lack parasitics on R34), one with the clock cut to 600 ps, which must
+fail on timing, and one whose constraints name no reference register
+(``at_mean_arrival`` replaced by a bare ``-clock``), which must fail on the
+reference.
 
 Flat timing on R34 (the top after three post-route repair rounds, on the
 slice of R29), with the functional multicycle on the scan inputs:

@@ -192,7 +192,8 @@ flat-timing: flat-parasitics
 	@! grep -q "FAIL\|ERROR\|no result" $(FLAT_DIR).summary
 
 # The same session with the clock at 600 ps must fail, and so must one that
-# reads the slice's and the top's files as they are, on the annotation
+# reads the slice's and the top's files as they are, on the annotation, and
+# one whose port budgets name no reference register, on the reference
 flat-timing-bad: flat-parasitics
 	mkdir -p $(FLAT_DIR)_bad
 	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad CORNERS=fast FLAT_MODE=func FLAT_SDC=$(CURDIR)/constraints/irt_top_func.sdc \
@@ -213,6 +214,17 @@ flat-timing-bad: flat-parasitics
 	  grep -h "^FLAT " $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_bad.log; echo "flat timing failed the 600 ps clock, as it must"; \
 	else \
 	  echo "flat timing did not run on the 600 ps clock"; exit 1; \
+	fi
+	sed 's/\[at_mean_arrival /[list -clock /' constraints/irt_top_func.sdc > $(FLAT_DIR)_bad/irt_top_no_reference.sdc
+	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad FLAT_SPEF=$(FLAT_PARASITICS) \
+	    CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_no_reference.sdc \
+	    RUN_LOG_NAME_STEM=flat_no_reference run > /dev/null 2>&1; then \
+	  echo "flat timing passed port budgets without a reference register"; exit 1; \
+	elif grep -q "^FLAT ERROR: .* takes no port reference" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_reference.log; then \
+	  grep -h "^FLAT ERROR" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_reference.log; \
+	  echo "flat timing failed port budgets without a reference register, as it must"; \
+	else \
+	  echo "flat timing did not check the port reference"; exit 1; \
 	fi
 
 # ECO revision's targets on the routed slice, one corner per session

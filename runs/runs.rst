@@ -447,5 +447,5 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - +13 at the tree, +1.8 routed (FF), -7.7, -3.7 and +20.6 after the rounds, +21.2 at sign-off
      - 2 (FastRoute)
      - 1 router violation routed, 1, 3 and 1 after the rounds (each a spacing to the notch's obstruction); the clean-up's reroute left 4, so sign-off ran on the third round's route; 884 pins over 100 ps routed, 527, 52 and 0 after the rounds; 39,617 instances
-     - SIGNOFF FAIL on port skew (83.7 ps at SS, 182 of 733 port registers) and the notch spacing; slack and slew pass; flat timing -14.5 ps (``vec_credit``), every project check passes
+     - SIGNOFF FAIL on port skew (83.7 ps at SS, 182 of 733 port registers) and the notch spacing; slack and slew pass; flat timing -14.5 ps (``vec_credit``, port budgets from the mean of all registers; +8.7 ps once they count from the sign-off's reference register), every project check passes
      - `R41 <r41_top_command_timing.rst>`_

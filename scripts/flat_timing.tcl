@@ -41,9 +41,62 @@ if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
 }
 
-# Port budgets count from the propagated clock, as at sign-off
+# Port budgets count from the propagated clock, as at sign-off, and from the
+# same register: sign-off times the top with each slice a macro, so the mean
+# that its SDC's at_mean_arrival takes is that of the top's own registers. In
+# the design linked flat the slices' registers are registers too, and their
+# mean lies about 70 ps later at slow (R41b), which would hold every port to
+# a clock that the neighbours never see. The session therefore reads the SDC
+# with at_mean_arrival in the flat design replaced by flat_port_reference:
+# the register nearest the mean of the registers outside the slices at every
+# corner, chosen as at_mean_arrival chooses among all of them.
+proc flat_port_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top {}
+  dict for {pin corners} $pins {
+    if {![string match u_slice* [sta::get_full_name $pin]]} { dict set top $pin $corners }
+  }
+  if {![dict size $top]} {
+    puts "FLAT ERROR: no register of $clock outside the slices"
+    exit 1
+  }
+  set times {}
+  dict for {pin corners} $top { dict for {corner time} $corners { dict lappend times $corner $time } }
+  set top_means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $top {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] { set off [expr {max($off, abs($time - [dict get $top_means $corner]))}] }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    puts "FLAT ERROR: $clock reaches every register outside the slices inverted"
+    exit 1
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {corner mean} $top_means {
+    puts [format "FLAT reference %s %s: %s, mean of %d registers outside the slices %.1f ps, of all %d %.1f ps" \
+      $name $corner $label [dict size $top] [expr {$mean * 1e12}] [dict size $pins] [expr {[dict get $means $corner] * 1e12}]]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set handle [open $::env(FLAT_SDC)]
+set sdc [read $handle]
+close $handle
+set count [regsub -all {\[at_mean_arrival } $sdc {[flat_port_reference } sdc]
+if {$count == 0} {
+  puts "FLAT ERROR: $::env(FLAT_SDC) takes no port reference from at_mean_arrival"
+  exit 1
+}
+set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "flat"}]
+set flat_sdc $::env(LOG_DIR)/${stem}.sdc
+set handle [open $flat_sdc w]
+puts -nonewline $handle $sdc
+close $handle
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # Every driver with loads, and every load that the report lists under a
@@ -52,7 +105,6 @@ set_propagated_clock [all_clocks]
 # report's names are looked up in the database: in the design linked flat a
 # slice's cell is named u_slice<N>/<name>, with any divider inside <name>
 # escaped.
-set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "flat"}]
 set annotation_file $::env(LOG_DIR)/${stem}_annotation.txt
 report_parasitic_annotation -report_unannotated > $annotation_file
 set handle [open $annotation_file]
