@@ -144,7 +144,9 @@ passed yet.
        Routed and repaired (R34, on R29's slice and older RTL), every setup
        miss at sign-off and in flat timing is a result of ``u_slice5`` or
        ``u_slice4`` into the east strip, so the southeast headers meet
-       their timing. R41b has not been signed off
+       their timing. R41b's sign-off meets setup at every corner
+       (+23.7 ps at SS, the header links included) and fails only on port
+       skew and one router spacing; its flat timing passes at both corners
    * - M1
      - Domain 0 has a multicast base at 0x80_0000_0000 and domain 1 an
        ordinary window at the same address. A domain 1 memory write there hit

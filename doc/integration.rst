@@ -459,8 +459,8 @@ Open items
 
 The slice is signed off in both revisions (R29, R31). The top is not, and
 the rows below are the sign-off pending list and the items that lie outside
-sign-off. R42 changes the top's clock balance and routing, so the clock
-figures above and the pin table's check will be taken again on it.
+sign-off. R43 changes the top's clock balance, so the clock figures above
+and the pin table's check will be taken again on it.
 
 .. list-table::
    :header-rows: 1
@@ -469,19 +469,21 @@ figures above and the pin table's check will be taken again on it.
      - Figure
      - Run
    * - Top port skew
-     - 83.7 ps at SS, 73.4 ps at TT, 66.1 ps at FF against 50 ps (182 of
-       733 port registers over at SS). The balance delays the port leaves
-       to the latest of them, the link-state copies at the header links and
-       output registers on hub leaves, instead of to the mean. The
-       reworked balance puts them from -10 to +34 ps around the mean at the
-       tree on a copy of R41b; R42 follows
-     - R41b
+     - R41b: 83.7 ps late at SS, 73.4 ps at TT, 66.1 ps at FF against
+       50 ps (182 of 733 port registers over at SS); its balance delayed
+       the port leaves to the latest of them. R42, balanced to the mean:
+       230.6 ps early at SS on seven link-state copies that the balance
+       did not count as port registers (sign-off's clock group on its
+       second round), and one clock pin at 62.2 ps against 60 ps at TT.
+       The balance now takes the ports' full fan-in and fan-out (-18 to
+       +34 ps around the mean at the tree); R43 follows
+     - R41b, R42
    * - Top routing
-     - One M4 spacing of 13 nm to the notch's obstruction (the last
-       vertical tracks before the notch); the clean-up's reroute left four
-       of the same kind. With a keep-off strip along the notch the clean-up
-       leaves none on a copy of R41b
-     - R41b
+     - R41b: one M4 spacing of 13 nm to the notch's obstruction. R42's
+       rounds each left two such spacings and one M6 short at
+       ``u_slice7``'s east edge for the clean-up, whose keep-off strip
+       along the notch cleared R41b's on a copy
+     - R41b, R42
    * - Top setup and hold
      - Met at every corner at sign-off (+23.7 ps at SS, +21.2 ps at FF),
        with no pin over its transition limit. The scan inputs and the

@@ -1341,8 +1341,16 @@ stages ahead of the hub side's trunk buffer took the boundary from 47 ps to
 After those two steps the port registers are balanced against the mean of
 the top's registers, which is the reference that the port budgets count
 from, and sign-off holds every register on a port path within 50 ps of it
-at each corner. Each leaf net of ungated port registers that is more than
-20 ps earlier than that mean gets one stage a round, for at most 16 rounds.
+at each corner. A port register is any register in the fan-out of an
+input or the fan-in of an output, the slices' timing arcs included, traced
+with the mode's constants. Each leaf net of ungated port registers that is
+more than 20 ps earlier than that mean gets one stage a round, for at most
+16 rounds. R42 took only the register on the worst path to or from each
+port, which left seven of the eight link-state copies (whose paths reach
+``hdr_ready`` through the slices) on their undelayed chains, 230.6 ps
+before the mean at SS at sign-off; counted in full there are 819 port
+registers in 40 leaves, and a trial at the tree puts the leaves from 18 ps
+before to 34 ps after the mean.
 Until R41b the leaves were delayed to the latest port leaf instead (at most
 four rounds), which put R41b's east strip 40 to 60 ps after the mean at SS
 and failed sign-off at 83.7 ps. Two kinds of port register also sat on

@@ -449,3 +449,13 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 1 router violation routed, 1, 3 and 1 after the rounds (each a spacing to the notch's obstruction); the clean-up's reroute left 4, so sign-off ran on the third round's route; 884 pins over 100 ps routed, 527, 52 and 0 after the rounds; 39,617 instances
      - SIGNOFF FAIL on port skew (83.7 ps at SS, 182 of 733 port registers) and the notch spacing; slack and slew pass; flat timing -14.5 ps (``vec_credit``, port budgets from the mean of all registers; +8.7 ps once they count from the sign-off's reference register), every project check passes
      - `R41 <r41_top_command_timing.rst>`_
+   * - R42
+     - top
+     - R41b's placement with the port leaves balanced to the mean of the top's registers, link-state chains from the slice leaf buffers, straddling registers on the east strip's tree and the clean-up's notch keep-off (commit 585a974): tree, global route, route, two repair rounds
+     - +41 at global route, +51.6 routed, +27.2 and +29.2 after the rounds (flow)
+     - 0 at global route, 0 routed, 0 after each round
+     - +4 at global route, -1.3 routed (FF, one endpoint), +21.2 after each round
+     - 1 (FastRoute)
+     - no router violation after 50 min; each round's route left 3 (two spacings to the notch, one M6 short at ``u_slice7``); 873 pins over 75 ps routed, 222 over 100 ps after the first round (nets across a slice row routed through the channels, about 52 ohm/um against the round's 34.2), 3 after the second (+29.2 ps setup, +21.2 ps hold)
+     - sign-off's clock group on round 2: port skew 230.6 ps early at SS (``hdr_link_up[3]``, 7 of 733 port registers), because the balance took its port registers from the worst path to each port and missed seven link-state copies; stopped in round 3, the balance fixed (R43)
+     - `R42 <r42_top_port_balance.rst>`_

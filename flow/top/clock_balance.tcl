@@ -304,24 +304,27 @@ foreach port [all_inputs] {
     lappend inputs $port
   }
 }
+# Every register in the fan-out of an input or the fan-in of an output,
+# through the slices' timing arcs too, is a port register, as at sign-off.
+# R42 took only the worst path to each port and missed seven of the eight
+# link-state copies, whose paths reach hdr_ready through the slices: they
+# stayed on their chains from the slice leaf buffers, 230 ps before the mean.
 set port_pins {}
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_property $path endpoint]
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
   if { [get_property $pin is_port] } {
     continue
   }
   set cell [get_cells -of_objects $pin]
-  if { ![string match u_slice* [get_full_name $cell]] } {
+  if { ![string match u_slice* [get_full_name $cell]] && [llength [get_pins -quiet [get_full_name $cell]/CLK]] } {
     dict set port_pins [get_full_name $cell]/CLK 1
   }
 }
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_pins -quiet [get_full_name [get_property $path startpoint]]]
-  if { ![llength $pin] } {
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if { [get_property $pin is_port] } {
     continue
   }
   set cell [get_cells -of_objects $pin]
-  if { ![string match u_slice* [get_full_name $cell]] } {
+  if { ![string match u_slice* [get_full_name $cell]] && [llength [get_pins -quiet [get_full_name $cell]/CLK]] } {
     dict set port_pins [get_full_name $cell]/CLK 1
   }
 }
