@@ -164,4 +164,6 @@ from the tree on with it.
 A trial of the fixed balance at the tree, on a copy of R42's placement,
 counts 819 port registers in 40 leaves of ungated registers (812 in 33
 before) and delays the 11 early leaves in 15 rounds from -260 to +35 ps
-around the mean to -18 to +34 ps.
+around the mean to -18 to +34 ps. The global route of that trial reads
+setup +47 ps (TNS 0; the top's own paths +56 ps) and hold +4 ps at SS, with
+26,636 cells (R42: +41 ps, 26,572).
