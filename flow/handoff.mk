@@ -191,41 +191,30 @@ flat-timing: flat-parasitics
 	done; done | tee $(FLAT_DIR).summary
 	@! grep -q "FAIL\|ERROR\|no result" $(FLAT_DIR).summary
 
+# A flat session that must fail: $(1) log stem, $(2) settings, $(3) the line
+# that shows it failed for the right reason, $(4) the lines to print, $(5)
+# what it was given
+define flat_must_fail
+@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad $(2) RUN_LOG_NAME_STEM=$(1) run > /dev/null 2>&1; then \
+  echo "flat timing passed $(5)"; exit 1; \
+elif grep -q "$(3)" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/$(1).log; then \
+  grep -h "$(4)" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/$(1).log; \
+  echo "flat timing failed $(5), as it must"; \
+else \
+  echo "flat timing did not judge $(5)"; exit 1; \
+fi
+endef
+
 # The same session with the clock at 600 ps must fail, and so must one that
 # reads the slice's and the top's files as they are, on the annotation, and
 # one whose port budgets name no reference register, on the reference
 flat-timing-bad: flat-parasitics
 	mkdir -p $(FLAT_DIR)_bad
-	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad CORNERS=fast FLAT_MODE=func FLAT_SDC=$(CURDIR)/constraints/irt_top_func.sdc \
-	    RUN_LOG_NAME_STEM=flat_no_boundary run > /dev/null 2>&1; then \
-	  echo "flat timing passed on the files as they are"; exit 1; \
-	elif grep -q "^FLAT annotation: [1-9][0-9]* pins with loads" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_boundary.log; then \
-	  grep -h "^FLAT annotation: " $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_boundary.log; \
-	  echo "flat timing failed on the files as they are, with nets across the boundary in pieces, as it must"; \
-	else \
-	  echo "flat timing did not check the annotation"; exit 1; \
-	fi
+	$(call flat_must_fail,flat_no_boundary,CORNERS=fast FLAT_MODE=func FLAT_SDC=$(CURDIR)/constraints/irt_top_func.sdc,^FLAT annotation: [1-9][0-9]* pins with loads,^FLAT annotation: ,the files as they are with the nets across the boundary in pieces)
 	sed 's/-period 1000 /-period 600 /' constraints/irt_top_func.sdc > $(FLAT_DIR)_bad/irt_top_fast_clock.sdc
-	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad FLAT_SPEF=$(FLAT_PARASITICS) \
-	    CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_fast_clock.sdc \
-	    RUN_LOG_NAME_STEM=flat_bad run > /dev/null 2>&1; then \
-	  echo "flat timing passed a 600 ps clock"; exit 1; \
-	elif grep -q "^FLAT FAIL" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_bad.log; then \
-	  grep -h "^FLAT " $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_bad.log; echo "flat timing failed the 600 ps clock, as it must"; \
-	else \
-	  echo "flat timing did not run on the 600 ps clock"; exit 1; \
-	fi
+	$(call flat_must_fail,flat_bad,FLAT_SPEF=$(FLAT_PARASITICS) CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_fast_clock.sdc,^FLAT FAIL,^FLAT ,a 600 ps clock)
 	sed 's/\[at_mean_arrival /[list -clock /' constraints/irt_top_func.sdc > $(FLAT_DIR)_bad/irt_top_no_reference.sdc
-	@if $(FLAT_RUN) WORK_HOME=$(FLAT_DIR)_bad FLAT_SPEF=$(FLAT_PARASITICS) \
-	    CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_no_reference.sdc \
-	    RUN_LOG_NAME_STEM=flat_no_reference run > /dev/null 2>&1; then \
-	  echo "flat timing passed port budgets without a reference register"; exit 1; \
-	elif grep -q "^FLAT ERROR: .* takes no port reference" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_reference.log; then \
-	  grep -h "^FLAT ERROR" $(FLAT_DIR)_bad/logs/asap7/irt_slice/base/flat_no_reference.log; \
-	  echo "flat timing failed port budgets without a reference register, as it must"; \
-	else \
-	  echo "flat timing did not check the port reference"; exit 1; \
-	fi
+	$(call flat_must_fail,flat_no_reference,FLAT_SPEF=$(FLAT_PARASITICS) CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_no_reference.sdc,^FLAT ERROR: .* takes no port reference,^FLAT ERROR,port budgets without a reference register)
 
 # ECO revision's targets on the routed slice, one corner per session
 ECO_DIR = $(CURDIR)/build/eco_count
