@@ -552,11 +552,13 @@ module irt_register_file
       read_value[12:0] = win_granule;
   end
 
+  // The response takes no reset. The pclk side takes it in the cycle after
+  // its synchronized acknowledge, up to two pclk edges after the acknowledge
+  // rose, and a core reset in that time must not change it under the
+  // crossing. It is loaded only in DECODE, so it holds from before the
+  // acknowledge rises until the next request, reset or not.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_rdata <= '0;
-      response_error <= 1'b0;
-    end else if (state == DECODE) begin
+    if (state == DECODE) begin
       response_rdata <= read_value;
       response_error <= access_error;
     end

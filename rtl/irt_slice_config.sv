@@ -280,9 +280,11 @@ module irt_slice_config
     .gated_clk  (station_clk)
   );
 
+  // The reset loads the decode of the settings' reset values, so that a
+  // lookup before the first station write uses one-megabyte granules.
   always_ff @(posedge station_clk) begin
     if (!reset_n) begin
-      station <= '0;
+      station <= STATION_RESET;
     end else begin
       station.mc_limit <= {6'd0, written_base} + group_span;
       station.mc_base <= written_base;

@@ -35,6 +35,15 @@ package irt_slice_pkg;
     logic [31:0] gran_hi;
   } station_settings_t;
 
+  // The decode of the station settings' reset values, all zero: a zero shift
+  // is one-hot 1, and every other field decodes to zero
+  localparam station_settings_t STATION_RESET = '{
+    mc_shift: 32'd1,
+    gran_lo:  32'd1,
+    gran_hi:  32'd1,
+    default:  '0
+  };
+
   // R2: decoded header and the ingress port's settings
   // Exactly one of violation, lookup, multicast, implicit, broadcast and local
   // is set in a valid record. use_window and use_bus qualify a lookup.

@@ -165,4 +165,4 @@ scheme = "qualified"
 from = ["u_register_file.response_error", "u_register_file.response_rdata"]
 to = ["u_apb_slave.apb_pslverr", "u_apb_slave.apb_prdata"]
 gated_by = ["u_register_file.acknowledge"]
-reason = "the response is held in clk registers from before the acknowledge rises until the next request, and the APB side takes it only after it has seen the synchronized acknowledge"
+reason = "the response is held in clk registers that take no reset and load only in the decode cycle, before the acknowledge rises, so it stays stable until the next request even through a core reset, and the APB side takes it only after it has seen the synchronized acknowledge"
