@@ -74,8 +74,11 @@ slice-repair:
 # estimate is 1.73 times too low for them (flow/post_route_repair.tcl).
 TOP_REPAIR_ROUNDS ?= 3
 TOP_REPAIR_SIGNAL_RC ?= 0.0342 0.185
+# A round's detailed route stops after TOP_REPAIR_ROUTE_PASSES passes.
+TOP_REPAIR_ROUTE_PASSES ?= 24
 TOP_REPAIR_ARGS = REPAIR_CLOCK_SLEW=$(TOP_REPAIR_CLOCK_SLEW) REPAIR_CLOCK_FEED=1 REPAIR_ROUTE_LAYERS=1 \
-  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl
+  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" \
+  REPAIR_ROUTE_END_ITER=$(TOP_REPAIR_ROUTE_PASSES) RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl
 TOP_LOGS = $(TOP_WORK)/logs/asap7/irt_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/irt_top/base
 # Each round is kept with its inputs' checksum (6_1_fill_roundN.stamp: the
@@ -87,7 +90,10 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/irt_top/base
 # 6_1_fill_roundN.clear collects the pins on which a round's detailed route
 # stopped (DRT-1231) under the same checksum, so that a rerun of an
 # unfinished round clears around them at once (flow/post_route_repair.tcl).
-TOP_REPAIR_SCRIPTS = flow/post_route_repair.tcl flow/clear_wires.tcl flow/unique_names.tcl
+# A new round's file starts with the pins of the rounds before it, because
+# both rounds of R42 stopped on the same scan pin.
+TOP_REPAIR_SCRIPTS = flow/post_route_repair.tcl flow/clear_wires.tcl flow/unique_names.tcl flow/top/grt_pre.tcl \
+  flow/top/notch_keepoff.tcl
 top_sum = md5sum < $(1) | cut -d' ' -f1
 top-repair:
 	@if [ -f $(TOP_RESULTS)/6_1_fill.repaired ] && \
@@ -109,7 +115,13 @@ top-repair:
 	  else \
 	    rm -f $$kept.stamp; \
 	    if [ -f $$kept.clear ] && [ "$$(head -n 1 $$kept.clear)" != "# $$stamp" ]; then rm -f $$kept.clear; fi; \
-	    [ -f $$kept.clear ] || echo "# $$stamp" > $$kept.clear; \
+	    if [ ! -f $$kept.clear ]; then \
+	      echo "# $$stamp" > $$kept.clear; \
+	      earlier=1; while [ $$earlier -lt $$round ]; do \
+	        grep -hv '^#' $(TOP_RESULTS)/6_1_fill_round$$earlier.clear >> $$kept.clear 2>/dev/null; \
+	        earlier=$$((earlier + 1)); \
+	      done; \
+	    fi; \
 	    echo "irt_top: repair round $$round"; \
 	    $(TOP_ORFS) REPAIR_ODB=$$odb REPAIR_SDC=$$sdc REPAIR_SPEF=$$spef RUN_LOG_NAME_STEM=$$stem $(TOP_REPAIR_ARGS) \
 	      REPAIR_CLEAR_FILE=$$kept.clear run || exit 1; \

@@ -794,6 +794,13 @@ log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congesti
 set route_odb $::env(RESULTS_DIR)/6_0_repair_route.odb
 set route_pins $::env(RESULTS_DIR)/6_0_repair_route.pins
 set ::env(REPAIR_ROUTE_ARGS) [list -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt -verbose 1 {*}$additional_args]
+# REPAIR_ROUTE_END_ITER caps the router's passes. Each route of R42's rounds
+# ran all 64 with the same three violations, about 40 minutes, where a full
+# route of the top reaches its last few by the fourth pass (R32, R33); what a
+# capped route leaves goes to the clean-up after the last round.
+if { [env_var_exists_and_non_empty REPAIR_ROUTE_END_ITER] } {
+  lappend ::env(REPAIR_ROUTE_ARGS) -droute_end_iter $::env(REPAIR_ROUTE_END_ITER)
+}
 set ::env(REPAIR_ROUTE_PINS) $route_pins
 for { set attempt 1 } { 1 } { incr attempt } {
   write_db $route_odb

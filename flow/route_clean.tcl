@@ -82,34 +82,9 @@ proc clean_net { block name } {
   return 0
 }
 
-# Keep-off strip along the notch's west edge
-# The last vertical tracks before the notch (M3 at 27 nm and M5 at 36 nm from
-# its edge) land their vias on M2 and M4 13 nm from the notch's obstruction,
-# and the router leaves those spacings in violation (R34's ECO trial, R36,
-# R41b). A strip of CLEAN_NOTCH_KEEPOFF um on every routing layer takes those
-# tracks out, and the router moves any wire on them.
-set keepoff [ord::microns_to_dbu \
-  [expr { [env_var_exists_and_non_empty CLEAN_NOTCH_KEEPOFF] ? $::env(CLEAN_NOTCH_KEEPOFF) : 0.028 }]]
-set tech [ord::get_db_tech]
-set notch ""
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if { [$obstruction isSystemReserved] && [[$box getTechLayer] getName] eq "M2" } {
-    set notch $box
-  }
-}
-if { $notch eq "" } {
-  utl::error FLW 7188 "Clean: no notch obstruction on M2."
-}
-set strips 0
-set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-for { set level $low } { $level <= $high } { incr level } {
-  set layer [$tech findRoutingLayer $level]
-  odb::dbObstruction_create $block $layer [expr { [$notch xMin] - $keepoff }] [$notch yMin] [$notch xMin] [$notch yMax]
-  incr strips
-}
-utl::info FLW 7189 "Clean: keep-off strip of [ord::dbu_to_microns $keepoff] um along the notch's west edge on $strips layers."
+# Keep-off strip along the notch's west edge, if the route had none
+source [file join [file dirname [info script]] top notch_keepoff.tcl]
+notch_keepoff [expr { [env_var_exists_and_non_empty CLEAN_NOTCH_KEEPOFF] ? $::env(CLEAN_NOTCH_KEEPOFF) : 0.028 }]
 
 set cleared 0
 foreach violation $violations {

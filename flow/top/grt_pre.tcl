@@ -2,6 +2,11 @@
 
 set top_layer $::env(MAX_ROUTING_LAYER)
 
+# The notch's keep-off strip goes in before the first global route, so that
+# the route and every repair round's reroute keep off those tracks
+source [file join [file dirname [info script]] notch_keepoff.tcl]
+notch_keepoff 0.028
+
 # CUGR
 # The stock 0.5 on every layer left M7 at 8% while M3 overflowed by 20,545 in
 # the central channel and the east strip (R12), so the upper layers give the
