@@ -62,6 +62,30 @@ slice-repair:
 	  REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) run
 	md5sum $(SLICE_RESULTS)/6_1_fill.odb > $(SLICE_RESULTS)/6_1_fill.repair
 	$(SLICE_ORFS_ROUTED) do-6_report do-gds
+	$(MAKE) --no-print-directory slice-repair-round2
+
+# A second round on the first one's routed result and extracted parasitics,
+# when its final report leaves anything to repair (scripts/repair_met.py).
+# The first round times its own nets from placement, and on R43's slice its
+# reroute took 30 ps of the 25 ps hold margin on the header inputs and left
+# a reset path 0.4 ps short. The second round splits no clock net, since
+# the first one made the splits and a new split would move clock arrivals
+# under its hold fixes.
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/irt_slice/base
+.PHONY: slice-repair-round2
+slice-repair-round2:
+	@$(PYTHON_EXE) scripts/repair_met.py $(SLICE_LOGS)/6_report.json > $(SLICE_LOGS)/6_0_repair_met_round1.txt; met=$$?; \
+	cat $(SLICE_LOGS)/6_0_repair_met_round1.txt; \
+	if [ $$met -eq 0 ]; then echo "irt_slice: nothing left to repair after round 1"; exit 0; fi; \
+	if [ $$met -ne 1 ]; then echo "irt_slice: the final report of round 1 cannot be read"; exit 1; fi; \
+	cp $(SLICE_RESULTS)/6_1_fill.odb $(SLICE_RESULTS)/6_1_fill_round1.odb && \
+	  cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_RESULTS)/6_1_fill_round1.sdc && \
+	  cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final_round1.spef || exit 1; \
+	$(SLICE_ORFS_ROUTED) REPAIR_ODB=$(SLICE_RESULTS)/6_1_fill_round1.odb REPAIR_SDC=$(SLICE_RESULTS)/6_1_fill_round1.sdc \
+	  REPAIR_SPEF=$(SLICE_RESULTS)/6_final_round1.spef RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_0_repair_round2 REPAIR_CLOCK_SLEW= REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) run || exit 1; \
+	md5sum $(SLICE_RESULTS)/6_1_fill.odb > $(SLICE_RESULTS)/6_1_fill.repair; \
+	$(SLICE_ORFS_ROUTED) do-6_report do-gds
 
 # The top's repair runs up to TOP_REPAIR_ROUNDS rounds, each later one on the
 # round before's routed result and extracted parasitics: a round times the
