@@ -22,7 +22,7 @@ ci:
 help:
 	@echo "slice: slice-synth slice-floorplan slice-gpl slice-place slice-final slice-repair slice-signoff slice-early slice-abstract slice-eco-count check-floorplan check-floorplan-wrong"
 	@echo "top: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-repair top-report top-early top-final top-signoff top-eco-count top-grt-post-wrong check-top-floorplan check-net-names check-net-names-bad top-clock-slews"
-	@echo "both levels: signoff flat-timing flat-timing-bad own-checks own-checks-bad ci"
+	@echo "both levels: signoff flat-timing flat-timing-bad flat-timing-eco flat-timing-eco-bad own-checks own-checks-bad own-checks-eco own-checks-eco-bad ci"
 	@echo "views: views views-base views-eco views-slice-base views-top-base views-slice-eco views-top-eco views-check views-check-bad"
 	@echo "pins: pin-order pin-order-check pin-order-check-bad"
 	@echo "ECO revision: slice-eco slice-eco-views slice-eco-signoff top-eco top-eco-signoff eco-signoff"

@@ -184,7 +184,9 @@ tree balances the slices' registers against its own at SS (R41b: 9 ps apart
 at the tree).
 
 ``clk`` and ``pclk`` are asynchronous to each other and are expected from a
-BUFx4. Both must run whenever a reset is asserted.
+BUFx4. Both must run whenever a reset is asserted. Outside a reset either
+clock may stop while its own ports are idle, and an APB access waits while
+``clk`` is stopped.
 
 Port budgets
 ------------
@@ -241,7 +243,9 @@ the clock edge, and a neighbour register that needs hold time beyond that must
 get it from its own wire. In shift mode the functional ports keep their
 functional budgets. Inputs are taken as driven by a BUFx2 and every output
 as loaded with 4 fF. ``scan_en`` is held low by case analysis in functional
-mode.
+mode. In shift mode it is timed on both clocks, setup and hold to every SE
+pin and clock gate, because it falls before each capture edge and rises
+after it.
 
 Resets
 ------
@@ -269,13 +273,16 @@ without a hold check). The rules below are given in the interface document
 
 At the nominal clocks the core reset's minimum is 64 ns, since four
 ``pclk`` cycles take only 40 ns. APB accesses during a core reset complete
-with ``apb_pslverr``.
+with ``apb_pslverr``, and so may those just after ``rst_n`` rises, within the
+limit that the interface document gives (Resets). A table command issued
+after that limit waits for the clear and is then done.
 
 Scan
 ----
 
 The block has 36 chains, each from ``scan_in[c]`` to ``scan_out[c]``. In
-shift mode ``scan_en`` is high and ``clk`` and ``pclk`` both run at 100 MHz.
+shift mode ``clk`` and ``pclk`` both run at 100 MHz, and ``scan_en`` is high
+while the chains shift and low at each capture edge.
 SDFH has only a QN output, so the data inverts at every flop, and a chain of
 odd length inverts from end to end. No chain crosses between the clocks.
 

@@ -175,6 +175,8 @@ most one per cycle per link and at most 31 outstanding per link, and then
 returns one pulse for each entry it frees. A pulse and a send in the same cycle
 both count. A pulse is registered at the top before it reaches the slice's
 counter, and counts from the third cycle after it is sampled at the pin.
+A vector that a pulse sampled at edge ``j`` lets out is sampled on
+``vec_valid`` at edge ``j+4`` at the earliest.
 
 ``vec_link_up`` is low during a core reset and while the slices clear their
 tables after it. It rises once every slice has finished its clear, and falls
@@ -492,9 +494,9 @@ Other bits of a bus row are stored and read back but have no effect.
 Windows and granules. A window is stored in every set that one of its granules
 hashes to, as one way of that set. A window of ``k`` granules therefore takes
 up to ``min(k, 64)`` ways, and the 256 ways hold, for example, 200 windows of
-one granule, or 40 windows of 4 granules and 96 of one. All windows that share
-one granule fall into one set, so at most four windows may share a granule,
-and software picks each region's granule no larger than needed for that
+one granule, or 40 windows of 4 granules and 96 of one. Each set has four ways, so
+at most four windows may have granules that fold to one set, whether or not
+they share a granule, and software picks each region's granule no larger than needed for that
 (five 128 MB windows above 4 GB need a granule of 256 MB or less). Software keeps the
 windows of one domain disjoint, because overlapping windows that both hit give
 ``MULTI_HIT``. Windows of different domains may overlap.
@@ -573,7 +575,7 @@ Settings
      - 12:8
      - ``GRAN_HI``, granule shift at and above it
 
-A ``MC_COUNT`` above 64 acts as 64. All settings are zero after a core reset.
+A ``MC_COUNT`` above 64 acts as 64 and reads back as written. All settings are zero after a core reset.
 
 Registers
 ---------
@@ -621,7 +623,7 @@ listed completes with ``apb_pslverr`` and no effect.
      - Staging row, ``STAGEn`` is bits ``32n+31:32n``
    * - ``0x0040``
      - ``TABLE_CMD``
-     - WO
+     - WO, reads zero
      - Table write or read-back, below
    * - ``0x0048``, ``0x004C``
      - ``READBACK_LO``, ``READBACK_HI``
@@ -663,7 +665,7 @@ every slice, using the low bits of the staging row for narrow tables. A
 read-back returns word ``word`` of the row of slice ``slice`` into
 ``READBACK_LO`` and ``READBACK_HI``. For the window table the word is way
 ``word``. For the other tables ``word`` must be 0, and a bus row is returned in
-the low 32 bits. A table code above 4, a row beyond the table, or a word other
+the low 32 bits, and the high 32 bits read zero. A table code above 4, a row beyond the table, or a word other
 than 0 outside the window table completes with ``apb_pslverr`` and no effect.
 
 A write to ``TABLE_CMD`` completes when the write has been issued to the
@@ -710,6 +712,10 @@ For example, if links 2 and 5 both carry a violation at edge 100 and link 2
 was taken last, link 5 is held in the log from edge 101, and link 2 adds one
 to the drops and sets the overflow bit at edge 102.
 
+A drop counted at the edge at which a ``LOG_COUNT`` write clears the drops is
+kept in the count, and one at the edge at which an ``IRQ_STATUS`` write clears
+bit 1 sets the bit again.
+
 Where requests meet
 -------------------
 
@@ -724,7 +730,8 @@ Where requests meet
        cycle see the old row, later ones the new row.
    * - A settings write during traffic
      - Each header sees either the old or the new settings, as captured
-       one cycle after acceptance, never a mix.
+       one cycle after acceptance, never a mix. Headers accepted before the
+       write's ``hdr_ready`` cycle see the old settings, later ones the new.
    * - A multicast group write during traffic
      - As a table write. The group table is never read and written in one
        cycle.
@@ -750,17 +757,19 @@ Where requests meet
    * - An APB access during a core reset
      - Completes with ``apb_pslverr`` and no effect.
    * - A table command right after a core reset
-     - Waits until every slice has cleared its tables, then is done.
+     - Issued after the limit given under Resets, it waits until every slice
+       has cleared its tables, then is done.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and synchronized to
 their own clocks by two flops. Every core register then takes a synchronous
-reset.
+reset, except the two that hold an APB access's read data and error flag,
+which keep their value until the next access.
 
 A core reset (``rst_n``) clears every pipeline, queue, credit counter,
-setting, staging word and the log. ``hdr_ready``, ``vec_valid`` and
+setting, staging word, read-back word and the log. ``hdr_ready``, ``vec_valid`` and
 ``vec_link_up`` fall at the fourth ``clk`` edge after ``rst_n`` falls (two
 synchronizer flops, the reset register, then their own registers), so they
 are sampled low from the fifth edge on.
@@ -771,7 +780,10 @@ within 270 cycles of ``rst_n`` rising. From then on the links accept headers. AP
 core reset complete with ``apb_pslverr``. An APB access whose request reached
 the core domain before the reset may or may not have been done, but its
 effect is cleared by the reset in any case, except for a ``LOG_DATA`` read,
-whose entry is lost.
+whose entry is lost. A read that completes without ``apb_pslverr`` returns
+what the register held when it was done. An access whose setup phase is
+sampled within three ``pclk`` cycles after ``rst_n`` rises may complete with
+``apb_pslverr`` and no effect.
 
 An APB reset (``presetn``) clears the APB slave and ``apb_irq``. The core
 domain is not reset. An access that was in progress is abandoned at the APB

@@ -39,7 +39,8 @@ Levels and clocks
      - Active low, synchronized at the top
    * - Modes
      - ``func``, ``shift``
-     - ``shift`` runs ``clk`` and ``pclk`` at 100 MHz with ``scan_en`` high
+     - ``shift`` runs ``clk`` and ``pclk`` at 100 MHz, with ``scan_en``
+       high while the chains shift and low at each capture edge
 
 Every control register in the core domain has a synchronous reset, because no
 ASAP7 scan flop has an asynchronous one. The top's 704 result field registers
@@ -47,7 +48,12 @@ ASAP7 scan flop has an asynchronous one. The top's 704 result field registers
 care while ``vec_valid`` is low, and a read-back word is taken only with its
 link's read-back bit, which is reset. They sit in the east strip beside their
 pins, where a reset from the hub would have to reach them all in one cycle
-(R19c: 670 ps of reset buffering, then 300 ps of wire to the register). SRAMs,
+(R19c: 670 ps of reset buffering, then 300 ps of wire to the register). The
+register file's response (``response_rdata``, ``response_error``) takes none
+either. The APB side takes it up to two ``pclk`` edges after the acknowledge
+rose, and a core reset in that time would change it under the crossing and
+turn a completed read into zeros. It is loaded only in the decode cycle, so
+it holds from before the acknowledge until the next access. SRAMs,
 clock gates and synchronizers sit behind wrappers (``irt_sram_*``,
 ``irt_clock_gate``, ``irt_sync``).
 
@@ -190,6 +196,14 @@ that free SRAM cycle. Settings writes take the same bubble, so that every
 header is captured with a consistent set of settings. A read-back word then
 follows the free slot down the pipeline and takes R5 ahead of the queue head
 for one cycle, with no credit.
+
+The slice keeps the station settings decoded as they are written, so that
+cycle 1 needs no shifter. ``MC_SHIFT``, ``GRAN_LO`` and ``GRAN_HI`` are held
+one-hot, with the multicast limit, masks and base group worked out from
+them. A core reset loads the decode of the registers' reset values, not
+zero: a zero shift is one-hot 1, so that until the first station write every
+lookup uses one-megabyte granules as the interface requires
+(``STATION_RESET``). Every other setting and table field is held as written.
 
 Slice pipeline
 --------------
@@ -642,7 +656,7 @@ Inputs are driven by a BUFx2 (``clk`` by a BUFx4), and every output drives
      - 300
      - 650
      -
-   * - ``scan_in``, ``scan_out``, shift mode
+   * - ``scan_in``, ``scan_out``, ``scan_en``, shift mode
      - 4,000
      - 4,000
      -
@@ -718,7 +732,7 @@ Constraint files
    * - ``constraints/irt_slice_shift.sdc``
      - Sign-off, shift mode
      - 10,000 ps
-     - 1 by case analysis
+     - Free, input delay 4,000 ps
    * - ``flow/slice/irt_slice_flow.sdc``
      - Synthesis, placement and repair
      - 1,000 ps
@@ -1393,7 +1407,7 @@ Modes and clocks
      - ``constraints/irt_top_shift.sdc``
      - 10,000 ps
      - 10,000 ps
-     - 1 by case analysis
+     - Free, input delay 4,000 ps on each clock
 
 Both clocks have 30 ps of setup and 5 ps of hold uncertainty. Cells and nets
 take a 5% derate early and late, the slice instances too, because the slice
@@ -1451,10 +1465,17 @@ Exceptions
 
    * - Exception
      - Reason
-   * - ``set_case_analysis`` on ``scan_en``, 0 in ``func`` and 1 in
-       ``shift``
-     - Selects the functional or the scan input of every scan flop and clock
-       gate for the mode
+   * - ``set_case_analysis 0`` on ``scan_en`` in ``func``
+     - Selects the functional input of every scan flop and the enable of
+       every clock gate. In ``shift`` ``scan_en`` is free, because it falls
+       before each capture edge and rises after it at the shift rate, so its
+       paths to every SE pin and clock gate are timed there
+   * - ``set_false_path`` from ``clk`` through ``scan_en`` to ``pclk``, and
+       from ``pclk`` through ``scan_en`` to ``clk``, in ``shift``
+     - ``scan_en`` takes an input delay on each clock and is timed against
+       that clock's registers. Without these, the delay on one clock would
+       reach the other clock's registers under the 1 ns bound of the
+       crossings
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
        ``presetn``, with ``set_false_path -hold``
      - Both are asynchronous at the pins and pass two-flop synchronizers, so

@@ -198,25 +198,35 @@ top-final-stages: top-views
 top-signoff: top-final
 	signoff run signoff/irt_top.toml -j 8
 
-signoff: slice-signoff top-signoff eco-signoff flat-timing flat-timing-bad own-checks own-checks-bad
+signoff: slice-signoff top-signoff eco-signoff flat-timing flat-timing-bad own-checks own-checks-bad \
+  flat-timing-eco flat-timing-eco-bad own-checks-eco own-checks-eco-bad
 
 # Flat timing: the top's and every slice's final netlist and parasitics in one
 # session, for each corner and mode. The slice's configuration gives the
 # cell lists, since the slice uses every Vt the top does.
+# FLAT_EXTRA_SDC, when set, is read after each mode's constraints.
 TOP_FINAL = build/top/results/asap7/irt_top/base
 FLAT_DIR = $(CURDIR)/build/flat
+FLAT_SLICE_RESULTS = $(SLICE_RESULTS)
+FLAT_TOP_RESULTS = $(CURDIR)/$(TOP_FINAL)
+FLAT_EXTRA_SDC =
 FLAT_RUN = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) IRT_ROOT=$(SLICE_ROOT) NUM_CORES=4 \
-  FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
-  FLAT_TOP_NETLIST=$(CURDIR)/$(TOP_FINAL)/6_final.v FLAT_TOP_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef \
-  RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+  FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) RUN_SCRIPT=$(CURDIR)/scripts/flat_timing.tcl
 # One flat file of parasitics, in which each net across a slice's boundary is
 # one network from its driver to its loads on both sides (scripts/flat_spef.py)
 FLAT_PARASITICS = $(FLAT_DIR)/flat.spef
+FLAT_INPUTS = $(addprefix $(FLAT_SLICE_RESULTS)/,6_final.v 6_final.spef) $(addprefix $(FLAT_TOP_RESULTS)/,6_final.v 6_final.spef) \
+  $(FLAT_EXTRA_SDC)
 
 .PHONY: flat-timing flat-timing-bad flat-parasitics
 flat-parasitics:
+	@for file in $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "FLAT ERROR: $$file is missing"; exit 1; }; \
+	done
 	mkdir -p $(FLAT_DIR)
-	python3 scripts/flat_spef.py $(TOP_FINAL)/6_final.spef $(SLICE_RESULTS)/6_final.spef $(FLAT_PARASITICS)
+	python3 scripts/flat_spef.py $(FLAT_TOP_RESULTS)/6_final.spef $(FLAT_SLICE_RESULTS)/6_final.spef $(FLAT_PARASITICS)
 
 flat-timing: flat-parasitics
 	@for corner in slow fast; do for mode in func shift; do \
@@ -251,6 +261,26 @@ flat-timing-bad: flat-parasitics
 	$(call flat_must_fail,flat_bad,FLAT_SPEF=$(FLAT_PARASITICS) CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_fast_clock.sdc,^FLAT FAIL,^FLAT ,a 600 ps clock)
 	sed 's/\[at_mean_arrival /[list -clock /' constraints/irt_top_func.sdc > $(FLAT_DIR)_bad/irt_top_no_reference.sdc
 	$(call flat_must_fail,flat_no_reference,FLAT_SPEF=$(FLAT_PARASITICS) CORNERS=slow FLAT_MODE=func FLAT_SDC=$(FLAT_DIR)_bad/irt_top_no_reference.sdc,^FLAT ERROR: .* takes no port reference,^FLAT ERROR,port budgets without a reference register)
+	$(if $(FLAT_EXTRA_SDC),$(flat_extra_must_fail))
+
+# With FLAT_EXTRA_SDC, its hold uncertainty raised to 500 ps must fail on
+# hold, which shows that the session applies the file after the mode's own
+define flat_extra_must_fail
+{ cat $(FLAT_EXTRA_SDC); echo 'set_clock_uncertainty -hold 500 [all_clocks]'; } > $(FLAT_DIR)_bad/extra_hold.sdc
+$(call flat_must_fail,flat_extra_hold,FLAT_SPEF=$(FLAT_PARASITICS) CORNERS=fast FLAT_MODE=func FLAT_SDC=$(CURDIR)/constraints/irt_top_func.sdc FLAT_EXTRA_SDC=$(FLAT_DIR)_bad/extra_hold.sdc,^FLAT .* hold_wns_ps -[0-9],^FLAT ,a hold uncertainty of 500 ps in $(notdir $(FLAT_EXTRA_SDC)))
+endef
+
+# ECO revision: both levels' ECO netlists and parasitics, with the revision's
+# constraints after each mode's
+FLAT_ECO = FLAT_DIR=$(CURDIR)/build/flat_eco FLAT_SLICE_RESULTS=$(ECO_SLICE_RESULTS) FLAT_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+  FLAT_EXTRA_SDC=$(ECO_SDC)
+
+.PHONY: flat-timing-eco flat-timing-eco-bad
+flat-timing-eco:
+	@$(MAKE) --no-print-directory flat-timing $(FLAT_ECO)
+
+flat-timing-eco-bad:
+	@$(MAKE) --no-print-directory flat-timing-bad $(FLAT_ECO)
 
 # ECO revision's targets on the routed slice, one corner per session
 ECO_DIR = $(CURDIR)/build/eco_count

@@ -12,7 +12,8 @@ OWN_SLICE_BASE := build/slice/results/asap7/irt_slice/base
 OWN_TOP_BASE := build/top/results/asap7/irt_top/base
 
 # Latest database of a level
-own_latest = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+OWN_STAGES = 6_final.odb 5_route.odb 4_cts.odb 3_place.odb
+own_latest = $(firstword $(wildcard $(addprefix $(1)/,$(OWN_STAGES))))
 OWN_SLICE_ODB ?= $(call own_latest,$(OWN_SLICE_BASE))
 OWN_TOP_ODB ?= $(call own_latest,$(OWN_TOP_BASE))
 
@@ -54,7 +55,7 @@ define own_netlist
 	  OWN_ODB=$(3) OWN_NETLIST=$(OWN_DIR)/netlist/$(2).v $(OWN_OPENROAD) scripts/own/write_netlist.tcl \
 	    > $(OWN_DIR)/netlist/$(2).log 2>&1 && echo "$(2): written from $(3)"; \
 	else \
-	  echo "SCAN FAIL no final netlist and no database for $(2)"; exit 1; \
+	  echo "SCAN FAIL no final netlist and no database for $(2) in $(1)"; exit 1; \
 	fi
 endef
 
@@ -229,3 +230,21 @@ own-checks: $(OWN_CELL_MODELS)
 
 own-checks-bad: $(OWN_CELL_MODELS)
 	$(call own_summary,$(OWN_BAD_CHECKS),^[A-Z]+ FAIL |passed|did not|not found|no ,^ +)
+
+# ECO revision
+# The same checks and must-fail runs on each level's ECO results, with their
+# output in build/own_eco. The ECO writes only the final database, so no
+# earlier stage may stand in for it. The four-state reset simulation is left
+# out because it simulates the RTL, which the ECO does not change.
+OWN_SLICE_ECO := build/slice/results/asap7/irt_slice/eco
+OWN_TOP_ECO := build/top/results/asap7/irt_top/eco
+OWN_ECO = $(OWN_MAKE) OWN_DIR=build/own_eco OWN_SLICE_BASE=$(OWN_SLICE_ECO) OWN_TOP_BASE=$(OWN_TOP_ECO) OWN_STAGES=6_final.odb
+
+.PHONY: own-checks-eco own-checks-eco-bad
+own-checks-eco:
+	@echo "ECO revision: $(OWN_SLICE_ECO), $(OWN_TOP_ECO)"
+	@$(OWN_ECO) OWN_CHECKS="$(filter-out own-reset-sim,$(OWN_CHECKS))" own-checks
+
+own-checks-eco-bad:
+	@echo "ECO revision: $(OWN_SLICE_ECO), $(OWN_TOP_ECO)"
+	@$(OWN_ECO) OWN_BAD_CHECKS="$(filter-out own-reset-sim-bad,$(OWN_BAD_CHECKS))" own-checks-bad

@@ -2,18 +2,18 @@ name,figure,value
 irt_slice,bench_cycles,42824
 irt_slice,bench_headers_per_kcycle,8000
 irt_slice,bench_latency_cycles,6
-irt_slice,cell_area_um2,2961.96
+irt_slice,cell_area_um2,2993.87
 irt_slice,core_area_um2,11159.6
 irt_slice,die_area_um2,11720.9
 irt_slice,excepted_endpoints,0
-irt_slice,exceptions,2
-irt_slice,hold_slack_ns,0.001044
+irt_slice,exceptions,1
+irt_slice,hold_slack_ns,0.018314
 irt_slice,period_ns,1
-irt_slice,power_mw,34.2337
-irt_slice,setup_slack_ns,0.008315
-irt_slice,synth_cells,14022
-irt_slice,timed_endpoints,13026
-irt_slice,wire_length_um,154984
+irt_slice,power_mw,34.484
+irt_slice,setup_slack_ns,0.019093
+irt_slice,synth_cells,13976
+irt_slice,timed_endpoints,16008
+irt_slice,wire_length_um,154284
 irt_slice_eco,bench_cycles,42824
 irt_slice_eco,bench_headers_per_kcycle,8000
 irt_slice_eco,bench_latency_cycles,6

@@ -97,6 +97,16 @@ set handle [open $flat_sdc w]
 puts -nonewline $handle $sdc
 close $handle
 read_sdc $flat_sdc
+
+# Revision constraints
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  if {![file readable $::env(FLAT_EXTRA_SDC)]} {
+    puts "FLAT ERROR: no constraints file $::env(FLAT_EXTRA_SDC)"
+    exit 1
+  }
+  read_sdc $::env(FLAT_EXTRA_SDC)
+  puts "FLAT constraints: $::env(FLAT_SDC), then $::env(FLAT_EXTRA_SDC)"
+}
 set_propagated_clock [all_clocks]
 
 # Every driver with loads, and every load that the report lists under a
