@@ -397,10 +397,9 @@ the setup list again.
        links
 
 Some outcomes are open in the interface, and the bench takes them as follows.
-An access whose setup phase falls in the first ``pclk`` cycle after ``rst_n``
-rises may complete with or without ``apb_pslverr``, but a read without an
-error must return the register. ``READBACK_LO`` and ``READBACK_HI`` read zero
-after a core reset. The rotating priority moves to the link taken even when
+An access whose setup phase falls within the limit after ``rst_n`` rises
+that the interface document gives (Resets) may complete with or without
+``apb_pslverr``, but a read without an error must return the register. The rotating priority moves to the link taken even when
 the log is full and its entry is dropped. A ``LOG_DATA`` read returns the
 log as it stood before the edge at which the read is performed, and the
 interface does not say at which edge the read then removes that entry. The
