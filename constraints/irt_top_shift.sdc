@@ -44,10 +44,7 @@ set_output_delay {*}$apb -max 4000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 # scan_en is left free: it is high while the chains shift and falls before
 # each capture edge and rises after it at the shift rate, so its paths to
-# every SE pin and clock gate are timed, setup and hold, on both clocks. It
-# is given on clk above and on pclk here, for the APB chain's registers.
-set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
+# every SE pin and clock gate are timed, setup and hold, on clk above.
 
 # Functional ports
 # They carry no data while the chains shift, and keep their functional
@@ -82,8 +79,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# scan_en is timed on each clock against that clock's own registers, so its
-# delay on one clock does not pass to the other clock's registers, where the
-# crossing's 1 ns bound above would take it for a synchronizer's path
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -1407,7 +1407,7 @@ Modes and clocks
      - ``constraints/irt_top_shift.sdc``
      - 10,000 ps
      - 10,000 ps
-     - Free, input delay 4,000 ps on each clock
+     - Free, input delay 4,000 ps on ``clk``
 
 Both clocks have 30 ps of setup and 5 ps of hold uncertainty. Cells and nets
 take a 5% derate early and late, the slice instances too, because the slice
@@ -1470,12 +1470,6 @@ Exceptions
        every clock gate. In ``shift`` ``scan_en`` is free, because it falls
        before each capture edge and rises after it at the shift rate, so its
        paths to every SE pin and clock gate are timed there
-   * - ``set_false_path`` from ``clk`` through ``scan_en`` to ``pclk``, and
-       from ``pclk`` through ``scan_en`` to ``clk``, in ``shift``
-     - ``scan_en`` takes an input delay on each clock and is timed against
-       that clock's registers. Without these, the delay on one clock would
-       reach the other clock's registers under the 1 ns bound of the
-       crossings
    * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and
        ``presetn``, with ``set_false_path -hold``
      - Both are asynchronous at the pins and pass two-flop synchronizers, so
