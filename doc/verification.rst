@@ -164,6 +164,15 @@ spread evenly over the eight links, and tags are unique on each link.
      - The routes station, with rows of all five tables written: a window
        added, one removed and one moved to another port, bus rows changed in
        both domains, and permission and group rows changed.
+   * - ``reset_settings``
+     - 346
+     - none
+     - Every station setting at its reset value, so each granule is 1 MB
+       and an address's set is ``fold`` of its bits 51:20. The setup writes
+       no station setting. Each of the 64 sets holds a domain 0 window of
+       1 MB, the even ones below 4 GB and the odd ones above it, and four wider windows add ways in
+       both domains. Every window is addressed at its first, middle and last
+       MB, at the MB past it and from the other domain.
    * - ``workload``
      - 20,000
      - none
@@ -323,6 +332,26 @@ state and cuts the setup time by about three quarters.
        of the set, whose setup is applied again without that row. In the
        third, a read-back issued while the slices clear returns the cleared
        row. Then full rate on every link.
+       Before all of this, at power-up, the run checks window lookups with
+       every station setting at its reset value, where each granule is 1 MB
+       and a lookup of address bits 51:20 reads set ``fold(A)``. This part
+       has its own case set, ``reset_settings``, whose setup writes the
+       tables and the port settings but no station setting, because any
+       station write loads the settings into the slices. Each of the 64 sets
+       holds a domain 0 window of 1 MB, about half of them above 4 GB, and
+       four wider windows add ways in both domains. For example, row 22
+       holds the window at 0xABC (``fold(0xABC)`` is 22), and a 3DW read of
+       0xABC00000 from local port 1, whose settings are all zero, must reach
+       fabric port 5. Every window is sent at its first, middle and last MB,
+       at the MB past it and from the other domain, first right after
+       power-up, then after a core reset that follows nonzero writes of all
+       four station settings (they must read zero afterwards, and the setup
+       is applied again), and once more after a write of zero to
+       ``WIN_GRANULE``. A core reset of the minimum length then returns the
+       station to its reset state for the rest of the run.
+       ``tb/bench_bad_reset_settings.sh`` passes only when this run fails in
+       this part, on a lookup result, with the slices' station settings
+       reset to all zero.
    * - ``reset_apb``
      - ``windows``
      - ``presetn`` of the minimum length asserted in each cycle of five kinds
@@ -341,8 +370,23 @@ state and cuts the setup time by about three quarters.
        around the end of the clear. The read-back must not complete,
        ``hdr_ready`` must not fall on any other link within 40 cycles of
        ``vec_link_up`` rising, ``READBACK_LO`` must read zero, and an ID read
-       in the first ``pclk`` cycle after ``presetn`` rises must succeed.
-       Headers for the cleared station close the run.
+       in the first ``pclk`` cycle after ``presetn`` rises must succeed,
+       and headers for the cleared station follow. The run ends with a read
+       of ``ID``, of ``STAGE5`` and of ``WIN_BOUNDARY``, each holding a
+       known nonzero value, cut by a core reset of 100 cycles. We call S the
+       ``pclk`` edge that samples the read's setup phase, and ``rst_n``
+       falls at every whole ns from S - 5 ns to S + 45 ns, one reset per
+       step. The read must complete with ``apb_pslverr``, or without it and
+       with the value. Between steps the link comes up again and the
+       register is written again. On the current RTL every read gives
+       ``apb_pslverr`` for falls up to S + 6 ns and the value from S + 7 ns
+       on. A last core reset is followed at once by a write and a read of
+       ``STAGE5``, which check the rule for accesses just after ``rst_n``
+       rises given below, and the headers for a cleared station close the
+       run. ``tb/bench_bad_cut_read.sh`` passes only when this run fails in
+       this part on a read that returns the wrong value without
+       ``apb_pslverr``, on a register file whose read data and error flag
+       take the core reset.
    * - ``reset_both``
      - ``windows``
      - Both resets at their minimum lengths, together and overlapping in both
@@ -358,9 +402,14 @@ state and cuts the setup time by about three quarters.
        link runs out of headers, and ``FIGURE latency_cycles``, the longest
        accept-to-vector time in the run.
 
-The twelve runs simulate about 357,000 ``clk`` cycles. Sign-off measured
-them at 23.9 s and 21.7 s of simulation in all (``rtl_simulation_s``, top and
-slice configuration, on a shared machine), against its limit of 40 s. Most of
+The twelve runs simulate about 458,000 ``clk`` cycles, of which the
+lookups at the settings' reset values in ``reset_core`` take 29,000 and the
+cut reads in ``reset_apb`` 72,000. Sign-off measured them at 41.0 s of
+simulation in all (``rtl_simulation_s``, top configuration, while a layout
+run shared the machine), over the 40 s within which the sign-off asks the
+runs to stay so that gate-level runs and mutants stay quick. It notes this
+and does not fail on it. Run alone on an idle machine they take about 15 s.
+Most of
 the time goes into APB accesses, about 60 ``clk`` cycles each, so the reset
 runs send headers for a cleared station after most resets rather than apply
 the setup list again.
@@ -397,9 +446,12 @@ the setup list again.
        links
 
 Some outcomes are open in the interface, and the bench takes them as follows.
-An access whose setup phase falls within the limit after ``rst_n`` rises
-that the interface document gives (Resets) may complete with or without
-``apb_pslverr``, but a read without an error must return the register. The rotating priority moves to the link taken even when
+An access whose setup phase is sampled within the limit after ``rst_n`` rises
+that the interface document gives (Resets) may complete with
+``apb_pslverr``. A read without an error must still return the register, and
+a write with an error must have had no effect. The bench reads the register
+of a refused write back before it makes the write again, and makes a refused
+read again. The rotating priority moves to the link taken even when
 the log is full and its entry is dropped. A ``LOG_DATA`` read returns the
 log as it stood before the edge at which the read is performed, and the
 interface does not say at which edge the read then removes that entry. The
@@ -522,6 +574,12 @@ same twelve runs. The figures below come from
      - control
      - 20 of 20
      - 20 of 20
+
+On the bench as it stands, with the lookups at the settings' reset values
+in ``reset_core`` and the cut reads in ``reset_apb``, the top's draw is
+caught 30 of 30 and 20 of 20 (``signoff run signoff/irt_top.toml --only
+lock,design,bench,coverage,mutants``, with 99.8% of lines and 98.8% of
+branches reached).
 
 Each survivor was answered by a test written from the interface document, and
 the RTL was not changed.

@@ -1164,10 +1164,99 @@ def workload_set() -> CaseSet:
     return CaseSet("workload", setup, place(cases, rng))
 
 
+# Reset settings
+
+# Ports 0 and 1 keep their reset settings (fabric port 0, partition 0, domain
+# 0). Port 3 forwards upstream, and ports 4 to 7 form partition 1 in domain 1.
+RESET_SETTINGS_PORTS = [
+    0,
+    0,
+    irt.port_a(2, partition=0, domain=0),
+    irt.port_a(3, partition=0, domain=0, uf=True),
+    irt.port_a(40, upstream=True, partition=1, domain=1),
+    irt.port_a(41, partition=1, domain=1),
+    irt.port_a(42, partition=1, domain=1),
+    irt.port_a(43, partition=1, domain=1),
+]
+# The worked example of a lookup with every station setting at zero: row 22
+# is fold(0xABC), so a read of 0xABC00000 from local port 1 must reach port 5.
+EXAMPLE_WINDOW = Window(0, 0xABC, 1, 5, 0)
+RESET_SETTINGS_WIDE = [Window(1, 0x1F3, 4, 44, 1), Window(1, 0x7A210, 8, 45, 1),
+                       Window(1, 0xC0004321, 16, 46, 1), Window(0, 0x6D5, 6, 3, 0)]
+
+
+def set_base(rng: random.Random, index: int, limit: int) -> int:
+    """A megabyte below limit that one-megabyte granules hash to the set."""
+    upper = rng.randrange(limit) & ~0x3F
+    return upper | (irt.fold(upper) ^ index)
+
+
+def reset_settings_station() -> irt.Station:
+    """Windows in every set, hashed with the reset values of the station settings."""
+    rng = random.Random(8001)
+    station = new_station(RESET_SETTINGS_PORTS, [(0, 0)] * 8, {1: 40},
+                          boundary=0, granule=0)
+    windows = list(RESET_SETTINGS_WIDE)
+    taken = {megabyte for window in windows for megabyte in range(window.base, window.end)}
+    for index in range(64):
+        if index == irt.fold(EXAMPLE_WINDOW.base):
+            windows.append(EXAMPLE_WINDOW)
+            continue
+        # Set 0 holds the MB at MC_BASE. Even sets lie below 4 GB for 3DW
+        # requests and odd ones above it for 4DW.
+        base = 0
+        while index and base in taken | {0}:
+            base = set_base(rng, index, 0x1000 if index % 2 == 0 else 1 << 32)
+        taken.add(base)
+        windows.append(Window(0, base, 1, 1 + index % 39, 0))
+    install(station, windows)
+    return station
+
+
+def reset_settings_set() -> CaseSet:
+    rng = random.Random(8002)
+    station = reset_settings_station()
+    if station.mc_base or station.mc_ctrl or station.win_boundary or station.win_granule:
+        raise ValueError("the reset settings station writes a station setting")
+    # Port settings only, because any station write would load the settings
+    setup = station.table_writes() + [
+        (address, data) for address, data in station.settings_writes()
+        if data and address < irt.REG_MC_BASE]
+    station = replayed(setup)
+    traffic = Traffic(station, rng)
+    ports = {0: [0, 1, 2, 3], 1: [4, 5, 6, 7]}
+    cases = []
+
+    def add(port, kind, address):
+        header = traffic.build(kind, traffic.requester(port), address=address)
+        port_class = irt.port_class(port, rng.randrange(8))
+        cases.append(Case(header, port_class, irt.lookup(station, header, port_class)))
+
+    example = irt.memory_read(EXAMPLE_WINDOW.base * MB, four_dw=False)
+    cases.append(Case(example, irt.port_class(1, 0), irt.lookup(station, example, 0x10)))
+
+    # Every window from its own domain, at its first and last MB, and the MB
+    # past it. Multicast is off at reset, so MC_BASE 0 routes by the windows.
+    for window in station_windows(station):
+        for where in ("first", "last", "inside"):
+            kind = rng.choices(["mrd", "mwr", "atomic", "mrdlk", "msg001"], [35, 35, 10, 10, 10])[0]
+            add(rng.choice(ports[window.domain]), kind, traffic.window_address(window, where))
+        add(rng.choice(ports[window.domain]), "mrd", traffic.window_address(window, "past"))
+        add(rng.choice(ports[1 - window.domain]), "mwr", traffic.window_address(window, "inside"))
+    add(0, "mwr", 0)
+    add(1, "mrd", 0x40)
+
+    # Address bits 63:52 set on addresses that would hit
+    for bit in (52, 57, 63):
+        window = rng.choice(station_windows(station))
+        add(rng.choice(ports[window.domain]), "mrd", traffic.window_address(window) | 1 << bit)
+    return CaseSet("reset_settings", setup, place(cases, rng))
+
+
 # Output
 
 BUILDERS = [routes_set, windows_set, multicast_set, shifts_set, settings_set,
-            tables_set, workload_set]
+            tables_set, workload_set, reset_settings_set]
 
 
 def generate() -> list[CaseSet]:

@@ -103,6 +103,17 @@ def test_install_refuses_full_set():
     irt.install_window(station, 1, 0xE00, 1, 9, 0)
 
 
+def test_lookup_with_reset_settings():
+    # Every station setting at zero gives one-megabyte granules everywhere,
+    # so 0xABC00000 is looked up in set fold(0xABC) = 22
+    station = irt.Station()
+    assert irt.window_sets(station, 0xABC, 1) == [22]
+    station.window[22] = irt.window_way(0, 0xABC, 1, 5, 0)
+    header = irt.memory_read(0xABC00000, four_dw=False)
+    assert irt.lookup(station, header, 0x10) == (1 << 5, irt.ROUTED)
+    assert irt.lookup(station, irt.memory_read(0xABD00000), 0x10) == (0, irt.SELF_TARGET)
+
+
 # Header decode
 
 def test_address_3dw_and_4dw():
@@ -445,3 +456,23 @@ def test_cleared_station_records(case_sets):
             assert len({case.link for case in marked}) == 8
         else:
             assert not marked, name
+
+
+def test_reset_settings_set_contents(case_sets):
+    case_set = case_sets["reset_settings"]
+    station_registers = range(irt.REG_MC_BASE, irt.REG_WIN_GRANULE + 4)
+    assert not [address for address, _ in case_set.setup if address in station_registers]
+    station = irt.Station.from_writes(case_set.setup)
+    sets = set()
+    kinds = set()
+    for case in case_set.cases:
+        tlp = irt.decode(case.header)
+        assert case.expected == irt.lookup(station, case.header, case.port_class)
+        if case.expected[1] == irt.ROUTED and tlp.route == "address":
+            sets.add(irt.fold(tlp.address >> 20))
+            kinds.add(tlp.four_dw)
+    assert sets == set(range(64))
+    assert kinds == {False, True}
+    example = irt.memory_read(gen_cases.EXAMPLE_WINDOW.base * MB, four_dw=False)
+    assert (example, 0x10, (1 << 5, irt.ROUTED)) in [
+        (case.header, case.port_class, case.expected) for case in case_set.cases]

@@ -17,6 +17,9 @@ module irt_tb;
   localparam int ERROR_LIMIT = 20;
   localparam real PCLK_PHASE = 3.3;
   localparam real APB_SAMPLE_DELAY = 2.0;
+  localparam int CUT_RESET_CYCLES = 100;
+  localparam int CUT_FIRST = -5;
+  localparam int CUT_LAST = 45;
 
   // Clocks and resets
   real clk_period;
@@ -28,6 +31,7 @@ module irt_tb;
   longint pclk_edges;
   longint rst_fall_edge;
   longint rst_rise_edge;
+  real rst_rise_time;
   int presetn_events;
   int link_down_events;
 
@@ -159,6 +163,8 @@ module irt_tb;
   int apb_cycles_readback;
   bit stage_trusted;
   bit apb_activity_stop;
+  bit apb_refusal_allowed;
+  int apb_refusals;
 
   int error_count;
 
@@ -581,6 +587,7 @@ module irt_tb;
     apb_pwdata = write ? data : 32'($urandom);
     setup_edge = pclk_edges + 1;
     @(posedge pclk);
+    apb_refusal_allowed = rst_n && $realtime - rst_rise_time <= RESET_REFUSAL_CYCLES * PCLK_PERIOD;
     @(negedge pclk);
     if (presetn_events != events) begin
       aborted = 1'b1;
@@ -639,11 +646,26 @@ module irt_tb;
     end
   endfunction
 
+  // An access set up within RESET_REFUSAL_CYCLES pclk cycles after rst_n
+  // rises may be refused. A refused write must have left its register alone,
+  // and both are made again.
+  function automatic bit refused_after_reset(bit write, logic [15:0] address, bit error);
+    if (!error || !apb_refusal_allowed) return 1'b0;
+    apb_refusals++;
+    $display("%t APB %s of %h refused just after a core reset", $realtime, write ? "write" : "read", address);
+    return 1'b1;
+  endfunction
+
   task automatic apb_write(logic [15:0] address, logic [31:0] data);
     logic [31:0] unused;
     bit error;
     bit aborted;
     apb_transfer(1'b1, address, data, 1'b0, unused, error, aborted);
+    while (!aborted && refused_after_reset(1'b1, address, error)) begin
+      if (register_mask(address) != '0)
+        apb_read_check({address[15:2], 2'b00}, shadow_value({address[15:2], 2'b00}));
+      apb_transfer(1'b1, address, data, 1'b0, unused, error, aborted);
+    end
     if (aborted) report_error($sformatf("APB write of %h abandoned", address));
     else if (error) report_error($sformatf("APB write of %h = %h completed with apb_pslverr", address, data));
     else note_write(address, data);
@@ -653,6 +675,8 @@ module irt_tb;
     bit error;
     bit aborted;
     apb_transfer(1'b0, address, '0, 1'b0, data, error, aborted);
+    while (!aborted && refused_after_reset(1'b0, address, error))
+      apb_transfer(1'b0, address, '0, 1'b0, data, error, aborted);
     if (aborted) report_error($sformatf("APB read of %h abandoned", address));
     else if (error) report_error($sformatf("APB read of %h completed with apb_pslverr", address));
   endtask
@@ -718,6 +742,12 @@ module irt_tb;
     downs = link_down_events;
     bounded = vec_link_up && presetn;
     apb_transfer(1'b1, REG_TABLE_CMD, table_command(1'b1, code, row, word, slice), 1'b0, unused, error, aborted);
+    while (!aborted && refused_after_reset(1'b1, REG_TABLE_CMD, error)) begin
+      apb_read_check(REG_READBACK_LO, readback_shadow[31:0]);
+      apb_read_check(REG_READBACK_HI, readback_shadow[63:32]);
+      bounded = vec_link_up && presetn;
+      apb_transfer(1'b1, REG_TABLE_CMD, table_command(1'b1, code, row, word, slice), 1'b0, unused, error, aborted);
+    end
     apb_cycles_readback = apb_cycles;
     if (error || aborted)
       report_error($sformatf("read-back of slice %0d table %0d row %0d word %0d failed", slice, code, row, word));
@@ -837,6 +867,7 @@ module irt_tb;
   task automatic release_core_reset();
     rst_n = 1'b1;
     rst_rise_edge = clk_edges;
+    rst_rise_time = $realtime;
   endtask
 
   task automatic assert_apb_reset();
@@ -2049,6 +2080,138 @@ module irt_tb;
     $display("%t %0d headers dropped by resets", $realtime, total(dropped));
   endtask
 
+  // Lookups with the station settings at their reset values. The case set
+  // writes the tables and port settings only, because any station write
+  // loads the settings into the slices and would hide a wrong reset value.
+  task automatic run_reset_settings();
+    logic [15:0] station_registers [4];
+    configure_scheduler(8, CREDIT_LIMIT, 1, 12);
+    gap_percent = 20;
+    gap_max = 3;
+    station_registers = '{REG_MC_BASE, REG_MC_CTRL, REG_WIN_BOUNDARY, REG_WIN_GRANULE};
+    power_on("reset_settings", 1'b0, 1'b0);
+    for (int index = 0; index < setup_count; index++)
+      if ({setup_writes[index][47:34], 2'b00} >= REG_MC_BASE && {setup_writes[index][47:34], 2'b00} <= REG_WIN_GRANULE)
+        report_fatal($sformatf("the reset_settings setup writes station register %h", setup_writes[index][47:32]));
+
+    // After power-up
+    apply_setup();
+    send_on_own_links();
+    wait_drained(record_count * 16 + 4000);
+    $display("%t lookups after power-up checked", $realtime);
+
+    // After a core reset that follows nonzero station settings
+    apb_write(REG_MC_BASE, 32'h0000_0ABC);
+    apb_write(REG_MC_CTRL, 32'h0008_0301);
+    apb_write(REG_WIN_BOUNDARY, 32'h0000_1000);
+    apb_write(REG_WIN_GRANULE, 32'h0000_0A02);
+    wait_clk(20);
+    assert_core_reset();
+    wait_until($realtime + core_reset_length());
+    release_core_reset();
+    wait_link_up();
+    foreach (station_registers[index]) apb_read_check(station_registers[index], '0);
+    apply_setup();
+    send_on_own_links();
+    wait_drained(record_count * 16 + 4000);
+    $display("%t lookups after a core reset checked", $realtime);
+
+    // A zero written to a station setting changes no lookup
+    apb_write(REG_WIN_GRANULE, '0);
+    send_on_own_links();
+    wait_drained(record_count * 16 + 4000);
+    $display("%t lookups after a zero station write checked", $realtime);
+  endtask
+
+  // A core reset of the minimum length that returns the station to its
+  // power-up state between two parts of one run
+  task automatic restart_core();
+    background_on = 1'b0;
+    wait_drained(4000);
+    assert_core_reset();
+    wait_until($realtime + core_reset_length());
+    release_core_reset();
+    wait_link_up();
+    hold_after_reset = 1'b0;
+    $display("%t station reset between the parts of the run", $realtime);
+  endtask
+
+  function automatic string setup_offset_text(int offset);
+    if (offset < 0) return $sformatf("S-%0d ns", -offset);
+    return $sformatf("S+%0d ns", offset);
+  endfunction
+
+  // An APB read cut by a core reset must end with apb_pslverr or return what
+  // the register held. The read is set up at a falling edge of pclk, so its
+  // setup phase is sampled at the next rising edge (S), and rst_n falls a
+  // given number of ns from S. Each step starts from a link that is up, with
+  // the register written again, because the reset clears it.
+  task automatic cut_read(logic [15:0] address, logic [31:0] value, int offset, output bit error);
+    real setup_time;
+    logic [31:0] data;
+    bit aborted;
+    wait_link_up();
+    if (address != REG_ID) apb_write(address, value);
+    wait_pclk(2);
+    @(negedge pclk);
+    setup_time = $realtime + PCLK_PERIOD / 2.0;
+    fork
+      apb_transfer(1'b0, address, '0, 1'b1, data, error, aborted);
+      begin
+        wait_until(setup_time + offset);
+        assert_core_reset();
+        wait_until(setup_time + offset + CUT_RESET_CYCLES * clk_period);
+        release_core_reset();
+      end
+    join
+    if (aborted)
+      report_error($sformatf("read of %h cut by rst_n at %s was abandoned", address, setup_offset_text(offset)));
+    else if (!error && data !== value)
+      report_error($sformatf("read of %h cut by rst_n at %s gave %h without apb_pslverr, expected %h", address,
+                             setup_offset_text(offset), data, value));
+  endtask
+
+  task automatic run_reset_cut_read();
+    logic [15:0] addresses [3];
+    logic [31:0] values [3];
+    configure_scheduler(8, CREDIT_LIMIT, 1, 4);
+    addresses = '{REG_ID, REG_STAGE0 + 16'h14, REG_WIN_BOUNDARY};
+    values = '{ID_VALUE, 32'hA5C3_0F96, 32'h0003_C5A1};
+    power_on("windows", 1'b0, 1'b0);
+    if (CUT_RESET_CYCLES * clk_period < core_reset_length())
+      report_fatal("the cut reset is shorter than the minimum core reset");
+
+    foreach (addresses[index]) begin
+      string outcomes;
+      outcomes = "";
+      for (int step = 0; step <= CUT_LAST - CUT_FIRST; step++) begin
+        bit error;
+        cut_read(addresses[index], values[index], CUT_FIRST + step, error);
+        outcomes = {outcomes, error ? "e" : "v"};
+      end
+      $display("%t read of %h cut by rst_n from %s to %s, e for apb_pslverr and v for the value: %s", $realtime,
+               addresses[index], setup_offset_text(CUT_FIRST), setup_offset_text(CUT_LAST), outcomes);
+    end
+
+    // A write and a read started as soon as rst_n rises, either of which
+    // may be refused
+    wait_link_up();
+    assert_core_reset();
+    wait_until($realtime + core_reset_length());
+    release_core_reset();
+    apb_write(addresses[1], values[1]);
+    apb_read_check(addresses[1], values[1]);
+    $display("%t %0d APB accesses refused just after rst_n rose", $realtime, apb_refusals);
+
+    // The station works on after the resets
+    wait_link_up();
+    apb_read_check(REG_ID, ID_VALUE);
+    apb_read_check(REG_STATUS, 32'h1);
+    check_registers();
+    foreach (cleared_pool[index]) source[record_link(records[cleared_pool[index]])].push_back(cleared_pool[index]);
+    wait_drained(4000);
+  endtask
+
   task automatic run_workload();
     bit first_dry;
     longint window_start;
@@ -2107,6 +2270,7 @@ module irt_tb;
     pclk_edges = 0;
     rst_fall_edge = 0;
     rst_rise_edge = 0;
+    rst_rise_time = 0.0;
     presetn_events = 0;
     link_down_events = 0;
     hdr_valid = '0;
@@ -2124,6 +2288,8 @@ module irt_tb;
     apb_idle_time = -1.0;
     stage_trusted = 1'b1;
     apb_activity_stop = 1'b0;
+    apb_refusal_allowed = 1'b0;
+    apb_refusals = 0;
     apb_cycles = 0;
     apb_cycles_readback = 0;
     error_count = 0;
@@ -2203,8 +2369,16 @@ module irt_tb;
       "backpressure": run_backpressure();
       "log": run_log();
       "apb": run_apb();
-      "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
+      "reset_core": begin
+        // Lookups at the settings' reset values from power-up first
+        run_reset_settings();
+        restart_core();
+        run_reset_core();
+      end
+      "reset_apb": begin
+        run_reset_apb();
+        run_reset_cut_read();
+      end
       "reset_both": run_reset_both();
       "workload": run_workload();
       default: report_fatal($sformatf("unknown run %s", test_name));

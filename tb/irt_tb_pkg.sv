@@ -15,6 +15,7 @@ package irt_tb_pkg;
   localparam int APB_RESET_CYCLES = 4;
   localparam int RESET_OUTPUT_EDGE = 4;
   localparam int APB_RESET_EDGES = 3;
+  localparam int RESET_REFUSAL_CYCLES = 3;
   localparam int CLEAR_CYCLES = 256;
   localparam int LINK_UP_BOUND = 270;
   localparam int READBACK_BOUND = 12;
