@@ -44,7 +44,10 @@ set_output_delay {*}$apb -max 4000 [get_ports {scan_out[35]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[35]}]
 # scan_en is left free: it is high while the chains shift and falls before
 # each capture edge and rises after it at the shift rate, so its paths to
-# every SE pin and clock gate are timed, setup and hold, on clk above.
+# every SE pin and clock gate are timed, setup and hold. It takes its budget
+# on clk above for the core's registers and on pclk here for the APB chain's.
+set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
 # Functional ports
 # They carry no data while the chains shift, and keep their functional
@@ -79,3 +82,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# scan_en's budget on one clock is no path to the other clock's registers:
+# each SE pin and clock gate is timed against its own clock above, and the
+# crossing's hold is already false
+set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+set_false_path -setup -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks pclk]
+set_false_path -setup -from [get_clocks pclk] -through $scan_enable_loads -to [get_clocks clk]

@@ -1479,6 +1479,24 @@ Exceptions
      - The request, acknowledge, interrupt and core reset pass two-flop
        synchronizers, and the address, data and response are held stable
        while they cross, so each crossing is bounded to one ``clk`` cycle
+   * - ``set_false_path -setup`` from ``clk`` through the loads of
+       ``scan_en`` to ``pclk``, and from ``pclk`` through them to ``clk``,
+       in ``shift``
+     - ``scan_en`` takes its 4,000 ps budget on both clocks, so that each
+       SE pin and clock gate is timed, setup and hold, against the clock of
+       the registers that it enables. The budget on one clock is no path to
+       the other clock's registers, where the crossing's 1 ns bound would
+       take it (87 SE pins of the APB chain missed by up to 5,566 ps without
+       these false paths, R43). The crossing's hold is already false.
+       ``make own-scan-enable`` checks on the top's final database that
+       ``scan_en`` reaches, through buffers and inverters, only SE pins of
+       scan flops and clock gates and the slices' ``scan_en``, on both
+       clocks, so the false paths cut no other path; ``make
+       own-scan-enable-bad`` is its failing run, on ``rst_n``. The sign-off
+       command's exceptions check says that these two match no path, and
+       its constrained check takes the paths that they cut for crossings
+       without a bound; both items are open in the pending list as the
+       command's own limits
    * - ``set_multicycle_path 2 -setup`` (and ``1 -hold``) from
        ``scan_in[0]`` to ``scan_in[34]`` in ``func``
      - With ``scan_en`` at 0 no scan flop samples its scan input.

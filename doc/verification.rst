@@ -729,6 +729,16 @@ its spoiled input.
      - under 10% of cell area (``OWN_HOLD_MAX``)
      - unplaced ``hold*`` buffers worth a fifth of the slice's cell area
        added
+   * - ``own-scan-enable``
+     - latest top database
+     - ``scan_en`` reaches, through buffers and inverters, only SE pins of
+       scan flops and clock gates and the slices' ``scan_en``, with scan
+       flops on both ``clk`` and ``pclk``
+       (``scripts/own/scan_enable_cut.tcl``); it stands in where the
+       sign-off command's exceptions and constrained checks cannot judge the
+       shift mode's false paths through ``scan_en`` (Specification,
+       Exceptions)
+     - the same trace from ``rst_n``, which reaches its synchronizer's D pin
 
 The latest database of a level is the first of ``6_final.odb``,
 ``5_route.odb``, ``4_cts.odb`` and ``3_place.odb`` found in its results

@@ -205,12 +205,31 @@ own-hold-top:
 own-hold-bad:
 	$(call own_spoiled,hold,$(OWN_SLICE_ODB),hold_share,$(OWN_HOLD_MAX),$(OWN_SLICE_BASE))
 
+# scan_en's loads: the shift mode's false paths through them may cut only
+# paths to scan enables (scripts/own/scan_enable_cut.tcl); the must-fail run
+# follows rst_n, which reaches its synchronizer's D pin
+.PHONY: own-scan-enable own-scan-enable-bad
+own-scan-enable:
+	@test -n "$(OWN_TOP_ODB)" || { echo "SCANEN FAIL no database in $(OWN_TOP_BASE)"; exit 1; }
+	OWN_ODB=$(OWN_TOP_ODB) $(OWN_OPENROAD) scripts/own/scan_enable_cut.tcl
+
+own-scan-enable-bad:
+	@test -n "$(OWN_TOP_ODB)" || { echo "no database in $(OWN_TOP_BASE)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/scan-enable-bad
+	@if OWN_ODB=$(OWN_TOP_ODB) OWN_PORT=rst_n $(OWN_OPENROAD) scripts/own/scan_enable_cut.tcl \
+	    > $(OWN_DIR)/scan-enable-bad/check.log 2>&1; then \
+	  echo "the scan enable check passed rst_n"; exit 1; \
+	fi; \
+	grep -E '^SCANEN FAIL' $(OWN_DIR)/scan-enable-bad/check.log || { echo "the check stopped without a verdict"; exit 1; }; \
+	echo "the scan enable check failed on rst_n, as it must"
+
 # Summaries
 # Each check runs with its log in build/own/logs; the figure is the text of
 # its last verdict line.
 OWN_CHECKS = own-scan-flush-slice own-scan-flush-top own-scan-ports own-reset-sim own-utilization own-channels \
-  own-slvt-slice own-slvt-top own-hold-slice own-hold-top
-OWN_BAD_CHECKS = own-scan-flush-bad own-scan-ports-bad own-reset-sim-bad own-utilization-bad own-channels-bad own-slvt-bad own-hold-bad
+  own-slvt-slice own-slvt-top own-hold-slice own-hold-top own-scan-enable
+OWN_BAD_CHECKS = own-scan-flush-bad own-scan-ports-bad own-reset-sim-bad own-utilization-bad own-channels-bad own-slvt-bad own-hold-bad \
+  own-scan-enable-bad
 
 define own_summary
 	@mkdir -p $(OWN_DIR)/logs
