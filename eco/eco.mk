@@ -38,12 +38,27 @@ ECO_REPAIR_ARGS = REPAIR_ODB=$(1)/6_final.odb REPAIR_SDC=$(1)/6_final.sdc REPAIR
   REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_INPUT_SLEW=$(ECO_INPUT_SLEW) \
   RUN_SCRIPT=$(ECO_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 
+# A second round on the first one's routed result and extracted parasitics,
+# when the first one's final report leaves anything to repair
+# (scripts/repair_met.py): the first round times its new nets from placement,
+# and the legalizer may move its new cells. On R43's slice it moved them up to
+# 16.6 um, and three pins in u_match came back at 79.0 ps against 75 ps.
+# $(1) results folder, $(2) logs folder, $(3) make command of the level
+ECO_ROUND2 = $(PYTHON_EXE) scripts/repair_met.py $(2)/6_report.json > $(2)/6_0_eco_met_round1.txt; met=$$?; \
+  cat $(2)/6_0_eco_met_round1.txt; \
+  if [ $$met -eq 0 ]; then echo "nothing left to repair after the ECO's first round"; exit 0; fi; \
+  if [ $$met -ne 1 ]; then echo "the final report of the ECO's first round cannot be read"; exit 1; fi; \
+  mkdir -p $(1)/round1 && cp $(1)/6_1_fill.odb $(1)/round1/6_final.odb && cp $(1)/6_1_fill.sdc $(1)/round1/6_final.sdc \
+    && cp $(1)/6_final.spef $(1)/round1/6_final.spef || exit 1; \
+  $(3) $(call ECO_REPAIR_ARGS,$(1)/round1) RUN_LOG_NAME_STEM=6_0_eco_round2
+
 ECO_BASE_FILES = 6_final.odb 6_final.sdc 6_final.spef
 
 .PHONY: slice-eco slice-eco-signoff slice-eco-views top-eco top-eco-signoff eco-signoff
 
 # Slice
 ECO_SLICE_ORFS = $(SLICE_ORFS_ROUTED) WORK_HOME=$(abspath $(ECO_SLICE_WORK)) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SLICE_LOGS = $(abspath $(ECO_SLICE_WORK))/logs/asap7/irt_slice/$(ECO_VARIANT)
 
 slice-eco:
 	@for file in $(ECO_BASE_FILES); do \
@@ -51,7 +66,9 @@ slice-eco:
 	done
 	rm -rf $(ECO_SLICE_RESULTS)
 	$(ECO_SLICE_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_SLICE_BASE)) run
-	$(ECO_SLICE_ORFS) do-6_report do-gds
+	$(ECO_SLICE_ORFS) do-6_report
+	@$(call ECO_ROUND2,$(ECO_SLICE_RESULTS),$(ECO_SLICE_LOGS),$(ECO_SLICE_ORFS)) run && $(ECO_SLICE_ORFS) do-6_report
+	$(ECO_SLICE_ORFS) do-gds
 
 $(ECO_SLICE_RESULTS)/6_final.gds: $(ECO_SLICE_BASE)/6_final.odb
 	$(MAKE) --no-print-directory slice-eco
@@ -83,16 +100,22 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_
   SLICE_LEF=$(ECO_VIEWS_RESULTS)/irt_slice.lef SLICE_SLOW_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_slow.lib \
   SLICE_FAST_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_fast.lib SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds
 
+ECO_TOP_LOGS = $(abspath $(ECO_TOP_WORK))/logs/asap7/irt_top/$(ECO_VARIANT)
+ECO_TOP_CLEAN = $(ECO_TOP_ORFS) CLEAN_ODB=$(ECO_TOP_RESULTS)/6_1_fill.odb CLEAN_SDC=$(ECO_TOP_RESULTS)/6_1_fill.sdc \
+  CLEAN_DRC=$(abspath $(ECO_TOP_WORK))/reports/asap7/irt_top/$(ECO_VARIANT)/repair_route_drc.rpt \
+  RUN_SCRIPT=$(ECO_ROOT)/flow/route_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
+
 top-eco: slice-eco-views
 	@for file in $(ECO_BASE_FILES); do \
 	  test -f $(ECO_TOP_BASE)/$$file || { echo "irt_top: no routed base $(ECO_TOP_BASE)/$$file"; exit 1; }; \
 	done
 	rm -rf $(ECO_TOP_RESULTS)
 	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) REPAIR_ROUTE_LAYERS=1 REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" run
-	$(ECO_TOP_ORFS) CLEAN_ODB=$(ECO_TOP_RESULTS)/6_1_fill.odb CLEAN_SDC=$(ECO_TOP_RESULTS)/6_1_fill.sdc \
-	  CLEAN_DRC=$(abspath $(ECO_TOP_WORK))/reports/asap7/irt_top/$(ECO_VARIANT)/repair_route_drc.rpt \
-	  RUN_SCRIPT=$(ECO_ROOT)/flow/route_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
-	$(ECO_TOP_ORFS) do-6_report do-gds
+	$(ECO_TOP_CLEAN)
+	$(ECO_TOP_ORFS) do-6_report
+	@$(call ECO_ROUND2,$(ECO_TOP_RESULTS),$(ECO_TOP_LOGS),$(ECO_TOP_ORFS)) REPAIR_ROUTE_LAYERS=1 \
+	  REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" run && $(ECO_TOP_CLEAN) && $(ECO_TOP_ORFS) do-6_report
+	$(ECO_TOP_ORFS) do-gds
 
 # The top's levels check needs the revised slice's own sign-off first
 top-eco-signoff: top-eco slice-eco-signoff
