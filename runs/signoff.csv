@@ -17,19 +17,19 @@ irt_slice,wire_length_um,154284
 irt_slice_eco,bench_cycles,42824
 irt_slice_eco,bench_headers_per_kcycle,8000
 irt_slice_eco,bench_latency_cycles,6
-irt_slice_eco,cell_area_um2,2971.77
+irt_slice_eco,cell_area_um2,2995.37
 irt_slice_eco,core_area_um2,11159.6
 irt_slice_eco,die_area_um2,11720.9
-irt_slice_eco,eco_changed_cells,132
+irt_slice_eco,eco_changed_cells,24
 irt_slice_eco,excepted_endpoints,0
-irt_slice_eco,exceptions,2
-irt_slice_eco,hold_slack_ns,0.01519
+irt_slice_eco,exceptions,1
+irt_slice_eco,hold_slack_ns,0.013314
 irt_slice_eco,period_ns,1
-irt_slice_eco,power_mw,34.2557
-irt_slice_eco,setup_slack_ns,0.008024
-irt_slice_eco,synth_cells,14022
-irt_slice_eco,timed_endpoints,13026
-irt_slice_eco,wire_length_um,155052
+irt_slice_eco,power_mw,34.4841
+irt_slice_eco,setup_slack_ns,0.019071
+irt_slice_eco,synth_cells,13976
+irt_slice_eco,timed_endpoints,16008
+irt_slice_eco,wire_length_um,154284
 irt_top,bench_cycles,42824
 irt_top,bench_headers_per_kcycle,8000
 irt_top,bench_latency_cycles,6
