@@ -96,7 +96,10 @@ slice-repair-round2:
 # The rounds estimate their own nets at the resistance that the router gave
 # nets of 20 to 50 um on R36 (34.2 ohm/um, 0.185 fF/um): the top's M4/M5
 # estimate is 1.73 times too low for them (flow/post_route_repair.tcl).
-TOP_REPAIR_ROUNDS ?= 3
+# R43's third round left 15 pins over 100 ps (up to 163.8 ps), each on a
+# 61 um net that its new buffers drive across a slice row, so a fourth may
+# run; the fourth rebuffered the same nets and left 9 (up to 186.0 ps).
+TOP_REPAIR_ROUNDS ?= 4
 TOP_REPAIR_SIGNAL_RC ?= 0.0342 0.185
 # A round's detailed route stops after TOP_REPAIR_ROUTE_PASSES passes.
 TOP_REPAIR_ROUTE_PASSES ?= 24

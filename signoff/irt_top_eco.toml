@@ -137,20 +137,17 @@ reason = "the APB request and the core's acknowledge are the two levels of a fou
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage"]
-modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the core's three-stage reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage"]
-modes = ["func"]
 reason = "presetn is asserted asynchronously and released through the APB side's two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage[2]"]
-modes = ["func"]
 reason = "the synchronized core reset tells the APB side, through its own synchronizer, whether the core is running, so that accesses during a core reset end with an error"
 
 [[crossing]]
