@@ -464,10 +464,9 @@ It passes only when the check fails on all four.
 Open items
 ----------
 
-The slice is signed off in both revisions (R29, R31). The top is not, and
-the rows below are the sign-off pending list and the items that lie outside
-sign-off. R43 changes the top's clock balance, so the clock figures above
-and the pin table's check will be taken again on it.
+The slice is signed off in both revisions (R43). The top is not: its
+sign-off fails on transition alone. The rows below are the sign-off pending
+list and the items that lie outside sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -475,62 +474,48 @@ and the pin table's check will be taken again on it.
    * - Item
      - Figure
      - Run
-   * - Top port skew
-     - R41b: 83.7 ps late at SS, 73.4 ps at TT, 66.1 ps at FF against
-       50 ps (182 of 733 port registers over at SS); its balance delayed
-       the port leaves to the latest of them. R42, balanced to the mean:
-       230.6 ps early at SS on seven link-state copies that the balance
-       did not count as port registers (sign-off's clock group on its
-       second round), and one clock pin at 62.2 ps against 60 ps at TT.
-       The balance now takes the ports' full fan-in and fan-out (-18 to
-       +34 ps around the mean at the tree); R43 follows
-     - R41b, R42
-   * - Top routing
-     - R41b: one M4 spacing of 13 nm to the notch's obstruction. R42's
-       rounds each left two such spacings and one M6 short at
-       ``u_slice7``'s east edge for the clean-up, whose keep-off strip
-       along the notch cleared R41b's on a copy
-     - R41b, R42
-   * - Top setup and hold
-     - Met at every corner at sign-off (+23.7 ps at SS, +21.2 ps at FF),
-       with no pin over its transition limit. The scan inputs and the
-       configuration command's fields take two cycles in functional mode,
-       each backed by a proof or a simulation assertion
-     - R41b
+   * - Top transition
+     - 9 pins over 100 ps at SS (3 at TT and FF), up to 186.0 ps: inputs of
+       buffers at the north edge of ``u_slice7``, each fed across the slice
+       by a buffer that the repair rounds put about 61 um south of it. The
+       rounds time a new net from placement, and the router takes these
+       nets far longer; rounds 3 and 4 rebuffered the same nets the same way
+     - R43
+   * - Top setup, hold, clocks, routing
+     - Met at sign-off: setup +1.0 ps at SS, hold +21.2 ps at FF, port skew
+       27.1 ps at SS, clock pin slew 56.8 ps, no router violation, DRC and
+       LVS clean
+     - R43
+   * - Shift-mode exceptions at the top
+     - ``scan_en`` is timed on both clocks with two setup false paths
+       through its loads; shift setup and hold pass at every corner. The
+       sign-off command's exceptions and constrained checks cannot judge
+       those false paths (``tool:`` rows); ``make own-scan-enable`` shows
+       that they cut only paths to scan enables
+     - R43
    * - Flat timing
-     - Passes at both corners in both modes: setup +8.7 ps at slow and
-       hold +2.0 ps at fast, both inside a slice, with the port budgets
-       counted from the top's own reference register as at sign-off (from
-       the mean of all registers, slices' included, it read -14.5 ps on the
-       credit inputs); to be run on R42
-     - R41b
+     - Passes at both corners in both modes on the base: slow functional
+       setup +1.0 ps, fast functional hold +5.6 ps; on the ECO revision it
+       waits for the top's revision
+     - R43
    * - Project checks
-     - All pass on R41b: scan flush through 36 of 36 chains, reset
-       simulation on the current RTL, scan port proof, channels 9.74 um,
-       SLVT 0.0%, hold buffers 5.1% of cell area
-     - R41b
+     - All pass on R43's base but the four-state reset simulation, which
+       Icarus cannot compile on the current RTL (the station reset
+       constant's assignment pattern)
+     - R43
    * - Recorded figures
      - Still R17's for the top, recorded again once the top signs off
      - R17
    * - ECO revision of the top
-     - Waits for a top base that signs off. Counted on R41b's second round,
-       it needs about 196 changes against a ceiling of 927; the stage ran
-       once as a trial on R34 (245 instances changed)
-     - R41b, R34
-   * - Top ECO ceiling
-     - 1,029 in the sign-off configuration, counted on R28's tree; to be
-       counted again on the base that signs off (927 on R41b's second
-       round by the same rule)
-     - R28, R41b
-   * - Pin table
-     - Matches R41b's second round: 2,204 pin shapes, signal pins and
-       supply straps
-     - R41b
+     - Not run on R43's base yet; the stage now runs a second round on its
+       first round's routed parasitics when anything is left. The slice's
+       revision needed 24 changes (ceiling 623)
+     - R43
    * - Hand-off views of the top
      - Written and checked for the base once it signs off, and for the ECO
        revision after it
      - none yet
    * - Release run
-     - The slice and R41b's routed top were rebuilt identically from a
-       fresh clone; the run starts again on R42
+     - Not run on R43's commits; it last reproduced R29's slice and R42's
+       placed top
      - release run, part 1

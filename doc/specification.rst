@@ -373,7 +373,7 @@ Outline at RTL freeze
 
 The RTL is frozen as of the routed slice R14. Any later change needs a
 reason from a timing or layout report, the design review or a failing test.
-Seven changes have been made since, each for the reason below.
+Eight changes have been made since, each for the reason below.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +407,14 @@ Seven changes have been made since, each for the reason below.
      - ``cfg_wdata[24]`` into ``u_slice5``, -89 ps after the first repair
        round (R40)
      - Configuration command timing
+   * - The slice's decoded station settings reset to the decode of their
+       zero values, and the register file's APB response takes no core
+       reset
+     - Two failing tests: after a core reset every window lookup read set 0
+       until a station setting was written, and an APB read cut by a core
+       reset just after the core answered completed without
+       ``apb_pslverr`` and returned zero (``reset_core`` and ``reset_apb``)
+     - Interface, Settings and Resets
 
 In R14 the group table's read address missed setup by 96 ps at the slow
 corner on 13 endpoints, at the end of about 1,010 ps of multicast range

@@ -696,6 +696,17 @@ bit), the scan port proof, channels (9.74 um), the top's SLVT share (0.0%)
 and its hold buffers (5.1% of cell area, 2,500 buffers), and each fails on
 its spoiled input.
 
+On R43, the current RTL, ``make own-checks`` passes every check but the
+four-state reset simulation: the top's scan flush through 36 of 36 chains
+(2,517 scan flops, 1,984 shift cycles), the slice's through 4 of 4, the
+scan port proof, the scan enable trace, channels (9.74 um), SLVT (0.0% at
+the top, 4.0% in the slice) and hold buffers (5.1% at the top, 8.8% in the
+slice), and the slice's revision passes its checks too (``make
+own-checks-eco``). The reset simulation is a miss: Icarus stops on the
+assignment pattern with member names that gives ``STATION_RESET`` in
+``irt_slice_pkg``, so it does not run, and its must-fail run fails on the
+same error and shows nothing.
+
 .. list-table::
    :header-rows: 1
 

@@ -459,3 +459,23 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - no router violation after 50 min; each round's route left 3 (two spacings to the notch, one M6 short at ``u_slice7``); 873 pins over 75 ps routed, 222 over 100 ps after the first round (nets across a slice row routed through the channels, about 52 ohm/um against the round's 34.2), 3 after the second (+29.2 ps setup, +21.2 ps hold)
      - sign-off's clock group on round 2: port skew 230.6 ps early at SS (``hdr_link_up[3]``, 7 of 733 port registers), because the balance took its port registers from the worst path to each port and missed seven link-state copies; stopped in round 3, the balance fixed (R43)
      - `R42 <r42_top_port_balance.rst>`_
+   * - R43
+     - slice
+     - station settings reset to their decode, APB response out of the core reset, ``scan_en`` timed in shift mode: route, two repair rounds, sign-off; revision in two ECO rounds, sign-off
+     - -12.9 routed, -0.4 after round 1, +16.2 after round 2 (flow), +19.1 at sign-off; revision +19.1
+     - -15.0 routed, 0 after round 2
+     - +12.7 routed, -2.9 after round 1, +19.2 after round 2 (flow), +18.3 at sign-off (FF); revision +13.3
+     - 0
+     - 0, drc PASS
+     - 13,976 cells from synthesis, 52.9%
+     - `R43 <r43_rtl_faults_rebuild.rst>`_; SIGNOFF PASS, recorded; revision SIGNOFF PASS with 24 instances changed, recorded
+   * - R43
+     - top
+     - R43's slice and RTL, the port balance of R42's record: route, four repair rounds, clean-up, sign-off
+     - -8.0, +11.0, +1.8 and +0.6 after the rounds (flow), +1.0 at sign-off
+     - 0 after rounds 2 to 4
+     - +19.3, +19.1, +21.0 and +21.7 after the rounds, +21.2 at sign-off (FF)
+     - 0 (FastRoute)
+     - 1 router violation routed and after rounds 1, 3 and 4 (a spacing to the notch's obstruction), none after the clean-up; 185, 78, 15 and 9 pins over 100 ps after the rounds
+     - 39,714 instances; SIGNOFF FAIL on transition alone (9 pins up to 186.0 ps on nets across ``u_slice7``); port skew 27.1 ps, DRC, LVS and routing clean; flat timing passes; the revision not run
+     - `R43 <r43_rtl_faults_rebuild.rst>`_
