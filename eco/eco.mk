@@ -105,16 +105,23 @@ ECO_TOP_CLEAN = $(ECO_TOP_ORFS) CLEAN_ODB=$(ECO_TOP_RESULTS)/6_1_fill.odb CLEAN_
   CLEAN_DRC=$(abspath $(ECO_TOP_WORK))/reports/asap7/irt_top/$(ECO_VARIANT)/repair_route_drc.rpt \
   RUN_SCRIPT=$(ECO_ROOT)/flow/route_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
 
+# Nets whose routed length makes the slew are split half way along their
+# routes (flow/route_split.tcl) before the resizer's own repair, which times
+# its new nets from placement: on R43's base the nets round u_slice7's east
+# edge came back from each repair round at 118 to 156 um.
+ECO_TOP_SPLIT_SLEW ?= $(ECO_INPUT_SLEW)
+
 top-eco: slice-eco-views
 	@for file in $(ECO_BASE_FILES); do \
 	  test -f $(ECO_TOP_BASE)/$$file || { echo "irt_top: no routed base $(ECO_TOP_BASE)/$$file"; exit 1; }; \
 	done
 	rm -rf $(ECO_TOP_RESULTS)
-	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) REPAIR_ROUTE_LAYERS=1 REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" run
+	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) REPAIR_ROUTE_LAYERS=1 REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" \
+	  REPAIR_ROUTE_SPLIT=$(ECO_TOP_SPLIT_SLEW) run
 	$(ECO_TOP_CLEAN)
 	$(ECO_TOP_ORFS) do-6_report
 	@$(call ECO_ROUND2,$(ECO_TOP_RESULTS),$(ECO_TOP_LOGS),$(ECO_TOP_ORFS)) REPAIR_ROUTE_LAYERS=1 \
-	  REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" run && $(ECO_TOP_CLEAN) && $(ECO_TOP_ORFS) do-6_report
+	  REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" REPAIR_ROUTE_SPLIT=$(ECO_TOP_SPLIT_SLEW) run && $(ECO_TOP_CLEAN) && $(ECO_TOP_ORFS) do-6_report
 	$(ECO_TOP_ORFS) do-gds
 
 # The top's levels check needs the revised slice's own sign-off first

@@ -175,6 +175,38 @@ top-repair:
 	$(call top_sum,$(TOP_RESULTS)/6_1_fill.odb) >> $(TOP_RESULTS)/6_1_fill.repaired
 	$(TOP_ORFS) do-6_report do-gds
 
+# Long routes split on the finished top (flow/route_split.tcl)
+# Each repair round estimates the nets that it makes from placement. After
+# R43's four rounds and the clean-up, nine pins read 104.9 to 186.0 ps at SS
+# against the 100 ps limit: buffers in the channel between u_slice6 and
+# u_slice7 drove buffers at u_slice7's north edge, 62 um away across the
+# slice, but with no track free over it the router took each net round the
+# slice's east edge, 118 to 156 um. This stage gives each net with a load over
+# TOP_SPLIT_SLEW (ps, SS, on the extracted parasitics) a buffer half way
+# along its route, keeps every other cell where it stands and changes no size,
+# routes the changed nets again, and cleans up after the route as the rounds
+# do. Its input is kept as 6_1_fill_unsplit (with its constraints and
+# parasitics) and used again on a rerun; 6_1_fill.split holds the checksum
+# of the stage's own result.
+TOP_SPLIT_SLEW ?= 95
+TOP_SPLIT_ARGS = REPAIR_ROUTE_SPLIT=$(TOP_SPLIT_SLEW) REPAIR_SPLIT_ONLY=1 REPAIR_KEEP_PLACEMENT=1 REPAIR_CLOCK_SLEW= \
+  REPAIR_ROUTE_LAYERS=1 REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" REPAIR_ROUTE_END_ITER=$(TOP_REPAIR_ROUTE_PASSES) \
+  RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_0_split
+.PHONY: top-split
+top-split:
+	@if [ -f $(TOP_RESULTS)/6_1_fill.split ] && md5sum --status -c $(TOP_RESULTS)/6_1_fill.split; then \
+	  echo "irt_top: 6_1_fill.odb is the split's own; its input stays"; \
+	else \
+	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_unsplit.odb && cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_1_fill_unsplit.sdc \
+	    && cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_unsplit.spef || exit 1; \
+	fi
+	$(TOP_ORFS) REPAIR_ODB=$(TOP_RESULTS)/6_1_fill_unsplit.odb REPAIR_SDC=$(TOP_RESULTS)/6_1_fill_unsplit.sdc \
+	  REPAIR_SPEF=$(TOP_RESULTS)/6_final_unsplit.spef $(TOP_SPLIT_ARGS) run
+	$(MAKE) --no-print-directory top-clean
+	md5sum $(TOP_RESULTS)/6_1_fill.odb > $(TOP_RESULTS)/6_1_fill.split
+	$(call top_sum,$(TOP_RESULTS)/6_1_fill.odb) >> $(TOP_RESULTS)/6_1_fill.repaired
+	$(TOP_ORFS) do-6_report do-gds
+
 # The nets that the last round's detailed route left in violation, and those
 # around them, routed again (flow/route_clean.tcl); nothing when it left none
 top-clean:
@@ -197,6 +229,7 @@ top-final-stages: top-views
 	if [ ! $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb ]; then $(MAKE) --no-print-directory top-grt; fi
 	$(TOP_ORFS) finish
 	$(MAKE) --no-print-directory top-repair
+	$(MAKE) --no-print-directory top-split
 
 top-signoff: top-final
 	signoff run signoff/irt_top.toml -j 8

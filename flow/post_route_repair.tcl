@@ -437,6 +437,25 @@ proc repair_parasitics { } {
 repair_parasitics
 repair_report "with the clock nets split"
 
+# Long routed nets split where their route is half way
+# With REPAIR_ROUTE_SPLIT (ps, the session's corners as read), a signal net
+# with a load pin over that edge on its extracted parasitics gets a buffer
+# half way along its route (flow/route_split.tcl). With REPAIR_SPLIT_ONLY set
+# that is the whole repair: no other buffer is added and no cell resized, as
+# in the top's split stage on its finished route.
+set split_only [env_var_exists_and_non_empty REPAIR_SPLIT_ONLY]
+if { $split_only && ![env_var_exists_and_non_empty REPAIR_ROUTE_SPLIT] } {
+  utl::error FLW 7214 "Repair: REPAIR_SPLIT_ONLY needs REPAIR_ROUTE_SPLIT."
+}
+if { [env_var_exists_and_non_empty REPAIR_ROUTE_SPLIT] } {
+  source [file join [file dirname [info script]] route_split.tcl]
+  set split_cell [expr { [env_var_exists_and_non_empty REPAIR_SPLIT_CELL] ? $::env(REPAIR_SPLIT_CELL) : "BUFx6f_ASAP7_75t_R" }]
+  set split [split_routes $block $::env(REPAIR_ROUTE_SPLIT) $split_cell 0]
+  utl::info FLW 7215 "Repair: $split nets with a load over $::env(REPAIR_ROUTE_SPLIT) ps split half way along their routes."
+  repair_parasitics
+  repair_report "with the long routes split"
+}
+
 # Output port buffers far from their pins
 # The placer leaves a port buffer anywhere along the line from its driver to
 # its pin, since both of its nets have two pins. On R27's routed slice 36 of
@@ -446,43 +465,45 @@ repair_report "with the clock nets split"
 # pin gets a buffer beside the pin. The resizer estimates both of the split
 # net's halves from placement, and the slew repair below buffers the long
 # half like any other net.
-set port_distance [expr { [env_var_exists_and_non_empty REPAIR_PORT_DISTANCE] ? $::env(REPAIR_PORT_DISTANCE) : 40 }]
 set port_buffer_master BUFx4_ASAP7_75t_R
 set core [$block getCoreArea]
-set port_buffered 0
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  set pin_box [$bterm getBBox]
-  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set far 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set box [[$iterm getInst] getBBox]
-      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
-      if { [ord::dbu_to_microns $distance] > $port_distance } {
-        set far 1
+if { !$split_only } {
+  set port_distance [expr { [env_var_exists_and_non_empty REPAIR_PORT_DISTANCE] ? $::env(REPAIR_PORT_DISTANCE) : 40 }]
+  set port_buffered 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set far 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y) }]
+        if { [ord::dbu_to_microns $distance] > $port_distance } {
+          set far 1
+        }
       }
     }
+    if { !$far } {
+      continue
+    }
+    set master [[ord::get_db] findMaster $port_buffer_master]
+    set x [expr { min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+    set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+    insert_buffer -buffer_cell $port_buffer_master -net [sta::find_net [$net getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffered
   }
-  if { !$far } {
-    continue
-  }
-  set master [[ord::get_db] findMaster $port_buffer_master]
-  set x [expr { min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
-  set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
-  insert_buffer -buffer_cell $port_buffer_master -net [sta::find_net [$net getName]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name port_buffer -net_name port_net
-  incr port_buffered
+  utl::info FLW 7178 "Repair: $port_buffered output ports further than $port_distance um from their drivers buffered at their pins."
+  repair_report "with the port buffers at the pins"
 }
-utl::info FLW 7178 "Repair: $port_buffered output ports further than $port_distance um from their drivers buffered at their pins."
-repair_report "with the port buffers at the pins"
 
 # Margins for the route that follows: the repair sees the nets that it makes
 # by placement estimates, and the new leaf clock nets too. With the flow's
@@ -490,18 +511,20 @@ repair_report "with the port buffers at the pins"
 # round came back from extraction at -20.5 ps setup, 42 header inputs 9 ps short
 # of hold at FF, and 136 pins over the slew limit, most where removed
 # buffers had stood. So no buffer is removed, and slew is repaired again last.
-set setup_margin [expr { [env_var_exists_and_non_empty REPAIR_SETUP_MARGIN] ? $::env(REPAIR_SETUP_MARGIN) : 20 }]
-set hold_margin [expr { [env_var_exists_and_non_empty REPAIR_HOLD_MARGIN] ? $::env(REPAIR_HOLD_MARGIN) : 25 }]
-repair_design_helper
-repair_report "after slew repair"
-log_cmd repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
-  -skip_buffer_removal -repair_tns 100 -verbose
-repair_report "after setup repair"
-log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -skip_buffer_removal -repair_tns 100 -verbose
-repair_report "after hold repair"
-repair_design_helper
-repair_report "after the last slew repair"
+if { !$split_only } {
+  set setup_margin [expr { [env_var_exists_and_non_empty REPAIR_SETUP_MARGIN] ? $::env(REPAIR_SETUP_MARGIN) : 20 }]
+  set hold_margin [expr { [env_var_exists_and_non_empty REPAIR_HOLD_MARGIN] ? $::env(REPAIR_HOLD_MARGIN) : 25 }]
+  repair_design_helper
+  repair_report "after slew repair"
+  log_cmd repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin \
+    -skip_buffer_removal -repair_tns 100 -verbose
+  repair_report "after setup repair"
+  log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -skip_buffer_removal -repair_tns 100 -verbose
+  repair_report "after hold repair"
+  repair_design_helper
+  repair_report "after the last slew repair"
+}
 
 # Output ports
 # The resizer leaves the port buffers alone, and after R27's repair the buffer
@@ -509,38 +532,40 @@ repair_report "after the last slew repair"
 # repair's slew target takes a buffer two sizes up. The target follows the
 # constraints' limit, REPAIR_SLEW_LIMIT (ps), which the ECO revision sets to
 # 75 ps.
-set slew_limit [expr { [env_var_exists_and_non_empty REPAIR_SLEW_LIMIT] ? $::env(REPAIR_SLEW_LIMIT) : 100 }]
-set port_target [expr { $slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0) }]
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
-set upsized 0
-foreach port [all_outputs] {
-  set pin [sta::find_pin [get_full_name $port]]
-  if { [get_property $pin slew_max] <= $port_target } {
-    continue
+if { !$split_only } {
+  set slew_limit [expr { [env_var_exists_and_non_empty REPAIR_SLEW_LIMIT] ? $::env(REPAIR_SLEW_LIMIT) : 100 }]
+  set port_target [expr { $slew_limit * (1 - $::env(SLEW_MARGIN) / 100.0) }]
+  set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+  set upsized 0
+  foreach port [all_outputs] {
+    set pin [sta::find_pin [get_full_name $port]]
+    if { [get_property $pin slew_max] <= $port_target } {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      if { ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt] } {
+        continue
+      }
+      set index [lsearch -exact $buffer_sizes $size]
+      if { $index < 0 } {
+        continue
+      }
+      set bigger [lindex $buffer_sizes [expr { min($index + 2, [llength $buffer_sizes] - 1) }]]
+      set master [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$vt]
+      if { $master ne "NULL" && $bigger ne $size } {
+        $driver swapMaster $master
+        incr upsized
+      }
+    }
   }
-  set bterm [$block findBTerm [get_full_name $port]]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    set driver [$iterm getInst]
-    if { ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt] } {
-      continue
-    }
-    set index [lsearch -exact $buffer_sizes $size]
-    if { $index < 0 } {
-      continue
-    }
-    set bigger [lindex $buffer_sizes [expr { min($index + 2, [llength $buffer_sizes] - 1) }]]
-    set master [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$vt]
-    if { $master ne "NULL" && $bigger ne $size } {
-      $driver swapMaster $master
-      incr upsized
-    }
-  }
+  utl::info FLW 7173 "Repair: $upsized output port buffers upsized for slew."
+  repair_report "after the port buffers"
 }
-utl::info FLW 7173 "Repair: $upsized output port buffers upsized for slew."
-repair_report "after the port buffers"
 
 # Input ports with a slow load
 # An input's edge comes from the driver that the constraints give the port,
