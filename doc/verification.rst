@@ -722,8 +722,7 @@ same error and shows nothing.
    * - ``own-reset-sim``
      - RTL of ``irt_top``
      - no control output is X or Z after the first reset
-     - ``irt_output_stage`` without the reset of ``vec_link_up``, and
-       (``own-reset-convert-bad``) a wrong rewrite of ``STATION_RESET``
+     - ``irt_output_stage`` without the reset of ``vec_link_up``
    * - ``own-utilization``
      - latest slice database
      - 54% (``OWN_UTILIZATION_MAX``)
@@ -835,22 +834,11 @@ table's collision assertion in ``irt_slice_config`` sees unknown enables. The
 check ignores assertion messages from before the first release for that
 reason.
 
-Icarus cannot parse the assignment pattern with member names that gives
-``STATION_RESET`` in ``irt_slice_pkg``, so the script simulates a copy of the
-package in which the pattern is written as a constant function. On every run
-the constant is read from that copy in Icarus and from the original in
-Verilator, and the check prints its value. It fails if the two differ or if
-either tool gives no value. Only a localparam of a package with named members and a
-default of ``'0``, ``'1`` or none is rewritten. Any other assignment pattern
-in the RTL fails the check.
-
 For the bad input, ``own-reset-sim-bad`` copies ``rtl/irt_output_stage.sv``
 into ``build/own/reset-bad`` without the line that resets ``vec_link_up`` and
 runs the same simulation on the copy. ``vec_link_up`` then stays unknown until
 the slices finish their clear, and the check must fail with ``vec_link_up``
-reported unknown. ``own-reset-convert-bad`` inverts ``mc_shift`` in the
-rewritten ``STATION_RESET``, and the comparison must fail before anything is
-simulated.
+reported unknown.
 
 Layout measures
 ~~~~~~~~~~~~~~~

@@ -30,7 +30,7 @@ OWN_CELL_MODELS = $(OWN_DIR)/models/cells.v $(OWN_DIR)/models/clock_gates.v
 
 .PHONY: own-checks own-checks-bad
 .PHONY: own-scan-flush own-scan-flush-slice own-scan-flush-top own-scan-flush-bad own-scan-ports own-scan-ports-bad
-.PHONY: own-reset-sim own-reset-sim-bad own-reset-convert-bad
+.PHONY: own-reset-sim own-reset-sim-bad
 .PHONY: own-utilization own-utilization-bad own-channels own-channels-bad
 .PHONY: own-slvt own-slvt-slice own-slvt-top own-slvt-bad
 .PHONY: own-hold own-hold-slice own-hold-top own-hold-bad
@@ -144,18 +144,6 @@ own-reset-sim-bad: $(OWN_CELL_MODELS)
 	tail -n 1 $(OWN_DIR)/reset-bad/check.log; \
 	echo "the reset simulation failed without the reset of vec_link_up, as it must"
 
-# STATION_RESET rewritten with its first member inverted, which the
-# comparison with Verilator's reading of the original must catch
-own-reset-convert-bad: $(OWN_CELL_MODELS)
-	@rm -rf $(OWN_DIR)/reset-convert-bad && mkdir -p $(OWN_DIR)/reset-convert-bad
-	@if $(OWN_RESET) --spoil-pattern --out $(OWN_DIR)/reset-convert-bad > $(OWN_DIR)/reset-convert-bad/check.log 2>&1; then \
-	  echo "the reset simulation passed a wrong rewrite of STATION_RESET"; exit 1; \
-	fi; \
-	tail -n 1 $(OWN_DIR)/reset-convert-bad/check.log; \
-	grep -q '^RESET FAIL rewritten .* differs from the original' $(OWN_DIR)/reset-convert-bad/check.log || \
-	  { echo "the reset check did not fail on the wrong rewrite"; exit 1; }; \
-	echo "the reset check failed on a wrong rewrite of STATION_RESET, as it must"
-
 # Layout measures
 # $(1) script, $(2) database, $(3) bar, $(4) name in messages, $(5) results folder
 define own_measure
@@ -242,8 +230,8 @@ own-scan-enable-bad:
 # its last verdict line.
 OWN_CHECKS = own-scan-flush-slice own-scan-flush-top own-scan-ports own-reset-sim own-utilization own-channels \
   own-slvt-slice own-slvt-top own-hold-slice own-hold-top own-scan-enable
-OWN_BAD_CHECKS = own-scan-flush-bad own-scan-ports-bad own-reset-sim-bad own-reset-convert-bad own-utilization-bad \
-  own-channels-bad own-slvt-bad own-hold-bad own-scan-enable-bad
+OWN_BAD_CHECKS = own-scan-flush-bad own-scan-ports-bad own-reset-sim-bad own-utilization-bad own-channels-bad own-slvt-bad own-hold-bad \
+  own-scan-enable-bad
 
 define own_summary
 	@mkdir -p $(OWN_DIR)/logs
@@ -267,9 +255,8 @@ own-checks-bad: $(OWN_CELL_MODELS)
 # ECO revision
 # The same checks and must-fail runs on each level's ECO results, with their
 # output in build/own_eco. The ECO writes only the final database, so no
-# earlier stage may stand in for it. The four-state reset simulation and its
-# must-fail runs are left out because they simulate the RTL, which the ECO
-# does not change.
+# earlier stage may stand in for it. The four-state reset simulation is left
+# out because it simulates the RTL, which the ECO does not change.
 OWN_SLICE_ECO := build/slice/results/asap7/irt_slice/eco
 OWN_TOP_ECO := build/top/results/asap7/irt_top/eco
 OWN_ECO = $(OWN_MAKE) OWN_DIR=build/own_eco OWN_SLICE_BASE=$(OWN_SLICE_ECO) OWN_TOP_BASE=$(OWN_TOP_ECO) OWN_STAGES=6_final.odb
@@ -281,4 +268,4 @@ own-checks-eco:
 
 own-checks-eco-bad:
 	@echo "ECO revision: $(OWN_SLICE_ECO), $(OWN_TOP_ECO)"
-	@$(OWN_ECO) OWN_BAD_CHECKS="$(filter-out own-reset-sim-bad own-reset-convert-bad,$(OWN_BAD_CHECKS))" own-checks-bad
+	@$(OWN_ECO) OWN_BAD_CHECKS="$(filter-out own-reset-sim-bad,$(OWN_BAD_CHECKS))" own-checks-bad

@@ -35,13 +35,13 @@ package irt_slice_pkg;
     logic [31:0] gran_hi;
   } station_settings_t;
 
-  // The decode of the station settings' reset values, all zero: a zero shift
-  // is one-hot 1, and every other field decodes to zero
-  localparam station_settings_t STATION_RESET = '{
-    mc_shift: 32'd1,
-    gran_lo:  32'd1,
-    gran_hi:  32'd1,
-    default:  '0
+  // The decode of the station settings' reset values, all zero, fields in
+  // declaration order: a zero shift is one-hot 1, every other field is zero
+  localparam station_settings_t STATION_RESET = {
+    38'd0, 32'd0, 1'b0, 1'b0,   // mc_limit, mc_base, mc_enable, mc_domain
+    32'd1,                      // mc_shift
+    32'd0, 32'd0, 6'd0, 32'd0,  // mc_low_mask, mc_base_low, mc_base_group, win_boundary
+    32'd1, 32'd1                // gran_lo, gran_hi
   };
 
   // R2: decoded header and the ingress port's settings
