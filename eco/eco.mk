@@ -33,8 +33,14 @@ ECO_INPUT_SLEW ?= 73.5
 # the base stays as it is. REPAIR_CLOCK_SLEW is cleared because the clock
 # tree is frozen, and REPAIR_KEEP_PLACEMENT keeps every cell of the base in
 # its place.
+# The revision's constraints hold the data paths to 75 ps and leave the
+# levels' design-wide 100 ps (ECO_DESIGN_SLEW) on the frozen clock tree. The
+# resizer takes no limit that names clocks, so the repair works to 75 ps on
+# the whole design and sets the 100 ps again before it writes the
+# constraints (REPAIR_DESIGN_SLEW in flow/post_route_repair.tcl).
+ECO_DESIGN_SLEW ?= 100
 ECO_REPAIR_ARGS = REPAIR_ODB=$(1)/6_final.odb REPAIR_SDC=$(1)/6_final.sdc REPAIR_SPEF=$(1)/6_final.spef REPAIR_TCL=$(ECO_SDC) \
-  REPAIR_CLOCK_SLEW= REPAIR_KEEP_PLACEMENT=1 REPAIR_SLEW_LIMIT=75 SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  REPAIR_CLOCK_SLEW= REPAIR_KEEP_PLACEMENT=1 REPAIR_SLEW_LIMIT=75 REPAIR_DESIGN_SLEW=$(ECO_DESIGN_SLEW) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   REPAIR_SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIR_INPUT_SLEW=$(ECO_INPUT_SLEW) \
   RUN_SCRIPT=$(ECO_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco
 
@@ -101,7 +107,16 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_
   SLICE_FAST_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_fast.lib SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds
 
 ECO_TOP_LOGS = $(abspath $(ECO_TOP_WORK))/logs/asap7/irt_top/$(ECO_VARIANT)
+# The clean-up lays a keep-off strip of 40 nm along the notch's west edge,
+# wider than the base's 28 nm: a strip under 33 nm is narrow metal to the
+# router, which then keeps an M6 line end only 32 nm from the strip, so 60 nm
+# from the notch, where the rule for the notch's wide metal is 72 nm. Each round of
+# the top's first ECO run on R44 ended one M6 line end 69 nm from the notch,
+# and the reroute put it back in the same place. The strip stays in the
+# database for the later rounds.
+ECO_NOTCH_KEEPOFF ?= 0.040
 ECO_TOP_CLEAN = $(ECO_TOP_ORFS) CLEAN_ODB=$(ECO_TOP_RESULTS)/6_1_fill.odb CLEAN_SDC=$(ECO_TOP_RESULTS)/6_1_fill.sdc \
+  CLEAN_NOTCH_KEEPOFF=$(ECO_NOTCH_KEEPOFF) \
   CLEAN_DRC=$(abspath $(ECO_TOP_WORK))/reports/asap7/irt_top/$(ECO_VARIANT)/repair_route_drc.rpt \
   RUN_SCRIPT=$(ECO_ROOT)/flow/route_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
 
@@ -130,3 +145,32 @@ top-eco-signoff: top-eco slice-eco-signoff
 	  -D slice_work=$(ECO_SLICE_RESULTS) -D slice_views=$(ECO_VIEWS_RESULTS)
 
 eco-signoff: slice-eco-signoff top-eco-signoff
+
+# Transition of the top's revision on signal nets and on the clock tree
+# apart (scripts/own/signal_slew.tcl), at SS, TT and FF in both modes, on the
+# flow's own parasitics. The sign-off command's timer holds every pin of the
+# propagated clock tree to the data paths' 75 ps, which the frozen tree
+# cannot meet, so this check stands in for its transition item at the top.
+# The must-fail run reads the base, routed to 100 ps.
+ECO_SLEW_DIR = $(abspath $(ECO_TOP_WORK))/own_slew
+ECO_SLEW_RUN = $(ECO_TOP_ORFS) WORK_HOME=$(ECO_SLEW_DIR) NUM_CORES=2 \
+  TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(ECO_VIEWS_RESULTS)/irt_slice_typical.lib' \
+  OWN_SIGNAL_SLEW=75 OWN_CLOCK_SLEW=$(ECO_DESIGN_SLEW) RUN_SCRIPT=$(ECO_ROOT)/scripts/own/signal_slew.tcl
+# $(1) results folder, $(2) log stem
+ECO_SLEW = status=0; for corner in WC TC BC; do for mode in func shift; do \
+    $(ECO_SLEW_RUN) CORNERS=$$corner OWN_ODB=$(1)/6_final.odb OWN_SPEF=$(1)/6_final.spef \
+      OWN_SDC="$(ECO_ROOT)/constraints/irt_top_$$mode.sdc $(ECO_SDC)" RUN_LOG_NAME_STEM=$(2)_$${corner}_$$mode run \
+      > /dev/null 2>&1 || status=1; \
+    grep -h "^SLEW " $(ECO_SLEW_DIR)/logs/asap7/irt_top/$(ECO_VARIANT)/$(2)_$${corner}_$$mode.log \
+      || { echo "SLEW $$corner $$mode no result"; status=1; }; \
+  done; done
+
+.PHONY: top-eco-slew top-eco-slew-bad
+top-eco-slew:
+	@$(call ECO_SLEW,$(ECO_TOP_RESULTS),slew); exit $$status
+
+top-eco-slew-bad:
+	@$(call ECO_SLEW,$(ECO_TOP_BASE),slew_bad) > $(ECO_SLEW_DIR)/bad.txt; cat $(ECO_SLEW_DIR)/bad.txt; \
+	if [ $$status -eq 0 ]; then echo "the transition check passed the base"; exit 1; fi; \
+	grep -q "^SLEW FAIL" $(ECO_SLEW_DIR)/bad.txt || { echo "the transition check stopped without a verdict"; exit 1; }; \
+	echo "the transition check failed on the base, as it must"

@@ -63,6 +63,24 @@ if { [env_var_exists_and_non_empty REPAIR_TCL] } {
   # Level-specific settings, such as a constraint file of its own
   source $::env(REPAIR_TCL)
 }
+# The resizer repairs transition only to limits on the design, its ports,
+# pins and cells, and takes none that names clocks. The ECO revision's
+# constraints give its 75 ps to the data paths alone (set_max_transition
+# -data_path), since the clock tree is frozen with the base and keeps the
+# base's 100 ps. With REPAIR_DESIGN_SLEW (ps), the constraints' own
+# design-wide limit, set, the repair works to REPAIR_SLEW_LIMIT on the whole
+# design, which changes nothing on the clock nets that the resizer leaves
+# alone, and REPAIR_DESIGN_SLEW is set again before the constraints are
+# written. The first run of the top's revision on R44 without this repaired
+# no transition: 145 pins stayed over 75 ps after the slew repair.
+set design_slew ""
+if { [env_var_exists_and_non_empty REPAIR_DESIGN_SLEW] } {
+  if { ![env_var_exists_and_non_empty REPAIR_SLEW_LIMIT] } {
+    utl::error FLW 7216 "Repair: REPAIR_DESIGN_SLEW needs REPAIR_SLEW_LIMIT."
+  }
+  set design_slew $::env(REPAIR_DESIGN_SLEW)
+  log_cmd set_max_transition $::env(REPAIR_SLEW_LIMIT) [current_design]
+}
 # Wire estimate of the nets that the repair makes or changes
 # The top estimates its nets on M4 and M5, as its long buses are routed. The
 # repair's own nets are short: on R36 after a round, 9,770 of the 13,355
@@ -858,5 +876,8 @@ for { set attempt 1 } { 1 } { incr attempt } {
 }
 file delete $route_odb
 
+if { $design_slew ne "" } {
+  log_cmd set_max_transition $design_slew [current_design]
+}
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
