@@ -235,7 +235,7 @@ top-signoff: top-final
 	signoff run signoff/irt_top.toml -j 8
 
 signoff: slice-signoff top-signoff eco-signoff flat-timing flat-timing-bad own-checks own-checks-bad \
-  flat-timing-eco flat-timing-eco-bad own-checks-eco own-checks-eco-bad
+  flat-timing-eco flat-timing-eco-bad own-checks-eco own-checks-eco-bad top-eco-slew top-eco-slew-bad
 
 # Flat timing: the top's and every slice's final netlist and parasitics in one
 # session, for each corner and mode. The slice's configuration gives the
