@@ -33,16 +33,17 @@ irt_slice_eco,wire_length_um,154284
 irt_top,bench_cycles,42824
 irt_top,bench_headers_per_kcycle,8000
 irt_top,bench_latency_cycles,6
-irt_top,cell_area_um2,3719.56
-irt_top,core_area_um2,153732
-irt_top,die_area_um2,154580
-irt_top,excepted_endpoints,344
-irt_top,exceptions,14
-irt_top,hold_slack_ns,-0.041662
+irt_top,cell_area_um2,5237.18
+irt_top,core_area_um2,175066
+irt_top,die_area_um2,175972
+irt_top,excepted_endpoints,9908
+irt_top,exceptions,19
+irt_top,hold_slack_ns,0.021214
 irt_top,max_delays_ns,1
+irt_top,multicycles,3
 irt_top,period_ns,1
-irt_top,power_mw,279.931
-irt_top,setup_slack_ns,-1.15524
-irt_top,synth_cells,8995
-irt_top,timed_endpoints,16820
-irt_top,wire_length_um,782164
+irt_top,power_mw,285.04
+irt_top,setup_slack_ns,0.00102
+irt_top,synth_cells,8126
+irt_top,timed_endpoints,20215
+irt_top,wire_length_um,716180
