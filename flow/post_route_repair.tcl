@@ -483,8 +483,21 @@ if { [env_var_exists_and_non_empty REPAIR_ROUTE_SPLIT] } {
 # pin gets a buffer beside the pin. The resizer estimates both of the split
 # net's halves from placement, and the slew repair below buffers the long
 # half like any other net.
-set port_buffer_master BUFx4_ASAP7_75t_R
+set ::port_buffer_master BUFx4_ASAP7_75t_R
 set core [$block getCoreArea]
+set ::port_buffer_width [[[ord::get_db] findMaster $::port_buffer_master] getWidth]
+set ::port_buffer_height [[[ord::get_db] findMaster $::port_buffer_master] getHeight]
+
+# A port buffer on a net, its lower left corner at a point (dbu) moved into
+# the core
+proc repair_port_buffer { net x y } {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - $::port_buffer_width) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - $::port_buffer_height) }]
+  insert_buffer -buffer_cell $::port_buffer_master -net [sta::find_net [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer -net_name port_net
+}
 if { !$split_only } {
   set port_distance [expr { [env_var_exists_and_non_empty REPAIR_PORT_DISTANCE] ? $::env(REPAIR_PORT_DISTANCE) : 40 }]
   set port_buffered 0
@@ -511,12 +524,7 @@ if { !$split_only } {
     if { !$far } {
       continue
     }
-    set master [[ord::get_db] findMaster $port_buffer_master]
-    set x [expr { min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
-    set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
-    insert_buffer -buffer_cell $port_buffer_master -net [sta::find_net [$net getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name port_buffer -net_name port_net
+    repair_port_buffer $net [expr { $pin_x - $::port_buffer_width / 2 }] [expr { $pin_y - $::port_buffer_height / 2 }]
     incr port_buffered
   }
   utl::info FLW 7178 "Repair: $port_buffered output ports further than $port_distance um from their drivers buffered at their pins."
@@ -609,12 +617,8 @@ if { [env_var_exists_and_non_empty REPAIR_INPUT_SLEW] } {
       continue
     }
     set pin_box [$bterm getBBox]
-    set master [[ord::get_db] findMaster $port_buffer_master]
-    set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
-    set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
-    insert_buffer -buffer_cell $port_buffer_master -net [sta::find_net [$net getName]] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name port_buffer -net_name port_net
+    repair_port_buffer $net [expr { ([$pin_box xMin] + [$pin_box xMax] - $::port_buffer_width) / 2 }] \
+      [expr { ([$pin_box yMin] + [$pin_box yMax] - $::port_buffer_height) / 2 }]
     incr input_buffered
   }
   utl::info FLW 7180 "Repair: $input_buffered input ports with a load over $::env(REPAIR_INPUT_SLEW) ps buffered at their pins."

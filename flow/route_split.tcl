@@ -13,6 +13,7 @@
 # Only routes well over the straight distance are split, since the
 # resizer's own estimate serves the rest.
 # A midpoint inside a macro moves out across the macro's nearest edge.
+# Sourced by flow/post_route_repair.tcl, whose procedures it uses.
 
 # Point of a pin: the centre of its box
 proc split_pin_point { iterm } {
@@ -166,15 +167,7 @@ proc split_route_net { block net limit master boxes } {
   if { $wire eq "NULL" || [llength [$net getBTerms]] } {
     return 0
   }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
+  lassign [repair_driver_loads $net] driver loads
   if { $driver eq "" || $loads eq "" } {
     return 0
   }
