@@ -107,16 +107,14 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_
   SLICE_FAST_LIB=$(ECO_VIEWS_RESULTS)/irt_slice_fast.lib SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds
 
 ECO_TOP_LOGS = $(abspath $(ECO_TOP_WORK))/logs/asap7/irt_top/$(ECO_VARIANT)
-# The clean-up lays a keep-off strip of 40 nm along the notch's west edge,
-# wider than the base's 28 nm: a strip under 33 nm is narrow metal to the
-# router, which then keeps an M6 line end only 32 nm from the strip, so 60 nm
-# from the notch, where the rule for the notch's wide metal is 72 nm. Each round of
-# the top's first ECO run on R44 ended one M6 line end 69 nm from the notch,
-# and the reroute put it back in the same place. The strip stays in the
-# database for the later rounds.
-ECO_NOTCH_KEEPOFF ?= 0.040
+# The clean-up lays a second keep-off strip, 20 nm wide and 80 nm west of
+# the notch's west edge (flow/route_clean.tcl): each round of the top's first
+# ECO run on R44 left one M6 line end 69 nm from the notch, against 72 nm for
+# wide metal, and the reroute put it back in the same place. The strip stays
+# in the database for the later rounds.
+ECO_NOTCH_SETBACK ?= 0.020 0.080
 ECO_TOP_CLEAN = $(ECO_TOP_ORFS) CLEAN_ODB=$(ECO_TOP_RESULTS)/6_1_fill.odb CLEAN_SDC=$(ECO_TOP_RESULTS)/6_1_fill.sdc \
-  CLEAN_NOTCH_KEEPOFF=$(ECO_NOTCH_KEEPOFF) \
+  CLEAN_NOTCH_SETBACK="$(ECO_NOTCH_SETBACK)" \
   CLEAN_DRC=$(abspath $(ECO_TOP_WORK))/reports/asap7/irt_top/$(ECO_VARIANT)/repair_route_drc.rpt \
   RUN_SCRIPT=$(ECO_ROOT)/flow/route_clean.tcl RUN_LOG_NAME_STEM=6_0_clean run
 
@@ -133,6 +131,13 @@ top-eco: slice-eco-views
 	rm -rf $(ECO_TOP_RESULTS)
 	$(ECO_TOP_ORFS) $(call ECO_REPAIR_ARGS,$(ECO_TOP_BASE)) REPAIR_ROUTE_LAYERS=1 REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" \
 	  REPAIR_ROUTE_SPLIT=$(ECO_TOP_SPLIT_SLEW) run
+	$(MAKE) --no-print-directory top-eco-finish
+
+# Everything after the first round's repair and route, which a run stopped
+# later resumes from
+.PHONY: top-eco-finish
+top-eco-finish:
+	test -f $(ECO_TOP_RESULTS)/6_1_fill.odb
 	$(ECO_TOP_CLEAN)
 	$(ECO_TOP_ORFS) do-6_report
 	@$(call ECO_ROUND2,$(ECO_TOP_RESULTS),$(ECO_TOP_LOGS),$(ECO_TOP_ORFS)) REPAIR_ROUTE_LAYERS=1 \

@@ -16,6 +16,7 @@
 # CLEAN_DRC   the detailed router's violation report for that database
 # CLEAN_MARGIN  um around each violation (default 2)
 # CLEAN_NOTCH_KEEPOFF  um of the strip (default 0.028)
+# CLEAN_NOTCH_SETBACK  width and set-back of a second strip, um (none by default)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -85,6 +86,18 @@ proc clean_net { block name } {
 # Keep-off strip along the notch's west edge, if the route had none
 source [file join [file dirname [info script]] top notch_keepoff.tcl]
 notch_keepoff [expr { [env_var_exists_and_non_empty CLEAN_NOTCH_KEEPOFF] ? $::env(CLEAN_NOTCH_KEEPOFF) : 0.028 }]
+# A second, narrow strip set back from the edge (CLEAN_NOTCH_SETBACK: width
+# and set-back in um). The router ends a line 69 nm from a wide obstruction
+# where the rule for wide metal wants 72 nm: an M6 line end beside the notch
+# in each round of the top's first ECO run on R44, and an M4 one beside a
+# 40 nm strip, which is wide metal too, when that was tried. From a strip
+# narrower than the wide-metal width it keeps the narrow spacing, which the
+# checker agrees with, so a strip of 20 nm set 80 nm back keeps every line
+# end over 100 nm from the notch, and the 52 nm between the two strips is
+# too narrow for a track.
+if { [env_var_exists_and_non_empty CLEAN_NOTCH_SETBACK] } {
+  notch_keepoff {*}$::env(CLEAN_NOTCH_SETBACK)
+}
 
 set cleared 0
 foreach violation $violations {

@@ -5,7 +5,12 @@
 # R41b, each repair round of R42). A strip on every routing layer takes those
 # tracks out. It is laid once and kept in the database, so every later route
 # sees it.
-proc notch_keepoff { width } {
+#
+# With a set-back (um), the strip stands that far west of the edge instead of
+# on it, so that a strip narrower than a layer's wide-metal width keeps the
+# router's line ends its narrow spacing west of the strip (see
+# flow/route_clean.tcl).
+proc notch_keepoff { width { setback 0 } } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set keepoff [ord::microns_to_dbu $width]
@@ -19,8 +24,8 @@ proc notch_keepoff { width } {
   if { $notch eq "" } {
     utl::error FLW 7188 "No notch obstruction on M2."
   }
-  set x_low [expr { [$notch xMin] - $keepoff }]
-  set x_high [$notch xMin]
+  set x_high [expr { [$notch xMin] - [ord::microns_to_dbu $setback] }]
+  set x_low [expr { $x_high - $keepoff }]
 
   set laid {}
   foreach obstruction [$block getObstructions] {
@@ -41,6 +46,6 @@ proc notch_keepoff { width } {
       incr strips
     }
   }
-  utl::info FLW 7189 "Keep-off strip of $width um along the notch's west edge:\
+  utl::info FLW 7189 "Keep-off strip of $width um, $setback um west of the notch's west edge:\
     $strips layers laid, [llength $laid] already there."
 }
