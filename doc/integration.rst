@@ -360,10 +360,10 @@ straps and budgets above serve both. The same pin check runs on either.
      - Tree frozen, figures from the ECO's own sign-off
 
 The base flow already repairs signal nets toward 75 ps and hold with a
-margin, so that the ECO fits within its 3%. The slice's revision (R31) signs
-off with 132 instances changed (0.63%), setup +8.0 ps at SS and hold
-+15.2 ps at FF with the 10 ps uncertainty. The top's revision is built on the
-slice's revision once a routed top base signs off.
+margin, so that the ECO fits within its 3%. The slice's revision (R43)
+signs off with 24 instances changed, setup +19.1 ps at SS and hold +13.3 ps
+at FF with the 10 ps uncertainty. The top's revision is built on the
+slice's revision and R44's base; it is not finished (Open items).
 
 Hand-off views
 --------------
@@ -464,9 +464,11 @@ It passes only when the check fails on all four.
 Open items
 ----------
 
-The slice is signed off in both revisions (R43). The top is not: its
-sign-off fails on transition alone. The rows below are the sign-off pending
-list and the items that lie outside sign-off.
+The slice is signed off in both revisions (R43, signed off again on the
+current RTL at R44). The top's base passes every design check of its
+sign-off and is open only on two ``tool:`` rows. The top's ECO revision is
+not finished. The rows below are the sign-off pending list and the items
+that lie outside sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -474,48 +476,54 @@ list and the items that lie outside sign-off.
    * - Item
      - Figure
      - Run
-   * - Top transition
-     - 9 pins over 100 ps at SS (3 at TT and FF), up to 186.0 ps: inputs of
-       buffers at the north edge of ``u_slice7``, each fed across the slice
-       by a buffer that the repair rounds put about 61 um south of it. The
-       rounds time a new net from placement, and the router takes these
-       nets far longer; rounds 3 and 4 rebuffered the same nets the same way
-     - R43
-   * - Top setup, hold, clocks, routing
-     - Met at sign-off: setup +1.0 ps at SS, hold +21.2 ps at FF, port skew
-       27.1 ps at SS, clock pin slew 56.8 ps, no router violation, DRC and
-       LVS clean
-     - R43
+   * - ECO revision of the top
+     - Not finished. The first round changed 101 instances; its route read
+       setup -30.0 ps at SS in the flow's final report, on the register
+       file's address fanout (``command_address[3]`` to
+       ``response_rdata[11]``), whose slew buffers were routed longer than
+       the round's estimate. The second round, on the first one's
+       parasitics, stopped in its clean-up on an M6 line end 69 nm from the
+       notch. The clean-up now lays a narrow strip set back from the notch;
+       ``make top-eco-finish`` resumes after the first round, then the
+       revision's sign-off, flat timing and project checks
+     - R44
+   * - Transition of the top's revision at sign-off
+     - The revision's constraints hold the data paths to 75 ps and leave the
+       frozen clock tree at 100 ps. The sign-off command's timer holds the
+       propagated clock tree to the data paths' limit: on R44's base its
+       transition item lists 157 pins over 75 ps at SS, 120 of them clock
+       pins between 75 and 79.4 ps (``tool:`` row). ``make top-eco-slew``
+       stands in; on the base it fails, as it must, on 37 signal pins
+     - R44
+   * - Top base
+     - Every design check passes: setup +1.0 ps at SS, hold +21.2 ps at FF,
+       no pin over 100 ps (worst 87.0 ps), port skew 27.4 ps at SS, clock
+       pin slew 56.8 ps, IR drop 0.32%, DRC, LVS and routing clean;
+       figures recorded
+     - R44
    * - Shift-mode exceptions at the top
      - ``scan_en`` is timed on both clocks with two setup false paths
        through its loads; shift setup and hold pass at every corner. The
        sign-off command's exceptions and constrained checks cannot judge
        those false paths (``tool:`` rows); ``make own-scan-enable`` shows
        that they cut only paths to scan enables
-     - R43
+     - R44
    * - Flat timing
      - Passes at both corners in both modes on the base: slow functional
        setup +1.0 ps, fast functional hold +5.6 ps; on the ECO revision it
        waits for the top's revision
-     - R43
+     - R44
    * - Project checks
-     - All pass on R43's base but the four-state reset simulation, which
-       Icarus cannot compile on the current RTL (the station reset
-       constant's assignment pattern)
-     - R43
-   * - Recorded figures
-     - Still R17's for the top, recorded again once the top signs off
-     - R17
-   * - ECO revision of the top
-     - Not run on R43's base yet; the stage now runs a second round on its
-       first round's routed parasitics when anything is left. The slice's
-       revision needed 24 changes (ceiling 623)
-     - R43
-   * - Hand-off views of the top
-     - Written and checked for the base once it signs off, and for the ECO
-       revision after it
-     - none yet
+     - All pass on R44's base, the four-state reset simulation among them,
+       and each fails on its spoiled input; on the ECO revision the top's
+       parts wait for the top's revision
+     - R44
+   * - Hand-off views
+     - Written and checked for both levels of the base (``make
+       views-base``, ``make views-check``); the ECO revision's wait for the
+       top's revision
+     - R44
    * - Release run
-     - Not run on R43's commits; it last reproduced R29's slice and R42's
+     - Not run on R44's commits; it last reproduced R29's slice and R42's
        placed top
      - release run, part 1

@@ -1778,8 +1778,22 @@ most 3% of the level's instances, and setup slack must stay nonnegative.
 Both rules are one small constraint file (``eco/irt_eco.sdc``) that is read
 after a level's own constraints, in the flow and at sign-off alike. It sets
 ``set_clock_uncertainty -hold 10`` on every clock (``clk``, and ``pclk`` at
-the top) and ``set_max_transition 75`` on the design. Everything else,
-the port budgets and derates included, is the base's.
+the top) and ``set_max_transition -data_path 75`` on every clock, so that
+the 75 ps holds on signal nets while the frozen clock tree keeps the base's
+design-wide 100 ps. Everything else, the port budgets and derates included,
+is the base's.
+
+The resizer repairs transition only to limits on the design, its ports,
+pins and cells, so the ECO's repair sets 75 ps on the whole design while it
+runs and sets the design's 100 ps again before it writes the constraints
+(``REPAIR_DESIGN_SLEW``). The resizer leaves clock nets alone, so the two
+agree on every net that it may change. The sign-off command's timer takes a
+pin of a propagated clock for a data pin when it applies a limit that names
+clocks, so at sign-off the clock pins are held to 75 ps too. At the top,
+whose frozen tree has clock pins between 75 and 79.4 ps at SS, ``make
+top-eco-slew`` holds signal pins to 75 ps and clock pins to 100 ps at SS, TT
+and FF in both modes, on the flow's extracted parasitics, and stands in for
+that item (integration notes, Open items).
 
 Change ceiling
 ~~~~~~~~~~~~~~

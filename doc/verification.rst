@@ -689,23 +689,15 @@ the top's last three RTL changes (after R37, R39 and R40). The figures are:
        buffers), top 5.3% (R17, 1,926 buffers), 3.5% (R25, 1,324 buffers),
        4.6% (R33, 2,046 buffers)
 
-On R41b, the current RTL, every check passes again: the top's scan flush
-through 36 of 36 chains (2,517 scan flops, 87 to 810 a chain, 1,984 shift
-cycles), the four-state reset simulation (1,480 samples, no unknown output
-bit), the scan port proof, channels (9.74 um), the top's SLVT share (0.0%)
-and its hold buffers (5.1% of cell area, 2,500 buffers), and each fails on
-its spoiled input.
-
-On R43, the current RTL, ``make own-checks`` passes every check but the
-four-state reset simulation: the top's scan flush through 36 of 36 chains
-(2,517 scan flops, 1,984 shift cycles), the slice's through 4 of 4, the
-scan port proof, the scan enable trace, channels (9.74 um), SLVT (0.0% at
-the top, 4.0% in the slice) and hold buffers (5.1% at the top, 8.8% in the
-slice), and the slice's revision passes its checks too (``make
-own-checks-eco``). The reset simulation is a miss: Icarus stops on the
-assignment pattern with member names that gives ``STATION_RESET`` in
-``irt_slice_pkg``, so it does not run, and its must-fail run fails on the
-same error and shows nothing.
+On R44 and the current RTL, ``make own-checks`` passes every check: the
+top's scan flush through 36 of 36 chains (2,517 scan flops, 1,984 shift
+cycles), the slice's through 4 of 4, the scan port proof, the four-state
+reset simulation (1,480 samples, no unknown output bit), the scan enable
+trace, utilization (52.9%), channels (9.74 um), SLVT (0.0% at the top, 4.0%
+in the slice) and hold buffers (5.1% at the top, 8.8% in the slice), and
+``make own-checks-bad`` sees each fail on its spoiled input.
+On the ECO revision (``make own-checks-eco``), the slice's parts pass on
+R43's revision; the top's parts wait for the top's revision.
 
 .. list-table::
    :header-rows: 1
@@ -723,6 +715,11 @@ same error and shows nothing.
      - RTL of ``irt_top``
      - no control output is X or Z after the first reset
      - ``irt_output_stage`` without the reset of ``vec_link_up``
+   * - ``top-eco-slew``
+     - the top's ECO revision with the flow's extracted parasitics, SS, TT
+       and FF, both modes
+     - signal pins at most 75 ps, pins of the clock network at most 100 ps
+     - the top's base, routed to 100 ps
    * - ``own-utilization``
      - latest slice database
      - 54% (``OWN_UTILIZATION_MAX``)

@@ -479,3 +479,23 @@ through an SRAM rests on its typical-only view, so it is an estimate.
      - 1 router violation routed and after rounds 1, 3 and 4 (a spacing to the notch's obstruction), none after the clean-up; 185, 78, 15 and 9 pins over 100 ps after the rounds
      - 39,714 instances; SIGNOFF FAIL on transition alone (9 pins up to 186.0 ps on nets across ``u_slice7``); port skew 27.1 ps, DRC, LVS and routing clean; flat timing passes; the revision not run
      - `R43 <r43_rtl_faults_rebuild.rst>`_
+   * - R44
+     - top
+     - R43's top with its long detoured routes split on the finished route (``make top-split``), on the current RTL: split stage, sign-off
+     - +1.0 after the split (flow), +1.0 at sign-off
+     - 0
+     - +21.7 after the split (flow), +21.2 at sign-off (FF)
+     - not rerun
+     - 9 nets split, 9 cells added; no router violation; 0 pins over 100 ps (worst 87.0 ps at SS)
+     - 39,723 instances; SIGNOFF OPEN on the two ``tool:`` rows alone, recorded; flat timing and every project check pass; hand-off views written and checked
+     - `R44 <r44_route_split.rst>`_
+   * - R44
+     - top, ECO revision
+     - R44's base and R43's slice revision: ECO round 1, clean-up, round 2 (first run); round 1 and its clean-up again with the revision's transition on data paths only (second run)
+     - +10.9 estimated and -30.0 routed after round 1 (flow), +13.3 estimated after round 2
+     - -60.8 after round 1
+     - +16.7 after round 1 (flow)
+     - not rerun
+     - 1 router violation after each round (an M6 line end 69 nm from the notch); the first run's round 2 clean-up left it, and a 40 nm strip drew an M4 one; a narrow set-back strip follows
+     - 101 instances changed in round 1 and 24 in round 2 of the first run; not finished
+     - `R44 <r44_route_split.rst>`_
