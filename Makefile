@@ -25,4 +25,4 @@ help:
 	@echo "both levels: signoff flat-timing flat-timing-bad flat-timing-eco flat-timing-eco-bad own-checks own-checks-bad own-checks-eco own-checks-eco-bad ci"
 	@echo "views: views views-base views-eco views-slice-base views-top-base views-slice-eco views-top-eco views-check views-check-bad"
 	@echo "pins: pin-order pin-order-check pin-order-check-bad"
-	@echo "ECO revision: slice-eco slice-eco-views slice-eco-signoff top-eco top-eco-signoff eco-signoff top-eco-slew top-eco-slew-bad"
+	@echo "ECO revision: slice-eco slice-eco-views slice-eco-signoff top-eco top-eco-finish top-eco-signoff eco-signoff top-eco-slew top-eco-slew-bad"
