@@ -134,11 +134,16 @@ top-eco: slice-eco-views
 	$(MAKE) --no-print-directory top-eco-finish
 
 # Everything after the first round's repair and route, which a run stopped
-# later resumes from
+# later resumes from. 6_1_fill.cleaned holds the checksum of the first
+# round's cleaned database, so a resumed run does not route it again.
 .PHONY: top-eco-finish
 top-eco-finish:
 	test -f $(ECO_TOP_RESULTS)/6_1_fill.odb
-	$(ECO_TOP_CLEAN)
+	if [ -f $(ECO_TOP_RESULTS)/6_1_fill.cleaned ] && md5sum --status -c $(ECO_TOP_RESULTS)/6_1_fill.cleaned; then \
+	  echo "irt_top: the first round's route is cleaned already"; \
+	else \
+	  $(ECO_TOP_CLEAN) && md5sum $(ECO_TOP_RESULTS)/6_1_fill.odb > $(ECO_TOP_RESULTS)/6_1_fill.cleaned; \
+	fi
 	$(ECO_TOP_ORFS) do-6_report
 	@$(call ECO_ROUND2,$(ECO_TOP_RESULTS),$(ECO_TOP_LOGS),$(ECO_TOP_ORFS)) REPAIR_ROUTE_LAYERS=1 \
 	  REPAIR_SIGNAL_RC="$(TOP_REPAIR_SIGNAL_RC)" REPAIR_ROUTE_SPLIT=$(ECO_TOP_SPLIT_SLEW) run && $(ECO_TOP_CLEAN) && $(ECO_TOP_ORFS) do-6_report
