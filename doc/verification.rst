@@ -315,8 +315,18 @@ state and cuts the setup time by about three quarters.
      - ``windows``
      - Reset value of every register and the ID, read and write of every RW
        register with all ones and random data (ignoring address bits 1:0),
-       writes to read-only registers, 14 unused addresses, and every kind of
-       bad ``TABLE_CMD`` as write and read-back. After the bad commands the
+       writes to read-only registers, unused addresses, and every kind of
+       bad ``TABLE_CMD`` as write and read-back. The unused addresses are
+       every word of pages 0 to 3 that the register list does not name (203
+       words), and in the 24 pages one bit away from pages 0 to 3 and in
+       page 255 the offset of a register of the page with the same two low
+       page bits, each read and written with
+       random address bits 1:0; each access must complete with
+       ``apb_pslverr``, and the registers must be unchanged afterwards.
+       ``tb/bench_bad_stage_decode.sh`` passes only when this run fails on
+       an access from ``0x00A0`` to ``0x00BC`` that completed without
+       ``apb_pslverr``, on a register file that decodes ``STAGE0`` to
+       ``STAGE7`` from offset bits 4:3 alone. After the bad commands the
        read-back registers, rows 0 to 3 of every table, all settings and the
        lookups of the whole set are unchanged.
    * - ``reset_core``
@@ -402,13 +412,16 @@ state and cuts the setup time by about three quarters.
        link runs out of headers, and ``FIGURE latency_cycles``, the longest
        accept-to-vector time in the run.
 
-The twelve runs simulate about 458,000 ``clk`` cycles, of which the
-lookups at the settings' reset values in ``reset_core`` take 29,000 and the
-cut reads in ``reset_apb`` 72,000. Sign-off measured them at 41.0 s of
-simulation in all (``rtl_simulation_s``, top configuration, while a layout
-run shared the machine), over the 40 s within which the sign-off asks the
-runs to stay so that gate-level runs and mutants stay quick. It notes this
-and does not fail on it. Run alone on an idle machine they take about 15 s.
+The twelve runs simulate about 483,000 ``clk`` cycles, of which the
+lookups at the settings' reset values in ``reset_core`` take 29,000, the
+cut reads in ``reset_apb`` 72,000, and ``apb``, with its 456 accesses to
+unused addresses, 73,000. Sign-off measured them at 44.9 s of simulation in
+all (``rtl_simulation_s``, top configuration, ``signoff run
+signoff/irt_top.toml --only lock,design,bench,coverage,mutants -j 6`` while
+a bench build shared the machine), over the 40 s within which the sign-off
+asks the runs to stay so that gate-level runs and mutants stay quick. It
+notes this and does not fail on it. The bench alone (``--only bench -j 6``,
+with one compile beside it) took 39.2 s, and the sign-off made no note.
 Most of
 the time goes into APB accesses, about 60 ``clk`` cycles each, so the reset
 runs send headers for a cleared station after most resets rather than apply
@@ -576,10 +589,22 @@ same twelve runs. The figures below come from
      - 20 of 20
 
 On the bench as it stands, with the lookups at the settings' reset values
-in ``reset_core`` and the cut reads in ``reset_apb``, the top's draw is
-caught 30 of 30 and 20 of 20 (``signoff run signoff/irt_top.toml --only
+in ``reset_core``, the cut reads in ``reset_apb`` and the sweep of unused
+addresses in ``apb``, the top's draw is caught 30 of 30 and 20 of 20
+(``signoff run signoff/irt_top.toml --only
 lock,design,bench,coverage,mutants``, with 99.8% of lines and 98.8% of
 branches reached).
+
+A fault outside the draws has its own test. A register file that
+decodes ``STAGE0`` to ``STAGE7`` from offset bits 4:3 alone
+(``offset[4:3] == 3'b001`` in place of ``offset[5:3] == 3'b001``) answers
+the unlisted words ``0x00A0`` to ``0x00BC`` as the stage registers, with no
+``apb_pslverr``, and its writes there load a stage register. The ``apb``
+run reads and writes every unlisted word of pages 0 to 3, and
+``tb/bench_bad_stage_decode.sh`` passes only when that run fails on such an
+access in that range (the run stops after 20 errors, the first a read of
+``0x00A1`` at 20,878 ns; the script takes about 58 minutes, most of it the
+build).
 
 Each survivor was answered by a test written from the interface document, and
 the RTL was not changed.

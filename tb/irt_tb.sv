@@ -1606,12 +1606,27 @@ module irt_tb;
     apb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
     apb_read_check(REG_IRQ_STATUS, '0);
 
-    // Unused addresses
-    unused_addresses = '{16'h0018, 16'h001C, 16'h0044, 16'h0050, 16'h00FC, 16'h0140, 16'h01FC,
-                         16'h0240, 16'h02FC, 16'h0310, 16'h0400, 16'h1000, 16'h8100, 16'hFFFC};
+    // Unused addresses: every word of pages 0 to 3 that the register list
+    // does not name, and in the pages one bit away from pages 0 to 3 and in
+    // page 255 the offset of a register of the page with the same two low
+    // bits, read and written with random bits 1:0
+    for (int word = 0; word < 256; word++) begin
+      address = 16'(4 * word);
+      if (!is_listed(address)) unused_addresses.push_back(address);
+    end
+    for (int page = 4; page < 256; page++) begin
+      logic [15:0] listed [$];
+      if ($countones(page & 8'hFC) != 1 && page != 255) continue;
+      for (int word = 0; word < 64; word++) begin
+        address = {8'(page % 4), 8'(4 * word)};
+        if (is_listed(address)) listed.push_back(address);
+      end
+      unused_addresses.push_back({8'(page), listed[(page / 4) % listed.size()][7:0]});
+    end
     foreach (unused_addresses[index]) begin
-      apb_expect_error(1'b0, unused_addresses[index], '0);
-      apb_expect_error(1'b1, unused_addresses[index], $urandom);
+      if (is_listed(unused_addresses[index])) report_error($sformatf("unused address %h is listed", unused_addresses[index]));
+      apb_expect_error(1'b0, unused_addresses[index] | 16'($urandom_range(3, 0)), '0);
+      apb_expect_error(1'b1, unused_addresses[index] | 16'($urandom_range(3, 0)), $urandom);
     end
     check_registers();
     apb_read_check(REG_ID, ID_VALUE);

@@ -117,6 +117,17 @@ package irt_tb_pkg;
         || (word_address >= REG_MC_BASE && word_address <= REG_WIN_GRANULE);
   endfunction
 
+  // Addresses that the register list names, bits 1:0 ignored; any other
+  // access completes with apb_pslverr and no effect
+  function automatic bit is_listed(logic [15:0] address);
+    logic [15:0] word_address;
+    word_address = {address[15:2], 2'b00};
+    return word_address <= REG_LOG_COUNT
+        || (word_address >= REG_STAGE0 && word_address <= REG_STAGE0 + 16'h1C)
+        || word_address == REG_TABLE_CMD || word_address == REG_READBACK_LO
+        || word_address == REG_READBACK_HI || is_setting(address);
+  endfunction
+
   // Writes that take a hdr_ready cycle on every link
   function automatic bit takes_bubble(logic [15:0] address, logic [31:0] data);
     if ({address[15:2], 2'b00} == REG_TABLE_CMD) return !data[0];
